@@ -1,0 +1,29 @@
+include = "signoff/mda_slice.limits.toml"
+design = "designs/mda_slice.json"
+
+[files]
+synth = "build/mda_slice/synth/mda_slice.v"
+def = "build/mda_slice/final/mda_slice.def"
+gds = "build/mda_slice/final/mda_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mda_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mda_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and chains stitched after the floorplan"
