@@ -31,8 +31,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.8696,
-      "target_ns": 0.8696
+      "period_ns": 0.86955,
+      "target_ns": 0.86955
     },
     {
       "port": "axi_clk",

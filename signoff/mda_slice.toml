@@ -22,6 +22,19 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
