@@ -1,0 +1,758 @@
+=========================
+Sharjah-MDA specification
+=========================
+
+Design
+======
+
+Sharjah-MDA is the market-data aggregator of a low-latency trading NIC. Four feed decoders deliver normalized
+updates. The block stamps each update with its receive time, merges it into the 64-byte book line of its
+instrument, and publishes every changed line to the coherent link controller, which writes the line into host
+memory where the trading host polls it. The block runs at 1.15 GHz in ASAP7 with RVT and LVT cells only.
+
+The block is built at two levels. The partition ``mda_slice`` holds the book lines of 256 instruments and is
+placed six times. The top ``mda_top`` holds everything else.
+
+=============  ============================  ==========================  ==========================================
+Level          Instances                     Standard cells (estimate)   SRAM macros
+=============  ============================  ==========================  ==========================================
+``mda_slice``  ``u_slice0`` to ``u_slice5``  48,000 each                 16 ``fakeregfile_128x64`` and
+                                                                         16 ``fakeregfile_64x64`` each
+``mda_top``    one                           30,000 of its own           none
+=============  ============================  ==========================  ==========================================
+
+An update enters on one of the four 256-bit feed ports. The ingress registers it, stamps it with the core-domain
+time of day and decodes its slice and lane. The four feed buses run south along the central spine through one
+relay register per row of slices. At each row a round-robin picks, for each of the row's four lanes, one feed bus
+whose head update targets that lane and loads the lane's port register. The slice takes the update into its input
+buffer, and the merge lane of the update's bank reads the book line, applies the update's fields, detects a change
+and writes the line back. A changed line enters the lane's staging queue, where it overwrites a waiting copy of
+the same line. The queue head leaves by the slice's publish port into the publish chain, which runs north to south
+along the spine and merges the lanes of each row by weighted round-robin. At the south end the link arbiter adds
+the header and the link sequence tag and drives the request channel. A 32-bit AXI4-Lite port holds the host
+address bases and the enables.
+
+The ports, registers and handshakes are specified in the interface specification. The integration notes give what
+the surrounding chip must provide.
+
+Targets
+=======
+
+The requirements set the following targets. Timing is signed off at SS (0.63 V, 100 C) with on-chip variation,
+and hold also at FF.
+
+==========================================  =====================================================================
+Item                                        Target
+==========================================  =====================================================================
+Core clock                                  1.15 GHz (869.55 ps)
+Setup and hold uncertainty                  26 ps and 8 ps, in every mode
+Feed inputs                                 390 ps input delay
+Request channel outputs                     350 ps output delay
+AXI4-Lite inputs and outputs                870 ps input and output delay
+Time-of-day input                           1.3 ns input delay
+Threshold voltages                          RVT and LVT, no SLVT instance at either level
+Latency                                     at most 16 core cycles from update arrival to its changed line on
+                                            the request channel, without contention
+Throughput                                  one update per lane per cycle, four updates per core cycle
+                                            sustained over the workload (4,000 per 1,000 cycles)
+Partition starting utilization              63%
+Channels between partitions                 at most 12 um
+Static IR drop                              at most 2.5% of the supply on each rail
+SRAM power for the IR analysis              1.8 mW per 128x64 macro, 1.2 mW per 64x64 macro
+Scan                                        full scan, chains of at most 800 flops, shift at 200 MHz
+Outline                                     about 1.8 times as tall as wide
+==========================================  =====================================================================
+
+Data formats
+============
+
+Feed update
+-----------
+
+A feed update is 256 bits. Bits that the table does not list ([31:13] and [191:160]) are reserved, are sent as
+zero and are ignored.
+
+===========  ==================================================
+Bits         Field
+===========  ==================================================
+[10:0]       instrument
+[12:11]      side (0 bid, 1 ask, 2 trade, 3 invalid)
+[63:32]      exchange sequence number
+[127:64]     price
+[159:128]    size
+[255:192]    exchange timestamp
+===========  ==================================================
+
+Instrument bits [10:8] select the slice, bit [7] the bank and therefore the merge lane, and bits [6:0] the line
+within the bank. Slices 6 and 7 do not exist. An update with side 3 or slice 6 or 7 is invalid.
+
+Packed update
+-------------
+
+The ingress packs each valid update into 269 bits (``MDA_UPD_W``), which the spine, the lane port registers and
+the slice ports carry.
+
+===========  ==========================================  ==========================
+Bits         Field                                       Source
+===========  ==========================================  ==========================
+[10:0]       instrument                                  feed update [10:0]
+[12:11]      side                                        feed update [12:11]
+[44:13]      exchange sequence number                    feed update [63:32]
+[108:45]     price                                       feed update [127:64]
+[140:109]    size                                        feed update [159:128]
+[204:141]    exchange timestamp                          feed update [255:192]
+[268:205]    receive timestamp                           core-domain time at the accept edge
+===========  ==========================================  ==========================
+
+Book line
+---------
+
+A book line is eight 64-bit words. Word k of every line of a bank is held in SRAM k of that bank, so a write that
+changes few words enables only the macros of those words. On the publish ports and the request channel, word k
+occupies bits [64k+63:64k] of the 512-bit line.
+
+======  ===========================================================================
+Word    Contents
+======  ===========================================================================
+0       bid price
+1       ask price
+2       last trade price
+3       ask size [63:32], bid size [31:0]
+4       exchange sequence number [63:32], last trade size [31:0]
+5       exchange timestamp of the last update
+6       receive timestamp of the last update
+7       instrument [10:0], side of the last update [12:11], other bits zero
+======  ===========================================================================
+
+Merge rule
+----------
+
+Every update writes its sequence number into word 4 [63:32], its exchange timestamp into word 5, its receive
+timestamp into word 6 and its instrument and side into word 7. The side selects the remaining fields.
+
+======  ===========================================  =========================================
+Side    Price written                                Size written
+======  ===========================================  =========================================
+bid     word 0                                       word 3 [31:0]
+ask     word 1                                       word 3 [63:32]
+trade   word 2                                       word 4 [31:0]
+======  ===========================================  =========================================
+
+A bid or ask update is a change when its price or its size differs from the stored one. A trade is always a
+change. An update whose line has its published bit clear is also a change. Every update is written back, changed
+or not, and a changed line is queued for publication.
+
+The write-back enables only the words that the side can change (words 0 or 1 or 2, word 3 or word 4, and words 4
+to 7). An update that found its line-valid bit clear writes all eight words, so that the words it does not set are
+stored as zero.
+
+Request header
+--------------
+
+The request channel carries a 64-bit header with each line. Bits [63:32] hold the link sequence tag and bits
+[31:0] the host line address, which is the host byte address divided by 64. The line address is the base register
+of the line's slice plus the line's 8-bit index in the slice ({bank, line}, equal to instrument [7:0]), modulo
+2\ :sup:`32`.
+
+Slice
+=====
+
+A slice holds two banks of 128 book lines. Each bank has its own merge lane (``MDA_LANES`` = 2), its own eight
+``fakeregfile_128x64`` book SRAMs, a staging queue in eight ``fakeregfile_64x64`` SRAMs, and three tables in
+flops: the line-valid table, the published table and the queue table. Lane 0 serves bank 0 and update port 0,
+and publishes on publish port 0. Lane 1 serves bank 1 on ports 1.
+
+Input buffer
+------------
+
+Each update port feeds a two-entry input buffer whose ready output comes from a flop, so the top's lane port
+register sees no combinational path through the slice. The merge lane takes the buffer's head when the issue rule
+below allows it.
+
+Merge lane
+----------
+
+The merge lane merges one update per cycle, also when consecutive updates target one instrument. Each stage takes
+one cycle.
+
+=======  ====================================================================================================
+Stage    Work
+=======  ====================================================================================================
+L0       issue from the input buffer, read address to the eight book SRAMs, line compare against the three
+         older updates in L1, L2 and L3
+L1       SRAM data into the read register (zero when the line-valid bit is clear), forward select registered
+         as one-hot flags
+L2       base line from the youngest match among the L3 register, history 1, history 2 and the read
+         register, field merge, change compare
+L3       write-back with the word mask, enqueue or coalesce in the staging queue
+=======  ====================================================================================================
+
+A book SRAM returns the old data when a read and a write of one address meet on one edge. An update read at L0
+therefore misses the write-backs of the up to three updates ahead of it. Two history registers hold the lines
+written back one and two edges earlier, and the L3 register holds the line being written. The compare at L0 finds
+the youngest older update to the same line, and L2 takes its base line from that register instead of the read
+register. The line-valid and published bits are forwarded in the same way, so an update that follows the first
+update of a line after a reset sees the line as valid and published.
+
+Every update replaces words 5 to 7 and the upper half of word 4, so the macros of words 5 to 7 are never read and
+only the lower half of word 4 is used. The requirements fix eight book SRAMs per bank, so those macros stay. They
+are written by every update, and their read enables are held low.
+
+The loop from the L3 register through the forward select and the field merge back into the L3 register is the
+critical path of the block. To close it at 1.15 GHz without SLVT cells, the compare is made one stage early and
+the one-hot select flags are replicated for each word, so each word's select drives 64 bits and not 512.
+
+Line-valid and published tables
+-------------------------------
+
+The book SRAMs have no reset. Each bank keeps a 128-bit line-valid table in flops, cleared by the core reset and
+set by the first write-back of a line. A line whose bit is clear is loaded into the read register as zero at L1,
+so every line reads as zero after a core reset until its first update.
+
+Each bank also keeps a 128-bit published table. It is cleared by the core reset and held clear while the slice is
+disabled (``cfg_enable`` low). An update that finds its line's bit clear is a change and sets the bit. The first
+update of each line after a reset or after the slice is enabled again therefore publishes the whole line.
+
+Staging queue
+-------------
+
+Each lane's staging queue holds 64 lines of 512 bits in eight ``fakeregfile_64x64``, with word k in SRAM k. The
+queue table holds, for each of the bank's 128 lines, a queued bit and the slot that holds the line. The queue
+obeys the following rules:
+
+* A changed line whose queued bit is set overwrites its slot (coalescing), so the host sees only the newest copy.
+* Any other changed line takes the tail slot and sets its queued bit and slot.
+* The head is read out in order, and its line's queued bit is cleared on the edge at which the head read issues.
+* In the cycle in which the head read of slot s issues, a change to the line held in s takes the tail. On the
+  queue table entry of that line, the new allocation wins over the clear.
+
+The last rule keeps a change from coalescing into a slot whose read has already started, which would lose the
+change. A line written into the queue at one edge is read at the next edge at the earliest, so a queue slot is
+never read and written on one edge. There is no bypass around the queue.
+
+The lane issues an update into L0 only when the queue can take a new entry for it and for every update already in
+L0 to L3. The pipeline itself therefore never stalls, and a full queue stops only the input buffer, whose ready
+then falls and holds the lane port register in the top.
+
+Publish port
+------------
+
+The head read issues only when the publish output register will have room for the line, so a line read from the
+queue is never lost. The publish output register drives ``pubN_valid``, ``pubN_line`` and ``pubN_index`` from
+flops, and holds them until ``pubN_ready`` is sampled high.
+
+The slice drives ``cfg_idle`` from a flop. It is high when the slice held no update and no line in any input
+buffer, lane stage, staging queue or publish output register in the previous cycle.
+
+One lane
+--------
+
+With ``MDA_LANES`` = 1 a single lane serves both banks. It takes the two update ports by round-robin, keeps one
+staging queue whose queue table covers all 256 lines, and publishes on port 0. Port 1 of the publish side keeps
+``pub1_valid`` low. The port set does not change. This configuration removes about a third of the block's cells
+and halves the slice's merge rate.
+
+Top
+===
+
+Ingress
+-------
+
+Each feed port has a two-entry port register with a registered ready. On the accept edge the ingress packs the
+update and stamps it with the core-domain time register. It decodes the slice and lane from the instrument. It
+drops an invalid update and counts it in ``DROP_INVALID``. It drops an update to a disabled slice and counts it in
+``DROP_DISABLED``. An update that is both invalid and addressed to a disabled slice counts as invalid.
+
+A feed that is disabled, or that meets an invalid core-domain time or the core reset, keeps its ready low, so its
+updates wait in the feed decoder and are not dropped.
+
+Feed relays and rows
+--------------------
+
+The slices stand in three rows. Row r holds ``u_slice(2r)`` on the west and ``u_slice(2r+1)`` on the east, and
+row 0 is at the north end. Its four lanes are lane 0 and lane 1 of each of its two slices. The four feed buses run
+south along the spine and pass one two-entry relay per feed in each row. Every relay has a registered ready, so no
+ready path is longer than one hop.
+
+At each row a round-robin picks, for each of the row's four lanes, one feed bus whose head update targets that
+lane, and loads the lane's port register. An update for a later row moves on to the next relay. Updates of one
+feed keep their order. The order between updates of different feeds to one instrument is free, because the
+round-robin can serve a later update of one feed ahead of an earlier update of another.
+
+Lane port registers
+-------------------
+
+Each of the twelve lanes has one port register at its row's stage, which drives the slice's ``updN_valid`` and
+``updN_data``. The register holds its update while the slice's ready is low.
+
+Publish chain and weighted round-robin
+--------------------------------------
+
+The publish chain runs from north to south. Each row has a chain register, into which a weighted round-robin
+merges the row's four publish ports and the chain register of the row above. The chain input carries weight 4 for
+each row above, so under full load every one of the twelve lanes receives one twelfth of the request channel. A
+chain entry carries the line, its 8-bit index and the 3-bit slice number.
+
+Link arbiter
+------------
+
+The link arbiter at the south end takes the lines of the row 2 chain register. It drops a line of a disabled slice
+and counts it in ``DROP_LINES``, so no line is sent to a base that software has not programmed. Any other line is
+loaded into a two-entry output register with its header. The tag is the link sequence counter's value at the load
+edge, and the counter then increments, so tags start at zero after a core reset and are consecutive on the
+request channel.
+
+Register file
+-------------
+
+The AXI4-Lite register file runs on ``axi_clk`` and holds the six slice base registers and the enables of each
+feed and slice. A core reset leaves it unchanged, and an AXI reset clears every base and enable. The link sequence
+counter and the three drop counters run on ``core_clk`` beside the logic they count and are cleared by the core
+reset. The register file reads them, and the core logic reads the bases and enables, over timed synchronous paths,
+since ``axi_clk`` is ``core_clk`` divided by two. Because the register file sits in the north-east corner and
+the users of these values are spread over the die, each value is registered again in the capturing domain near
+its user. The extra cycles are harmless, since a base changes only while its slice is drained. A slice's copy
+of its enable must never rise before the link arbiter's, for the reason given under Protocol models. The register
+map is given in the interface specification.
+
+Time of day
+-----------
+
+The time of day enters on ``tod_time`` with ``tod_clk`` and crosses into the core domain through a four-entry
+dual-clock FIFO with Gray-coded pointers. An input register loads ``tod_time`` on every ``tod_clk`` edge, in reset
+too, so the first word written after a reset is a sampled time and never a reset value. The FIFO is written on
+every ``tod_clk`` cycle in which it is not full, and read into the core-domain time register in every core cycle
+in which it is not empty. Since the core reads more than twice as fast as the time of day is written, the FIFO
+holds at most one word in operation and the core-domain time follows every PTP tick.
+
+The core-domain time carries a valid bit. It is cleared by a reset of either domain and set by the first word read
+after the last of them ends. The feed ports are not ready while it is clear.
+
+The stamp of an update is at most two ``tod_clk`` periods and five ``core_clk`` periods old (10.7 ns). One
+``tod_clk`` period covers the write into the FIFO, three core periods cover the Gray pointer's synchronizer with a
+late resolution, one covers the read into the time register and one the use at the accept edge. The stamp can
+then be held for up to one more ``tod_clk`` period before the next word arrives. The stamp lag rule of the
+interface specification allows 13.1 ns, which leaves a margin of 2.3 ns.
+
+Drain monitor
+-------------
+
+The drain monitor keeps one drained bit per slice for the ``STATUS`` register. The bit of slice s is set when the
+slice is disabled and no update or line of slice s has been held anywhere between the feed port registers and the
+request channel for four consecutive core cycles. The places watched are the feed port registers, the relays, the
+lane port registers, the slice itself (``cfg_idle``), the chain registers and the output register. The four-cycle
+window covers the one-cycle lag of ``cfg_idle`` and of the other registered busy flags, during which an update
+moving between two watched places may be seen in neither.
+
+Latency and throughput
+======================
+
+The latency counts the registers from the feed port register to the request channel's output register, for an
+update that meets no other traffic and whose line is a change. The count is the same for every row, because the
+relays that a later row adds are taken away from the publish chain.
+
+================================================================  ==========
+Section                                                           Registers
+================================================================  ==========
+feed port register                                                1
+feed relays of rows 0 to the lane's row r                         1 + r
+lane port register                                                1
+slice input buffer, L0, L1, L2, L3, queue read, publish output    7
+chain registers of rows r to 2                                    3 − r
+output register                                                   1
+total                                                             14
+================================================================  ==========
+
+Fourteen registers leave two cycles against the bound of 16. The queue write at L3 and the queue read are separate
+edges because the queue has no bypass. The measurement rule is given in the interface specification.
+
+Each lane merges one update per cycle, so the slices can take twelve updates per cycle. The four feeds deliver up
+to four updates per cycle when their heads target different lanes. The request channel carries one line per
+cycle, and coalescing in the staging queues absorbs the difference between the changed lines and the channel's
+rate. Under a sustained load of changes to more distinct lines than the channel can carry, the queues fill, the
+issue rule stops the input buffers and back-pressure reaches the feed ports. No update is lost in this case.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+======================  ===========  ================================================================
+Clock                   Period       Source
+======================  ===========  ================================================================
+``core_clk``            869.55 ps    port
+``axi_clk``             1739.1 ps    port, ``core_clk`` divided by two outside the block
+``tod_clk``             3200 ps      port, the NIC's PTP timer, asynchronous to both others
+======================  ===========  ================================================================
+
+``axi_clk`` is a port so that the AXI4-Lite master outside and the register file inside see one clock at the
+boundary. Its rising edge follows the ``core_clk`` rising edge by 0 to 30 ps at the boundary, which every mode's
+constraints model as a source latency range on ``axi_clk``, declared as a clock generated from ``core_clk``
+divided by two. Paths between ``core_clk`` and ``axi_clk`` are timed as single-cycle paths of ``core_clk``. Paths
+between ``tod_clk`` and the other clocks cross only through the time FIFO's Gray pointers and data words and the
+reset synchronizers.
+
+Reset synchronizers
+-------------------
+
+Each reset port is asynchronous and active low. It is brought into every domain that uses it by a plain two-flop
+synchronizer (``mda_sync``), which synchronizes both the assertion and the release. All other flops use
+synchronous resets, because the ASAP7 scan flops have no reset pin, and the synchronizer flops are the only flops
+outside the scan chains.
+
+==================  ===================================================================================
+Domain              Resets used
+==================  ===================================================================================
+``core_clk``        core reset; time-of-day reset (FIFO read side and time valid bit)
+``axi_clk``         AXI reset (register file and AXI channel state)
+``tod_clk``         time-of-day reset and core reset (FIFO write side)
+==================  ===================================================================================
+
+The ready flops of a domain fall on the edge after its synchronized reset asserts, and the domain's logic is
+reset from a registered copy of the synchronized reset, one edge later. The ready outputs are therefore low before
+the logic behind them is reset, and no port accepts a transfer while that logic is in reset. Each slice receives
+the synchronized core reset on its ``core_rst_n`` port through at least one register, placed near the slice to
+keep the path across the die short, so the slice's reset is synchronous and follows the top's by a fixed number of
+cycles. Delay in that path shifts assertion and release alike and needs no longer reset pulse. The synchronized
+reset asserts on the second edge after the port falls, or on the third when the first synchronizer flop resolves
+late, and releases in the same way after the port rises.
+
+Reset of one domain
+-------------------
+
+==================  ======================================================  ==========================================
+Reset alone         Clears                                                  Keeps and continues
+==================  ======================================================  ==========================================
+core reset          all core logic of the top and slices, the line-valid    the register file (bases and enables),
+                    and published tables, the queues, the counters, the     the SRAM contents (unreadable until
+                    output register (``req_valid`` falls), the time         written again, because the line-valid
+                    FIFO on both sides and the time valid bit               tables are clear)
+AXI reset           every base and enable, the AXI channel state and any    all core logic and the counters
+                    pending response
+time-of-day reset   the FIFO on both sides and the time valid bit           all core logic, the register file, the
+                                                                            counters and the input register, which
+                                                                            goes on sampling ``tod_time``
+==================  ======================================================  ==========================================
+
+A core reset loses every update and line held in the block. Lines that the link controller has already taken are
+not affected. After the reset the feeds are ready again once a time word has crossed, and the first update of
+each line publishes the whole line, because its published bit is clear.
+
+An AXI reset disables every feed and slice. The feeds' ready falls, and updates already past the ingress are
+merged and published into the chain, where the link arbiter drops their lines as lines of a disabled slice. No
+line is sent with a base of zero. Software must program the bases and enable the feeds and slices again.
+
+A time-of-day reset stops the feeds until a time word has crossed after the reset, because the time valid bit is
+clear. Updates already accepted are merged and published normally. No update is stamped with a stopped or zero
+time.
+
+Minimum reset lengths
+---------------------
+
+A reset must be held long enough for every clock, pipeline and handshake that it clears. Within each domain one
+edge of the synchronized reset clears every control flop, because all resets are synchronous and the tables are
+flops, so the bound comes from the synchronizers and from the time FIFO, which two resets in two domains clear
+together.
+
+The time FIFO is cleared safely only if, in each domain, the FIFO side is still held in reset when the other
+side's reset pointer has crossed through its two-flop pointer synchronizer. Otherwise the side that leaves reset
+first compares its own pointer with a stale copy of the other, sees a word that was never written and sets the
+time valid bit with a stale time. For a reset pulse of length P, with periods Tc (``core_clk``) and Tt
+(``tod_clk``):
+
+* The write pointer is cleared no later than 3 Tt after the port falls (first clean capture within Tt, two
+  synchronizer flops, one reset edge). Its cleared value reaches the read side's comparison within 2 Tc more.
+* The read side is held in reset until at least P + Tc after the port falls (the release is captured on the first
+  edge after the rise at the earliest, and the reset is still applied one edge later).
+* The condition P + Tc ≥ 3 Tt + 2 Tc gives P ≥ 3 Tt + Tc = 10.47 ns.
+* The converse condition for the read pointer is P ≥ 4 Tc + Tt = 6.68 ns, counting the extra register of the core
+  logic's reset, and the first condition covers it.
+
+Both the core reset and the time-of-day reset clear both sides, so the same bound applies to each. In every case
+the read side leaves reset at least 2.9 ns before the write side (within 4 Tc of the last release against at
+least 2 Tt), so the FIFO starts empty and the first word read is a fresh one.
+
+================  ===========================  ========================  ============================================
+Reset port        Derived bound                Specified minimum         Margin and reason
+================  ===========================  ========================  ============================================
+``core_rst_n``    10.47 ns, 13 core cycles     16 ``core_clk`` cycles    2.6 ns, which also covers the delay from
+                                               (13.9 ns)                 the port to each synchronizer
+``axi_rst_n``     2 ``axi_clk`` cycles         8 ``axi_clk`` cycles      one reset generator with a 13.9 ns pulse
+                  (one clean capture)          (13.9 ns)                 serves both the core and AXI domains
+``tod_rst_n``     10.47 ns, 4 ``tod_clk``      8 ``tod_clk`` cycles      twice the bound, because a FIFO started
+                  cycles                       (25.6 ns)                 from stale pointers fails silently
+================  ===========================  ========================  ============================================
+
+Each minimum assumes that every clock of the domains involved runs during the reset. The AXI reset clears only its
+own domain, and the core logic reads the cleared enables over the synchronous path at the next core edge, so it
+needs no more than one clean capture by its synchronizer.
+
+Modes
+-----
+
+The block has two modes. In ``func`` the clocks run at the periods above and ``scan_en`` is low. In ``shift``
+``scan_en`` is high and every clock port runs at 200 MHz (5 ns), so ``axi_clk`` is not derived from ``core_clk``
+in that mode. Each mode has its own constraints. ``scan_en`` is held constant in each mode, because the block has
+no capture mode at speed.
+
+Scan
+----
+
+The block has full scan. Chains hold at most 800 flops and never mix clock domains. The chain counts are fixed in
+the shared header and sized from the flop estimate.
+
+==========  ====================  ====================  ==========================  ======================
+Level       Flops (estimate)      Chains                Average flops per chain     Scan port bits
+==========  ====================  ====================  ==========================  ======================
+slice       20,000                32                    625                         ``scan_in[31:0]``
+top         17,000                24                    708                         ``scan_in[215:192]``
+==========  ====================  ====================  ==========================  ======================
+
+The top's ``scan_in`` and ``scan_out`` buses are 216 bits wide. Bits [32s+31:32s] connect to the chains of slice
+s, and bits [215:192] to the top's own chains. The top's chains are shared among its three clock domains by flop
+count, in the order ``axi_clk``, ``core_clk`` and ``tod_clk``, so the ``tod_clk`` chain uses bit 215. The AXI
+and time-of-day domains need one chain each, which leaves 22 chains, or 17,600 flops, for the core domain. The
+synthesized flop counts are checked against these figures at the trial synthesis. The RTL declares the scan ports
+and ties ``scan_out`` low, and the flow stitches the chains.
+
+Clock gates are ``ICGx*`` cells behind the wrapper ``mda_clock_gate``, with the test enable on ``scan_en``, so
+every gated flop shifts. The SRAMs are behind ``mda_book_ram`` and ``mda_queue_ram`` and the synchronizers behind
+``mda_sync``.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is about 1.8 times as tall as it is wide. Two columns of three slices flank a central spine of top
+logic. The west column holds ``u_slice0``, ``u_slice2`` and ``u_slice4`` from north to south, and the east column
+the odd slices, mirrored about the vertical axis, so that every slice port faces the spine. A strip of top logic
+runs along the north edge (ingress and time of day) and another along the south edge (link arbiter and output
+register). Stacked slices are 10 um apart, within the limit of 12 um for channels between partitions. The spine is
+not a channel but the top's own logic area, whose width is set by its tracks.
+
+Each row's stage (relays, lane port registers, round-robin and chain register) is placed at its slices'
+mid-height, where the slices' port pins are, so the lane buses cross the spine from east to west and not along it.
+
+Pins
+----
+
+==============  ===================================================================================
+Edge            Pins
+==============  ===================================================================================
+north           ``feed0_*`` to ``feed3_*``, with ``core_clk`` and ``core_rst_n`` at the spine's axis
+south           ``req_*``, centred on the spine
+east            ``s_axi_*``, ``axi_clk``, ``axi_rst_n``, ``tod_time``, ``tod_clk`` and ``tod_rst_n``,
+                beside the north strip
+west            ``scan_en``, ``scan_in`` and ``scan_out``, beside the north and south strips
+==============  ===================================================================================
+
+The slice's pins are all on its spine edge, centred at its mid-height.
+
+Inside the slice
+----------------
+
+Lane 0 occupies the north half of the slice and lane 1 the south half. Each lane's eight book SRAMs stand in a row
+along the slice's outer edge, and its eight queue SRAMs in a row beside them toward the slice's centre, with SRAM
+k of both rows in one column. The columns stand in back-to-back pairs, mirrored so that the pin edges of each pair
+face the channels on either side, which open toward the lane logic. The word-k slice of the datapath sits next to
+its column. The port logic is in a block along the spine edge.
+
+Routing layers
+--------------
+
+The slices route signals on M1 to M6 and leave a third of the M6 tracks over their area to the top. Their M6 supply
+straps have a 5.4 um pitch, and in every pitch a band of 1.8 um is kept free of slice wiring, where the top may
+route its crossbar and publish buses and the scan connections to the west edge. The top routes signals up to M7.
+M8 and M9 carry only power.
+
+Power grid
+----------
+
+The slices have M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch. Their supply pins are the M6 straps. The
+top has M7 straps at a 10.8 um pitch, which meet the slice M6 pins and the top's own grid, under an M8 and M9 mesh
+that carries the power from the bumps. The SRAM rows draw about 3.4 W/mm2, more than twice the die's average, so
+the bump pitch and the M8 and M9 strap pitch are set for the SRAM rows and not for the average (see Sizes and
+margins).
+
+Sizes and margins
+=================
+
+All figures in this section are estimates from the plan. The trial synthesis gives the real cell area, the slice
+and die outline are derived again from it, and the flow's floorplan reports the derivation. The first synthesis of
+the slice gave far fewer cells than the estimate, so the derived outlines are smaller than the figures below, and
+the run records give the current ones.
+
+Slice outline
+-------------
+
+The slice's starting utilization counts standard cells, taps and macros over the core area.
+
+==============================================================  ======================
+Item                                                            Area
+==============================================================  ======================
+16 ``fakeregfile_128x64`` (8.36 x 33.6 um)                      4,494 um2
+16 ``fakeregfile_64x64`` (8.36 x 28.0 um)                       3,745 um2
+20,000 scan flops at about 0.36 um2                             7,290 um2
+28,000 other cells and the taps, at about 0.1 um2               2,680 um2
+total                                                           18,210 um2
+slice at 63%                                                    28,900 um2
+==============================================================  ======================
+
+The slice's shape follows from the die's: with a die of 2w + 60 um by 3h + 80 um at a ratio near 1.8 and an area
+wh of 28,900 um2, the slice is about 149 x 194 um. Each lane's two SRAM rows are 61.6 um tall and 67 um wide
+without their channels, which leaves about 82 um of the width for the pair channels and 35 um of each half's
+height for the lane logic.
+
+Spine and die
+-------------
+
+About 1,084 wires of the four feed buses (4 x (269 + 2)) and 525 of the publish chain (512 + 8 + 3 + 2) pass each
+row boundary from north to south. M3, M5 and M7 give about 34 usable tracks per um after straps and routing margin,
+so the spine needs at least 48 um, and it is at least 50 um wide. At 60 um the buses use 80% of its tracks, which
+leaves room for the row stages' local wiring.
+
+=====================================  ==========================================
+Item                                   Size
+=====================================  ==========================================
+slice                                  149 x 194 um
+spine                                  60 um wide
+north and south strips                 30 um tall
+channel between stacked slices         10 um
+die                                    358 x 662 um (2 x 149 + 60 by 3 x 194 + 2 x 10 + 2 x 30),
+                                       1.85 times as tall as wide
+=====================================  ==========================================
+
+The top's 30,000 cells need about 7,500 um2, against about 57,600 um2 in the spine and strips. The top's
+utilization is therefore low, because its area is set by tracks and not by cells.
+
+Slice pin edge
+--------------
+
+A slice has 1,655 pins: 542 on the update ports, 1,044 on the publish ports, 65 scan pins and four others. Placed
+on every second track of M4 (96 nm) and of M6 (128 nm) along the spine edge, they take 18 pins per um, about
+91 um, centred at the slice's mid-height.
+
+Slice port budget
+-----------------
+
+Both sides of every slice port are registered. The slice's constraints set its inputs to arrive 350 ps after
+``core_clk`` and its outputs to be due 350 ps before the next edge. The 350 ps on the top's side hold the
+clock-to-output of the top register (about 80 ps at SS), up to 60 um of buffered wire across the spine, the
+enable tree of a lane port register under a registered ready, and the skew between the two levels' port
+registers. The slice keeps 869.55 − 350 − 26 = 493.55 ps for its own side, which holds a buffer and the port
+register's setup or clock-to-output. The same budget applies to ``core_rst_n`` and ``cfg_enable``. In ``shift``
+the scan inputs arrive 2.0 ns after the clock and the scan outputs are due 2.0 ns before the next edge, 40% of the
+period on each side.
+
+Top port budgets
+----------------
+
+=======================================  ==========  ======================================================
+Ports                                    Clock       Budget
+=======================================  ==========  ======================================================
+``feed*_valid``, ``feed*_data``          core_clk    390 ps input delay (locked)
+``feed*_ready``                          core_clk    390 ps output delay, like the feed channel
+``req_valid``, ``req_data``,             core_clk    350 ps output delay (locked)
+``req_header``
+``req_ready``                            core_clk    350 ps input delay, like the request channel
+``s_axi_*``                              axi_clk     870 ps input and output delay (locked)
+``tod_time``                             tod_clk     1.3 ns input delay (locked)
+``scan_in``, ``scan_out``                each chain  2.0 ns input and output delay in ``shift``
+                                         clock
+``scan_en``                              none        held constant in each mode
+``core_rst_n``, ``axi_rst_n``,           none        asynchronous, at most 500 ps from the port to each
+``tod_rst_n``                                        synchronizer's first flop
+=======================================  ==========  ======================================================
+
+Port registers meet the clock within 5% of the period of its mean arrival, which is 43 ps on ``core_clk``. The
+time FIFO's Gray pointers and data words cross with a path delay of at most one ``core_clk`` period, and its data
+words are read only after their pointer has crossed.
+
+Critical paths
+--------------
+
+The merge loop has 843.55 ps after the setup uncertainty, of which the 5% derate takes about 40 ps and the flops
+about 110 ps. The SRAM read path starts with a macro clock-to-output of 218 ps in the typical view, 240 ps with the
+10% derate, and leaves about 570 ps for the wires from the five macros that are read and for the line-valid
+select into the read register.
+
+IR drop
+-------
+
+The static drop is shared out as 0.5% of the supply in the slice and 2.0% at the top, against 2.5% on each rail,
+because the drops of the two levels add. The slice is fed over M6 straps 5.4 um apart and drops well under its
+share, while most of the drop lies in the top's mesh above the SRAM rows.
+
+The SRAMs draw 1.8 mW per ``fakeregfile_128x64`` and 1.2 mW per ``fakeregfile_64x64``, 48 mW per slice and
+288 mW in all. A lane's 24 mW of SRAM power over its two rows (149 x 61.6 um) is 2.6 W/mm2 from the macros alone,
+and about 3.4 W/mm2 with the lane logic beside them. At a bump pitch of 50 um the top's mesh would drop about 2.8%
+over the SRAM rows. The drop scales with the square of the bump pitch at a given current density, so the bumps
+(the IR analysis's feed points on M9) are set at a 40 um pitch, which gives about 1.8%. The M8 and M9 mesh has a
+10 um pitch. The ir check at both levels, with these feed points, gives the figures that count.
+
+On-chip variation
+-----------------
+
+Timing uses a derate of 5% on cells and nets, early and late, and of 10% on the SRAM macros, whose only timing
+view is typical.
+
+Protocol models
+===============
+
+The ordering rules of the slice, the publish chain and the link are model-checked in two Murphi models, which
+``make model`` runs. Each model is run with the rules of this specification and once for each rule removed, and
+each run with a rule removed must fail its check.
+
+The message model follows one slice with one lane at the level of messages. Two feeds send three updates in all to
+two instruments through two-entry relays, changed lines pass a two-slot staging queue whose head read is split
+into issue and return, and lines go through the publish register, one chain register, the link arbiter and the
+output register to a link that may hold off for any time. The host disables the slice, polls the drained status,
+writes a new base and enables the slice again. A message that a state does not expect is an error. The lane model
+follows one merge lane and its staging queue edge by edge, with stages L0 to L3, the book SRAM with old data on a
+same-edge read and write, both history registers, the registered forward select, the line-valid, published and
+queue tables, the head read and the publish output register, and a core reset on any edge. It runs with three
+instruments and two slots, and with two instruments and three slots for three updates in flight.
+
+The models check the ownership of each queue slot and each message, the data of every line that reaches the link
+against a reference merge, the order of the lines of each instrument and of the updates of each feed, that no line
+reaches a base written after the drained status, that the queue never overflows, and that traffic drains. The
+rules of this specification gave no counterexample. With one rule removed each model failed, and the failing cases
+are the following, each of which is a testbench case:
+
+* Without the coalescing fix, two back-to-back changes to one instrument on an idle lane with the publish port
+  stalled lose the second change.
+* Without the all-word write, the first update after a core reset leaves stale words, which a later update
+  publishes or merges into so that it finds no change.
+* Without the line-valid table, a line written before a core reset is merged into after it.
+* Without forwarding from history 2, an update issued two cycles after another to the same line loses the first
+  update's fields.
+* With an issue rule that counts only the new update, the staging queue overflows under a stalled publish port.
+* Without the published table, an unchanged update after a reset or a base change is not published, and the host
+  has no copy at the new base.
+* With a drained status that ignores the chain and the output register, the base can be written while a line with
+  the old base is still in the output register.
+* With a link arbiter that holds the lines of a disabled slice instead of dropping them, the slice never drains.
+* With a lane port that takes the youngest relay entry, updates of one feed merge out of order.
+
+Writing the models fixed the following points, which the RTL follows:
+
+* The line-valid and published bits are read in L1 beside the SRAM data, so they can miss the write-back of the
+  update three ahead. Forwarding covers this, and a forwarded line counts as valid and published.
+* An update that read its line-valid bit clear writes all eight words, also when its base line was forwarded.
+* A head read clears the queued bit only while the queue table still points at the slot being read, which makes
+  an allocation on the same edge win.
+* The issue rule counts the queue before the head read of the same edge, so an enqueue into a full queue is an
+  overflow even when the head slot is read on that edge.
+* The head read issues when the read stage is empty or moves on that edge, which keeps one line per cycle.
+* A slice's own copy of its enable may follow the link arbiter's and the drained status's, but never leads them.
+  A slice that saw the enable first would set published bits for lines that the arbiter still drops, and an
+  unchanged update would then leave the host without a copy at the new base.
+
+The models leave out trade updates and the words that every update writes, the four-cycle window of the drained
+status, the crossing of the enables into the core domain, feed enables, invalid updates, the counters, the link
+sequence tag, the time of day, the second lane of a slice, more than one slice and the weighted round-robin. The
+lane model keeps the slice enabled, so its published table is cleared only by a reset, and the message model
+covers the clear while disabled. Each model runs in under two minutes, and ``make model`` in about three.
