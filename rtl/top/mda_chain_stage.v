@@ -1,0 +1,121 @@
+module mda_chain_stage #(
+    parameter ROW = 0
+) (
+    input               core_clk,
+    input               reset,
+    input               scan_en,
+    input  [3:0]        pub_valid,
+    output [3:0]        pub_ready,
+    input  [2047:0]     pub_line,
+    input  [31:0]       pub_index,
+    input               chain_in_valid,
+    output              chain_in_ready,
+    input  [522:0]      chain_in_data,
+    output              out_valid,
+    input               out_ready,
+    output [522:0]      out_data,
+    output [5:0]        held
+);
+
+    // the chain carries the lines of the rows above, four lanes each, so it gets their share of the slots
+    localparam CHAIN_SLOTS = (ROW > 0) ? 4 * ROW : 1;
+    localparam N = 4 + CHAIN_SLOTS;
+
+    // pub_ready is a flop: the next slot is offered to one lane a cycle ahead, and the chain register
+    // keeps room for it, so neither ready depends on a valid of the same cycle
+    reg  [3:0] offer;
+    wire       ready;
+    wire       ready_next;
+
+    wire       offered = |offer;
+    wire [3:0] lane_take = offer & pub_valid;
+    wire       lane_taken = |lane_take;
+    wire       chain_take = chain_in_valid & ready & ~offered;
+
+    assign pub_ready = offer;
+    assign chain_in_ready = ready & ~offered;
+
+    // weighted round-robin for the next slot, among requesters that will still be waiting then
+    wire [3:0]   lane_waiting = pub_valid & ~lane_take;
+    wire         chain_waiting = chain_in_valid & ~chain_take;
+    wire [N-1:0] request = {{CHAIN_SLOTS{chain_waiting}}, lane_waiting};
+    wire [N-1:0] grant;
+
+    mda_round_robin #(
+        .N (N)
+    ) u_arbiter (
+        .clk     (core_clk),
+        .reset   (reset),
+        .request (request),
+        .advance (ready_next & (|request)),
+        .grant   (grant)
+    );
+
+    // a grant to the chain offers no lane, and the chain takes the slot
+    wire [CHAIN_SLOTS-1:0] unused_chain_grant = grant[N-1:4];
+
+    // with nobody waiting, the lane just served is offered again, which keeps a lone busy lane at full rate
+    wire [3:0] offer_next = (|request) ? grant[3:0] : lane_take;
+
+    always @(posedge core_clk) begin
+        if (reset) begin
+            offer <= 4'd0;
+        end else begin
+            offer <= offer_next & {4{ready_next}};
+        end
+    end
+
+    // entry is {line, index, slice}; the lane mux is steered by the offer flops
+    wire [522:0] lane_entry [0:3];
+
+    genvar l;
+
+    generate
+        for (l = 0; l < 4; l = l + 1) begin : lane
+            localparam [2:0] SLICE_ID = 2 * ROW + l / 2;
+            assign lane_entry[l] = {pub_line[l*512 +: 512], pub_index[l*8 +: 8], SLICE_ID};
+        end
+    endgenerate
+
+    wire [522:0] lane_selected = ({523{offer[0]}} & lane_entry[0])
+                               | ({523{offer[1]}} & lane_entry[1])
+                               | ({523{offer[2]}} & lane_entry[2])
+                               | ({523{offer[3]}} & lane_entry[3]);
+
+    wire [522:0] selected = offered ? lane_selected : chain_in_data;
+
+    wire [1:0] held_valid;
+    wire [5:0] held_slice;
+
+    mda_relay #(
+        .WIDTH   (523),
+        .TAG_LSB (0),
+        .TAG_W   (3)
+    ) u_chain (
+        .clk           (core_clk),
+        .reset         (reset),
+        .scan_en       (scan_en),
+        .allow         (1'b1),
+        .in_valid      (lane_taken | chain_take),
+        .in_keep       (1'b1),
+        .in_ready      (ready),
+        .in_ready_next (ready_next),
+        .in_data       (selected),
+        .out_valid     (out_valid),
+        .out_ready     (out_ready),
+        .out_data      (out_data),
+        .held_valid    (held_valid),
+        .held_tag      (held_slice)
+    );
+
+    mda_held_summary #(
+        .ENTRIES (2)
+    ) u_held (
+        .core_clk    (core_clk),
+        .entry_valid (held_valid),
+        .entry_slice (held_slice),
+        .busy        (6'd0),
+        .held        (held)
+    );
+
+endmodule
