@@ -1,0 +1,20 @@
+ifndef TOOLS_MK
+TOOLS_MK := 1
+
+# synthesis: the script takes the top module as its word, settings from the environment
+SYNTH_RUN = gatesyn tools/synth.tcl
+
+# layout: a Tcl script of OpenROAD commands, run to its end
+LAYOUT_RUN = laypnr -exit
+
+# simulation and equivalence
+SIM_RUN = poppy sim
+
+# a bench from a file list: $(call sim_bench,LIST,TOP), and on a netlist with the
+# kit's cell models, whose timing checks fire at zero delay: $(call sim_gates,LIST,TOP)
+sim_bench = $(SIM_RUN) -f $(1) --top $(2)
+sim_gates = $(SIM_RUN) -nospecify -f $(1) --top $(2)
+
+EQUIV_RUN = eqcheck --config
+
+endif
