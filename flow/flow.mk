@@ -1,0 +1,110 @@
+BUILD ?= build
+TECH := $(BUILD)/tech
+SLICE := $(BUILD)/mda_slice
+
+SLICE_THREADS := 6
+SLICE_VT ?= LVT RVT
+SLICE_SDC ?= constraints/mda_slice.sdc
+SLICE_RTL_LIST ?= rtl/slice.f
+SLICE_RTL = $(filter-out +% -%,$(shell sed -e 's@//.*@@' $(SLICE_RTL_LIST) 2>/dev/null)) $(wildcard rtl/*.vh)
+SLICE_VIEW_SOURCE ?= 3_place
+MEMORY_LIBS = $(TECH)/lib/fakeregfile_128x64.lib $(TECH)/lib/fakeregfile_64x64.lib
+LAYOUT_LIB = $(wildcard flow/lib/*.tcl)
+
+SLICE_ENV = FLOW_BLOCK=mda_slice FLOW_DIR=$(SLICE) TECH_DIR=$(TECH) FLOW_THREADS=$(SLICE_THREADS) \
+	FLOW_SDC=$(SLICE_SDC) FLOW_VT="$(SLICE_VT)"
+
+.PHONY: tech synth-slice floorplan-slice place-slice cts-slice route-slice views-slice FORCE
+
+# a stamp that changes only with the bytes of its inputs and the settings,
+# so that a stage is redone on a change of content, not of a file's time
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# run a step into its log, and show the log's end if it fails
+define logged
+	@mkdir -p $(dir $(2))
+	@echo '$(1) -> $(2)'
+	@$(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+endef
+
+# technology
+
+tech: $(TECH)/tech.done
+
+$(TECH)/inputs.sha: FORCE
+	$(call content_stamp,flow/tech/setup.tcl,$(FLOW_HOME))
+
+$(TECH)/tech.done: $(TECH)/inputs.sha
+	$(call logged,tclsh flow/tech/setup.tcl $(TECH),$(TECH)/setup.log)
+	@tail -1 $(TECH)/setup.log
+	@touch $@
+
+# synthesis
+
+synth-slice: $(SLICE)/synth/mda_slice.v
+
+$(SLICE)/synth/inputs.sha: FORCE
+	$(call content_stamp,$(SLICE_RTL_LIST) $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl,$(SLICE_VT))
+
+$(SLICE)/synth/mda_slice.v: $(SLICE)/synth/inputs.sha $(TECH)/tech.done
+	$(call logged,env SYNTH_DIR=$(@D) TECH_DIR=$(TECH) FLOW_THREADS=$(SLICE_THREADS) SYNTH_VT="$(SLICE_VT)" \
+		SYNTH_MACRO_LIBS="$(MEMORY_LIBS)" SYNTH_FILES=$(SLICE_RTL_LIST) SYNTH_BLACKBOXES= SYNTH_RESETS=core_rst_n SYNTH_SDC=$(SLICE_SDC) \
+		$(SYNTH_RUN) mda_slice,$(@D)/synth.log)
+	@mkdir -p $(SLICE)/summary
+	@awk '{value[$$1] = $$2} END {printf "%-10s %-11s cells %6d  area %8.1f um2  util     -    wns %7.1f ps  tns          - ps (estimate)\n", \
+		"mda_slice", "1_synth", value["cells"], value["area_um2"], value["wns_ps"]}' \
+		$(@D)/report.txt > $(SLICE)/summary/1_synth.txt
+	@cat $(SLICE)/summary/*.txt > $(SLICE)/summary.txt
+	@cat $(@D)/report.txt
+
+# layout stages, each saved as a database, a DEF and its constraints
+
+floorplan-slice: $(SLICE)/2_floorplan.odb
+place-slice: $(SLICE)/3_place.odb
+
+$(SLICE)/2_floorplan.sha: FORCE
+	$(call content_stamp,flow/stages/floorplan.tcl $(LAYOUT_LIB) flow/mda_slice/setup.tcl flow/mda_slice/floorplan.tcl $(SLICE_SDC),$(SLICE_VT))
+
+$(SLICE)/2_floorplan.odb: $(SLICE)/synth/mda_slice.v $(SLICE)/2_floorplan.sha
+	$(call logged,env $(SLICE_ENV) $(LAYOUT_RUN) flow/stages/floorplan.tcl,$(SLICE)/logs/2_floorplan.log)
+	@cat $(SLICE)/summary.txt
+
+$(SLICE)/3_place.sha: FORCE
+	$(call content_stamp,flow/stages/place.tcl $(LAYOUT_LIB) flow/mda_slice/setup.tcl $(SLICE_SDC),$(SLICE_VT))
+
+$(SLICE)/3_place.odb: $(SLICE)/2_floorplan.odb $(SLICE)/3_place.sha
+	$(call logged,env $(SLICE_ENV) $(LAYOUT_RUN) flow/stages/place.tcl,$(SLICE)/logs/3_place.log)
+	@cat $(SLICE)/summary.txt
+
+cts-slice: $(SLICE)/4_cts.odb
+route-slice: $(SLICE)/5_route.odb
+
+$(SLICE)/4_cts.sha: FORCE
+	$(call content_stamp,flow/stages/cts.tcl $(LAYOUT_LIB) flow/mda_slice/setup.tcl flow/mda_slice/clock.tcl $(SLICE_SDC),$(SLICE_VT))
+
+$(SLICE)/4_cts.odb: $(SLICE)/3_place.odb $(SLICE)/4_cts.sha
+	$(call logged,env $(SLICE_ENV) $(LAYOUT_RUN) flow/stages/cts.tcl,$(SLICE)/logs/4_cts.log)
+	@cat $(SLICE)/summary.txt
+
+$(SLICE)/5_route.sha: FORCE
+	$(call content_stamp,flow/stages/route.tcl $(LAYOUT_LIB) flow/mda_slice/setup.tcl $(SLICE_SDC),$(SLICE_VT))
+
+$(SLICE)/5_route.odb: $(SLICE)/4_cts.odb $(SLICE)/5_route.sha
+	$(call logged,env $(SLICE_ENV) $(LAYOUT_RUN) flow/stages/route.tcl,$(SLICE)/logs/5_route.log)
+	@cat $(SLICE)/summary.txt
+
+# views for the top, each in a session of its own
+
+SLICE_VIEWS = $(SLICE)/views/mda_slice.lef $(foreach corner,SS TT FF,$(SLICE)/views/mda_slice_$(corner).lib)
+
+views-slice: $(SLICE_VIEWS)
+
+$(SLICE)/views/mda_slice.lef: $(SLICE)/$(SLICE_VIEW_SOURCE).odb flow/stages/views.tcl
+	$(call logged,env $(SLICE_ENV) FLOW_VIEW=lef FLOW_VIEW_SOURCE=$(SLICE_VIEW_SOURCE) $(LAYOUT_RUN) flow/stages/views.tcl,$(SLICE)/logs/views_lef.log)
+
+$(SLICE)/views/mda_slice_%.lib: $(SLICE)/$(SLICE_VIEW_SOURCE).odb flow/stages/views.tcl
+	$(call logged,env $(SLICE_ENV) FLOW_VIEW=$* FLOW_VIEW_SOURCE=$(SLICE_VIEW_SOURCE) $(LAYOUT_RUN) flow/stages/views.tcl,$(SLICE)/logs/views_$*.log)

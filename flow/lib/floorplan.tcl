@@ -1,0 +1,244 @@
+set row_height 0.27
+set site_width 0.054
+
+proc inst_area {inst} {
+    set master [$inst getMaster]
+    return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+proc macro_insts {{master_pattern *}} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && [string match $master_pattern [$master getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# with scan_twins, flops count at the size of the scan flops they become
+proc std_cell_area {{scan_twins 0}} {
+    set db [ord::get_db]
+    set area 0.0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isCore]} {
+            continue
+        }
+        if {$scan_twins && [regexp {^DFFHQNx([0-9])_ASAP7_75t_([RL])$} [$master getName] -> drive vt]} {
+            set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+        }
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    return $area
+}
+
+# core side lengths for a utilization of cells, taps and macros over the core,
+# with the flops at the size of their scan twins; taps are counted at two end
+# caps and one tap per tap_distance in every row
+proc core_size {utilization aspect tap_distance} {
+    global row_height
+    set macro_area 0.0
+    foreach inst [macro_insts] {
+        set macro_area [expr {$macro_area + [inst_area $inst]}]
+    }
+    set tap [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+    set tap_area [expr {[microns [$tap getWidth]] * [microns [$tap getHeight]]}]
+    set cells [std_cell_area 1]
+    set area [expr {($cells + $macro_area) / $utilization}]
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set width [expr {sqrt($area / $aspect)}]
+        set height [expr {$width * $aspect}]
+        set taps [expr {$height / $row_height * (2 + $width / $tap_distance)}]
+        set area [expr {($cells + $macro_area + $taps * $tap_area) / $utilization}]
+    }
+    set width [expr {sqrt($area / $aspect)}]
+    puts [format "core: cells %.0f um2, macros %.0f um2, taps about %.0f um2 at %.0f%%: %.1f x %.1f um" \
+        $cells $macro_area [expr {$taps * $tap_area}] [expr {100 * $utilization}] $width [expr {$width * $aspect}]]
+    return [list $width [expr {$width * $aspect}]]
+}
+
+proc place_macro_at {inst x y orient} {
+    global site_width row_height
+    place_macro -macro_name [$inst getName] -location [list [snap $x $site_width] [snap $y $row_height]] \
+        -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+}
+
+proc macro_box {inst} {
+    set box [$inst getBBox]
+    return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+# placement keep-out around every macro
+proc macro_keepouts {margin} {
+    set core [[block] getCoreArea]
+    set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+    foreach inst [macro_insts] {
+        lassign [macro_box $inst] x0 y0 x1 y1
+        set x0 [expr {max([lindex $core_box 0], $x0 - $margin)}]
+        set y0 [expr {max([lindex $core_box 1], $y0 - $margin)}]
+        set x1 [expr {min([lindex $core_box 2], $x1 + $margin)}]
+        set y1 [expr {min([lindex $core_box 3], $y1 + $margin)}]
+        create_blockage -region [list $x0 $y0 $x1 $y1]
+    }
+}
+
+# routing blockages on one layer in bands across the core, left to the parent
+proc reserve_layer_bands {layer_name width pitch offset} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set core [[block] getCoreArea]
+    set bands 0
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        for {set y [expr {[microns [$core yMin]] + $offset}]} {$y + $width <= [microns [$core yMax]]} {set y [expr {$y + $pitch}]} {
+            odb::dbObstruction_create [block] $layer [$core xMin] [dbu $y] [$core xMax] [dbu [expr {$y + $width}]]
+            incr bands
+        }
+    } else {
+        for {set x [expr {[microns [$core xMin]] + $offset}]} {$x + $width <= [microns [$core xMax]]} {set x [expr {$x + $pitch}]} {
+            odb::dbObstruction_create [block] $layer [dbu $x] [$core yMin] [dbu [expr {$x + $width}]] [$core yMax]
+            incr bands
+        }
+    }
+    puts [format "%s: %d reserved bands of %.2f um every %.2f um (%.0f%% of the tracks)" \
+        $layer_name $bands $width $pitch [expr {100.0 * $width / $pitch}]]
+}
+
+# spans of one layer taken by supply wires and blockages, across a horizontal layer's tracks
+proc taken_spans {layer_name} {
+    set spans {}
+    foreach net [[block] getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+                    lappend spans [list [microns [$box yMin]] [microns [$box yMax]]]
+                }
+            }
+        }
+    }
+    foreach obstruction [[block] getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq $layer_name} {
+            lappend spans [list [microns [$box yMin]] [microns [$box yMax]]]
+        }
+    }
+    return $spans
+}
+
+# free track positions of a horizontal layer within [low, high], every step tracks
+proc free_tracks {layer_name low high step clearance} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [[block] findTrackGrid $layer]
+    set taken [taken_spans $layer_name]
+    set tracks {}
+    set index 0
+    foreach y [$grid getGridY] {
+        set y [microns $y]
+        if {$y < $low || $y > $high} {
+            continue
+        }
+        if {$index % $step == 0} {
+            set free 1
+            foreach span $taken {
+                if {$y > [lindex $span 0] - $clearance && $y < [lindex $span 1] + $clearance} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                lappend tracks $y
+            }
+        }
+        incr index
+    }
+    return $tracks
+}
+
+proc port_bits {pattern} {
+    set bits {}
+    foreach bterm [[block] getBTerms] {
+        set name [$bterm getName]
+        if {[string match $pattern $name] && [$bterm getSigType] ni {POWER GROUND}} {
+            lappend bits $name
+        }
+    }
+    return [lsort -dictionary $bits]
+}
+
+# pins of the port groups, in order from north to south, on the east or west
+# edge across the horizontal layers, centred on centre_y
+proc place_edge_pins {edge groups layers centre_y step} {
+    set die [[block] getDieArea]
+    set names {}
+    foreach group $groups {
+        lappend names {*}[port_bits $group]
+    }
+    set count [llength $names]
+    set x [expr {$edge eq "east" ? [microns [$die xMax]] : [microns [$die xMin]]}]
+
+    # widen the window until the free tracks of all layers hold the pins
+    set half 2.0
+    while {1} {
+        set slots {}
+        foreach layer $layers {
+            foreach y [free_tracks $layer [expr {$centre_y - $half}] [expr {$centre_y + $half}] $step 0.1] {
+                lappend slots [list $y $layer]
+            }
+        }
+        if {[llength $slots] >= $count || $half > [microns [$die dy]] / 2} {
+            break
+        }
+        set half [expr {$half * 1.1}]
+    }
+    if {[llength $slots] < $count} {
+        error "place_edge_pins: $count pins, [llength $slots] free tracks"
+    }
+
+    # keep the slots nearest the centre, then hand them out from north to south
+    set slots [lsort -real -index 0 -decreasing $slots]
+    set surplus [expr {[llength $slots] - $count}]
+    set slots [lrange $slots [expr {$surplus / 2}] [expr {$surplus / 2 + $count - 1}]]
+    foreach name $names slot $slots {
+        lassign $slot y layer
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    }
+    lassign [lindex $slots 0] top
+    lassign [lindex $slots end] bottom
+    puts [format "pins: %d on the %s edge from y %.2f to %.2f on %s" $count $edge $bottom $top $layers]
+}
+
+# a fence along the east edge of the core in which the registers of the named
+# hierarchies stay, as wide as they need at the given density; their logic
+# follows them by its wires
+proc fence_registers_east {name patterns density} {
+    global site_width
+    set db [ord::get_db]
+    set members {}
+    set area 0.0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isSequential] && [matches_any [$inst getName] $patterns]} {
+            if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_([RL])$} [$master getName] -> drive vt]} {
+                set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+            }
+            set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+            lappend members $inst
+        }
+    }
+    set core [[block] getCoreArea]
+    set height [microns [$core dy]]
+    set width [expr {ceil($area / $density / $height / $site_width) * $site_width}]
+    set x0 [expr {[microns [$core xMax]] - $width}]
+    set region [odb::dbRegion_create [block] $name]
+    odb::dbBox_create $region [dbu $x0] [$core yMin] [$core xMax] [$core yMax]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    puts [format "fence %s: %d registers, %.0f um2, in the east %.2f um of the core" $name [llength $members] $area $width]
+    return $x0
+}

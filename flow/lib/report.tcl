@@ -1,0 +1,87 @@
+proc utilization {} {
+    set used 0.0
+    foreach inst [[block] getInsts] {
+        if {![[$inst getMaster] isFiller]} {
+            set used [expr {$used + [inst_area $inst]}]
+        }
+    }
+    set core [[block] getCoreArea]
+    return [expr {$used / ([microns [$core dx]] * [microns [$core dy]])}]
+}
+
+proc cell_count {} {
+    set count 0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isCore] && ![$master isFiller] && [$master getType] ne "CORE_WELLTAP"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc slvt_count {} {
+    set count 0
+    foreach inst [[block] getInsts] {
+        if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# stage reports, and one summary line for CI; before placement (paths 0)
+# there is no timing to report
+proc report_stage {stage {paths 10}} {
+    global flow_dir design
+    file mkdir $flow_dir/reports
+    set util [expr {100.0 * [utilization]}]
+    set core [[block] getCoreArea]
+    if {$paths > 0} {
+        set slack [format %.1f [worst_slack -max]]
+        set wns [format %.1f [expr {min(0.0, $slack)}]]
+        set tns [format %.1f [total_negative_slack -max]]
+    } else {
+        set slack -
+        set wns -
+        set tns -
+    }
+
+    set report $flow_dir/reports/$stage.txt
+    set channel [open $report w]
+    puts $channel [format "core       %.2f x %.2f um" [microns [$core dx]] [microns [$core dy]]]
+    puts $channel [format "cells      %d" [cell_count]]
+    puts $channel [format "cell area  %.1f um2" [std_cell_area]]
+    puts $channel [format "util       %.1f %%" $util]
+    puts $channel [format "slvt       %d" [slvt_count]]
+    puts $channel "slack      $slack ps"
+    puts $channel "wns        $wns ps"
+    puts $channel "tns        $tns ps"
+    close $channel
+    if {$paths > 0} {
+        report_checks -path_delay max -group_path_count $paths -format end >> $report
+        report_checks -path_delay max -group_path_count $paths -fields {fanout cap slew} -digits 1 >> $report
+    }
+    report_design_area >> $report
+
+    set line [format "%-10s %-11s cells %6d  area %8.1f um2  util %5.1f %%  wns %7s ps  tns %10s ps" \
+        $design $stage [cell_count] [std_cell_area] $util $wns $tns]
+    file mkdir $flow_dir/summary
+    set channel [open $flow_dir/summary/$stage.txt w]
+    puts $channel $line
+    close $channel
+    write_summary
+    puts $line
+}
+
+# one line for each stage, in the order of the stages
+proc write_summary {} {
+    global flow_dir
+    set summary [open $flow_dir/summary.txt w]
+    foreach path [lsort [glob -nocomplain $flow_dir/summary/*.txt]] {
+        set channel [open $path r]
+        puts -nonewline $summary [read $channel]
+        close $channel
+    }
+    close $summary
+}

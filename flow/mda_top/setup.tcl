@@ -1,0 +1,68 @@
+set design mda_top
+set flow_dir $::env(FLOW_DIR)
+set netlist $flow_dir/synth/mda_top.v
+set flow_sdc $::env(FLOW_SDC)
+set flow_vt $::env(FLOW_VT)
+set vt_tag [string index [lindex $flow_vt 0] 0]
+
+# the six slices as hardened blocks
+set slice_master mda_slice
+set slice_views $::env(SLICE_VIEWS)
+lappend block_lefs $slice_views/$slice_master.lef
+foreach corner {SS TT FF} {
+    lappend block_libs($corner) $slice_views/${slice_master}_$corner.lib
+}
+
+# cells the layout keeps out: the kit's small xp cells, and flops without a scan twin
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# floorplan
+set strip_height 30.0
+set channel_height 10.0
+set slice_halo 2.0
+set tap_distance 25
+set feed_wires [expr {4 * (269 + 2)}]
+set chain_wires [expr {512 + 8 + 3 + 2}]
+set spine_tracks_per_um 34.0
+set spine_wire_share 0.8
+set spine_min_width 50.0
+set top_utilization 0.25
+set row_stage_height 90.0
+set ingress_width 120.0
+set link_width 80.0
+set registers_width 60.0
+
+# pins
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# power grid
+set m7_strap {width 0.544 pitch 10.8}
+set mesh_strap {width 2.0 pitch 10.0}
+set bump_pitch 40.0
+set bump_pad 16.0
+
+# scan: the synchronizers stay out of the chains
+set scan_max_length 800
+set scan_first 192
+set scan_chains 24
+set scan_exclude {*_sync.*}
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# placement, repaired and reported with scan held off; hold is repaired in both modes
+set place_density 0.55
+set place_effort high
+set setup_margin 10
+set func_sdc [file rootname $flow_sdc]_func.sdc
+set shift_sdc [file rootname $flow_sdc]_shift.sdc
+
+# clock tree and routing
+set timing_corners {SS FF}
+set hold_margin 10
+set route_adjustment 0.25
+set route_iterations 64
+set fillers [lmap name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {string cat ${name}_ASAP7_75t_ $vt_tag}]
+set cell_gds [lmap vt $flow_vt {string cat $kit_dir/gds/asap7sc7p5t_28_ [string index $vt 0] _220121a.gds}]

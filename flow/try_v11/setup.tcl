@@ -1,0 +1,50 @@
+set design mda_slice
+set flow_dir $::env(FLOW_DIR)
+set netlist $flow_dir/synth/mda_slice.v
+set flow_sdc $::env(FLOW_SDC)
+set flow_vt $::env(FLOW_VT)
+set vt_tag [string index [lindex $flow_vt 0] 0]
+
+# cells the layout keeps out: the kit's small xp cells, and flops without a scan twin
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# floorplan
+set utilization 0.63
+set aspect [expr {194.0 / 149.0}]
+set core_margin 0.54
+set tap_distance 25
+set macro_halo 0.54
+set edge_channel 6.0
+set pair_channel 10.0
+set port_block_density 0.75
+set row_min_width 5.0
+
+# power grid and the third of the M6 tracks left to the top
+set m5_pitch 2.7
+set m6_pitch 10.8
+set m6_offset 0.513
+set m6_band 3.6
+set reserved_layer M6
+
+# scan
+set scan_max_length 800
+set scan_exclude {*u_sync*}
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# placement
+set place_density 0.90
+set place_flags {}
+set setup_margin 10
+
+# clock tree and routing
+set timing_corners {SS FF}
+set hold_margin 10
+set route_adjustment 0.10
+set route_iterations 64
+set fillers [lmap name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {string cat ${name}_ASAP7_75t_ $vt_tag}]
+set cell_gds [lmap vt $flow_vt {string cat $kit_dir/gds/asap7sc7p5t_28_ [string index $vt 0] _220121a.gds}]
+set utilization 0.55
+set aspect 1.39

@@ -1,0 +1,137 @@
+CHECKS := $(BUILD)/checks
+CHECK_STAGE ?= 3_place
+SLICE_CHECK_STAGE ?= $(CHECK_STAGE)
+TOP_CHECK_STAGE ?= $(CHECK_STAGE)
+CHECK_THREADS := 4
+LEVEL_NETLISTS := $(CHECKS)/levels
+SLICE_NETLIST := $(LEVEL_NETLISTS)/mda_slice_$(SLICE_CHECK_STAGE).v
+TOP_NETLIST := $(LEVEL_NETLISTS)/mda_top_$(TOP_CHECK_STAGE).v
+
+.PHONY: checks flat-timing scan-shift scan-shift-slice scan-shift-top scan-shift-bad \
+	reset-xcheck reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-bad equiv-slice equiv-top equiv-bad
+
+checks: flat-timing scan-shift reset-xcheck equiv-slice equiv-top scan-shift-bad reset-xcheck-bad equiv-bad
+
+# netlist and parasitics of each level at the stage checked
+
+$(SLICE_NETLIST): $(SLICE)/$(SLICE_CHECK_STAGE).odb scripts/flat_timing.tcl
+	@mkdir -p $(@D)
+	env FLAT_STEP=export TECH_DIR=$(TECH) FLAT_DIR=$(@D) FLAT_THREADS=$(CHECK_THREADS) FLAT_LEVEL=mda_slice \
+		FLAT_STAGE=$(SLICE_CHECK_STAGE) FLAT_DB=$< FLAT_SDC=constraints/mda_slice_func.sdc \
+		$(LAYOUT_RUN) scripts/flat_timing.tcl > $(@:.v=.log) 2>&1 || { tail -20 $(@:.v=.log); exit 1; }
+
+$(TOP_NETLIST): $(TOP)/$(TOP_CHECK_STAGE).odb $(SLICE_VIEWS_DIR)/mda_slice_SS.lib scripts/flat_timing.tcl
+	@mkdir -p $(@D)
+	env FLAT_STEP=export TECH_DIR=$(TECH) FLAT_DIR=$(@D) FLAT_THREADS=$(CHECK_THREADS) FLAT_LEVEL=mda_top \
+		FLAT_STAGE=$(TOP_CHECK_STAGE) FLAT_DB=$< FLAT_SDC=constraints/mda_top_func.sdc \
+		FLAT_BLOCK_LIBS=$(SLICE_VIEWS_DIR)/mda_slice_SS.lib \
+		$(LAYOUT_RUN) scripts/flat_timing.tcl > $(@:.v=.log) 2>&1 || { tail -20 $(@:.v=.log); exit 1; }
+
+# flat timing across the hierarchy
+
+flat-timing: $(SLICE_NETLIST) $(TOP_NETLIST)
+	env TECH_DIR=$(TECH) FLAT_DIR=$(LEVEL_NETLISTS) FLAT_THREADS=$(CHECK_THREADS) \
+		FLAT_TOP_STAGE=$(TOP_CHECK_STAGE) FLAT_BLOCK_STAGE=$(SLICE_CHECK_STAGE) FLAT_SDC=constraints/mda_top_func.sdc \
+		$(LAYOUT_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat_timing.log 2>&1; status=$$?; \
+		grep '^flat timing' $(CHECKS)/flat_timing.log || tail -20 $(CHECKS)/flat_timing.log; exit $$status
+
+# cell models: the kit's describe the regular threshold, and the low-threshold
+# cells behave alike, so a renamed copy stands in for them
+
+KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODELS := $(sort $(wildcard $(KIT_CELLS)/asap7sc7p5t_*.v)) $(KIT_CELLS)/empty.v
+LOW_MODELS := $(addprefix $(CHECKS)/cells/low_,$(notdir $(KIT_MODELS)))
+CELL_MODELS := $(KIT_MODELS) $(LOW_MODELS) rtl/macros/fakeregfile_128x64.v rtl/macros/fakeregfile_64x64.v
+
+$(CHECKS)/cells/low_%.v: $(KIT_CELLS)/%.v
+	@mkdir -p $(@D)
+	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+# scan shift through every chain
+
+SCAN_SHIFT = scripts/scan_shift/scan_shift.py
+SCAN_BENCH = scripts/scan_shift/scan_shift_tb.sv
+scan_shift = env SCAN_SIMULATOR="$(call sim_gates,$(abspath $(2))/files.f,scan_shift_tb)" \
+	python3 $(SCAN_SHIFT) --top $(1) --out $(2) --bench $(SCAN_BENCH)
+
+scan-shift: scan-shift-slice scan-shift-top
+
+scan-shift-slice: $(SLICE_NETLIST) $(LOW_MODELS)
+	$(call scan_shift,mda_slice,$(CHECKS)/scan_slice) --netlist $< --models $(CELL_MODELS)
+
+scan-shift-top: $(SLICE_NETLIST) $(TOP_NETLIST) $(LOW_MODELS)
+	$(call scan_shift,mda_top,$(CHECKS)/scan_top) --netlist $(SLICE_NETLIST) $(TOP_NETLIST) --models $(CELL_MODELS)
+
+# the check must fail on a broken chain, a chain of two clocks, a flop left
+# off the chains and a flop that does not shift
+scan-shift-bad: $(LOW_MODELS)
+	@if $(call scan_shift,scan_case,$(CHECKS)/scan_bad) --netlist tests/cases/scan_shift_bad/scan_case.v \
+		--models $(CELL_MODELS) > $(CHECKS)/scan_bad.log 2>&1; then \
+		cat $(CHECKS)/scan_bad.log; echo "scan-shift-bad: the check passed a bad netlist"; exit 1; fi
+	@cat $(CHECKS)/scan_bad.log
+	@for fault in 'chain 1: broken' 'chain 2: mixes clocks' 'scan flops on no chain' 'chain 3: scan_out is'; do \
+		grep -q "$$fault" $(CHECKS)/scan_bad.log || { echo "scan-shift-bad: '$$fault' not found"; exit 1; }; \
+	done
+	@echo "scan-shift-bad: every fault found"
+
+# four-state reset simulation from an unknown start
+
+RESET_BENCH = scripts/reset_xcheck/reset_xcheck_tb.sv
+RTL_SOURCES = $(shell sed -e 's@//.*@@' $(SLICE_RTL_LIST) $(TOP_RTL_LIST))
+
+# the clock gate cell's own model stands in the RTL run
+define reset_files
+	@mkdir -p $(@D)
+	@{ echo +incdir+$(abspath rtl); echo $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v; \
+		for file in $(RTL_SOURCES); do echo $(abspath .)/$$file; done; echo $(abspath $(RESET_BENCH)); } \
+		| sed $(1) > $@
+endef
+
+reset_run = cd $(1) && $(call $(2),files.f,reset_xcheck_tb) > simulation.log 2>&1; status=$$?; \
+	grep '^reset x check' simulation.log | sed 's/^/$(3): /' || tail -20 simulation.log; \
+	grep -q '^reset x check: .* PASS$$' simulation.log && exit $$status; exit 1
+
+reset-xcheck: reset-xcheck-rtl reset-xcheck-netlist
+
+$(CHECKS)/reset_rtl/files.f: $(SLICE_RTL_LIST) $(TOP_RTL_LIST) FORCE
+	$(call reset_files,-e '')
+
+reset-xcheck-rtl: $(CHECKS)/reset_rtl/files.f
+	@$(call reset_run,$(<D),sim_bench,rtl)
+
+$(CHECKS)/reset_netlist/files.f: $(SLICE_NETLIST) $(TOP_NETLIST) $(LOW_MODELS)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(abspath $(CELL_MODELS) $(SLICE_NETLIST) $(TOP_NETLIST) $(RESET_BENCH)) > $@
+
+reset-xcheck-netlist: $(CHECKS)/reset_netlist/files.f
+	@$(call reset_run,$(<D),sim_gates,netlist $(TOP_CHECK_STAGE))
+
+# the check must fail on a synchronizer that passes no reset assertion
+$(CHECKS)/reset_bad/files.f: $(SLICE_RTL_LIST) $(TOP_RTL_LIST) FORCE
+	$(call reset_files,-e 's@/rtl/common/mda_sync.v$$@/tests/cases/reset_xcheck_bad/mda_sync.v@')
+
+reset-xcheck-bad: $(CHECKS)/reset_bad/files.f
+	@if ( $(call reset_run,$(<D),sim_bench,bad synchronizer) ); then \
+		echo "reset-xcheck-bad: the check passed a bad synchronizer"; exit 1; fi
+	@grep -q '^reset x check: .* FAIL$$' $(<D)/simulation.log || { echo "reset-xcheck-bad: no FAIL line"; exit 1; }
+	@echo "reset-xcheck-bad: failed as it should"
+
+# equivalence of the last netlist with the RTL, the slice a black box at the top
+
+equiv-slice: $(SLICE_NETLIST) $(SLICE)/synth/mda_slice.v
+	env EQUIV_RUN="$(EQUIV_RUN)" tools/equiv/equiv.sh mda_slice $(CHECKS)/equiv_slice $< $(SLICE)/synth/stages \
+		$(TECH) $(SLICE_RTL_LIST) -- core_clk
+
+equiv-top: $(TOP_NETLIST) $(TOP)/synth/mda_top.v
+	env EQUIV_RUN="$(EQUIV_RUN)" EQUIV_BLACKBOXES=mda_slice tools/equiv/equiv.sh mda_top $(CHECKS)/equiv_top $< \
+		$(TOP)/synth/stages $(TECH) $(SLICE_RTL_LIST) $(TOP_RTL_LIST) -- core_clk axi_clk tod_clk
+
+# the check must fail on a netlist with one gate changed
+equiv-bad: $(SLICE_NETLIST) $(SLICE)/synth/mda_slice.v
+	@mkdir -p $(CHECKS)/equiv_bad_input
+	@sed '0,/ XOR2x2_ASAP7_75t_\([RL]\) /s// XNOR2x2_ASAP7_75t_\1 /' $< > $(CHECKS)/equiv_bad_input/mda_slice.v
+	@! cmp -s $< $(CHECKS)/equiv_bad_input/mda_slice.v || { echo "equiv-bad: no gate to change"; exit 1; }
+	@env EQUIV_RUN="$(EQUIV_RUN)" tools/equiv/equiv.sh mda_slice $(CHECKS)/equiv_bad $(CHECKS)/equiv_bad_input/mda_slice.v \
+		$(SLICE)/synth/stages $(TECH) $(SLICE_RTL_LIST) -- core_clk; status=$$?; \
+		if [ $$status -ne 1 ]; then echo "equiv-bad: exit $$status, not a difference found"; exit 1; fi
+	@echo "equiv-bad: failed as it should"
