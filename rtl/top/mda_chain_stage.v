@@ -24,21 +24,39 @@ module mda_chain_stage #(
     // pub_ready is a flop: the next slot is offered to one lane a cycle ahead, and the chain register
     // keeps room for it, so neither ready depends on a valid of the same cycle
     reg  [3:0] offer;
+    reg  [3:0] offer_port;
+    reg  [3:0] waiting;
     wire       ready;
-    wire       ready_next;
+    wire [1:0] held_valid;
 
     wire       offered = |offer;
     wire [3:0] lane_take = offer & pub_valid;
     wire       lane_taken = |lane_take;
     wire       chain_take = chain_in_valid & ready & ~offered;
 
-    assign pub_ready = offer;
+    assign pub_ready = offer_port;
     assign chain_in_ready = ready & ~offered;
 
-    // weighted round-robin for the next slot, among requesters that will still be waiting then
-    wire [3:0]   lane_waiting = pub_valid & ~lane_take;
-    wire         chain_waiting = chain_in_valid & ~chain_take;
-    wire [N-1:0] request = {{CHAIN_SLOTS{chain_waiting}}, lane_waiting};
+    // pub_valid arrives late from the slice, so the arbiter sees it one cycle later. A lane left
+    // waiting at the last edge keeps its valid until it is offered a slot.
+    always @(posedge core_clk) begin
+        if (reset) begin
+            waiting <= 4'd0;
+        end else begin
+            waiting <= pub_valid & ~offer;
+        end
+    end
+
+    // room for one more line after this edge, assuming an offered lane delivers
+    wire main_valid = held_valid[0];
+    wire skid_valid = held_valid[1];
+    wire main_free = ~main_valid | out_ready;
+    wire store_bound = ready & (offered | chain_in_valid);
+    wire room_next = ~((skid_valid | store_bound) & ~main_free);
+
+    // weighted round-robin for the next slot; the chain asks for its slots while its register is valid,
+    // because whether the row above refills it is not known a cycle ahead
+    wire [N-1:0] request = {{CHAIN_SLOTS{chain_in_valid}}, waiting & ~offer};
     wire [N-1:0] grant;
 
     mda_round_robin #(
@@ -47,7 +65,7 @@ module mda_chain_stage #(
         .clk     (core_clk),
         .reset   (reset),
         .request (request),
-        .advance (ready_next & (|request)),
+        .advance (room_next & (|request)),
         .grant   (grant)
     );
 
@@ -57,11 +75,14 @@ module mda_chain_stage #(
     // with nobody waiting, the lane just served is offered again, which keeps a lone busy lane at full rate
     wire [3:0] offer_next = (|request) ? grant[3:0] : lane_take;
 
+    // pub_ready has a copy of its own, so the slice port does not share a net with the wide lane mux
     always @(posedge core_clk) begin
         if (reset) begin
             offer <= 4'd0;
+            offer_port <= 4'd0;
         end else begin
-            offer <= offer_next & {4{ready_next}};
+            offer <= offer_next & {4{room_next}};
+            offer_port <= offer_next & {4{room_next}};
         end
     end
 
@@ -84,8 +105,8 @@ module mda_chain_stage #(
 
     wire [522:0] selected = offered ? lane_selected : chain_in_data;
 
-    wire [1:0] held_valid;
     wire [5:0] held_slice;
+    wire       unused_ready_next;
 
     mda_relay #(
         .WIDTH   (523),
@@ -99,7 +120,7 @@ module mda_chain_stage #(
         .in_valid      (lane_taken | chain_take),
         .in_keep       (1'b1),
         .in_ready      (ready),
-        .in_ready_next (ready_next),
+        .in_ready_next (unused_ready_next),
         .in_data       (selected),
         .out_valid     (out_valid),
         .out_ready     (out_ready),
