@@ -41,7 +41,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=random +seed=1"
+      "+test=forward",
+      "+test=coalesce",
+      "+test=full",
+      "+test=reset",
+      "+test=enable",
+      "+test=idle",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random_stall +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

@@ -74,12 +74,24 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random_stall +seed=2",
+      "+test=invalid",
+      "+test=axi",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_tod",
+      "+test=reset_min",
+      "+test=review",
+      "+test=drain"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/ref/mda_ref_pkg.sv",
   "macros": [
+    "mda_slice",
     "fakeregfile_128x64",
     "fakeregfile_64x64"
   ],
