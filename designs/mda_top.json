@@ -15,6 +15,7 @@
     "rtl/slice/mda_slice.v",
     "rtl/top/mda_relay.v",
     "rtl/top/mda_round_robin.v",
+    "rtl/top/mda_held_summary.v",
     "rtl/top/mda_ingress.v",
     "rtl/top/mda_row.v",
     "rtl/top/mda_chain_stage.v",

@@ -2,7 +2,7 @@ include = "signoff/mda_top.limits.toml"
 design = "designs/mda_top.json"
 
 [files]
-synth = "build/mda_top/1_synth.v"
+synth = "build/mda_top/synth/mda_top.v"
 def = "build/mda_top/final/mda_top.def"
 gds = "build/mda_top/final/mda_top.gds"
 

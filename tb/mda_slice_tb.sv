@@ -546,6 +546,8 @@ module mda_slice_tb;
       case ($urandom_range(0, 5))
         0: core_reset(1 + $urandom_range(0, 4));
         1: begin
+          ready_percent[0] = 100;
+          ready_percent[1] = 100;
           wait_drained(1500);
           set_enable(1'b0);
           wait_cycles(4);

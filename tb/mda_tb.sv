@@ -1162,8 +1162,8 @@ module mda_tb;
     bit [31:0] dropped_after;
     configure(4'hF, 6'h3F);
     wait_time_valid();
-    for (int round = 0; round < 3; round++) begin
-      slice = $urandom_range(0, 5);
+    for (int round = 0; round < 6; round++) begin
+      slice = (round + seed) % 6;
       axi_read(REG_DROP_LINES, dropped_before);
       sent_before = slice_lines[slice];
 
