@@ -16,13 +16,15 @@ The chip provides three clocks at the block's pins:
 * ``core_clk`` at 1.15 GHz (869.55 ps).
 * ``axi_clk`` at half that rate, made by dividing ``core_clk`` outside the block. Its rising edge must follow the
   ``core_clk`` rising edge by 0 to 30 ps, measured at the block's two clock pins, at every corner. The block's
-  constraints model this window as a source latency range on ``axi_clk``, and paths between the two clocks are
-  timed on it. An edge outside the window can break hold into the AXI domain or setup out of it, and the block has
-  no synchronizer on those paths.
+  constraints model this window as added setup uncertainty from ``axi_clk`` to ``core_clk`` and added hold
+  uncertainty from ``core_clk`` to ``axi_clk``, and paths between the two clocks are timed with it. An edge
+  outside the window can break hold into the AXI domain or setup out of it, and the block has no synchronizer on
+  those paths.
 * ``tod_clk`` at 312.5 MHz from the PTP timer, asynchronous to both.
 
 In ``shift`` every clock pin is driven at 200 MHz and ``scan_en`` is held high. In ``func`` ``scan_en`` must be
-held low. Every clock must run while any reset is asserted.
+held low. The scan pins are timed in ``shift`` only, so ``scan_out`` must not be read in ``func``. Every clock must
+run while any reset is asserted.
 
 Resets
 ======

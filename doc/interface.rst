@@ -60,8 +60,8 @@ Ports of mda_slice
 Name                               Dir    Width  Clock       Description
 =================================  =====  =====  ==========  ====================================================
 ``core_clk``                       in     1                  core clock
-``core_rst_n``                     in     1      core_clk    synchronous reset, active low, a registered copy of
-                                                             the top's synchronized core reset
+``core_rst_n``                     in     1      core_clk    synchronous reset, active low, driven by the top two
+                                                             flops after its core reset synchronizer
 ``cfg_enable``                     in     1      core_clk    the slice's ``ENABLE`` bit, driven from the top's
                                                              register file and sampled on ``core_clk``. The
                                                              published tables are held clear while it is low.
@@ -71,7 +71,7 @@ Name                               Dir    Width  Clock       Description
 ``upd0_ready``, ``upd1_ready``     out    1      core_clk    input buffer can take an update, from a flop
 ``upd0_data``, ``upd1_data``       in     269    core_clk    packed update
 ``pub0_valid``, ``pub1_valid``     out    1      core_clk    changed line offered by lane 0 or 1, from a flop
-``pub0_ready``, ``pub1_ready``     in     1      core_clk    top takes the line
+``pub0_ready``, ``pub1_ready``     in     1      core_clk    top takes the line, from a flop at the top
 ``pub0_line``, ``pub1_line``       out    512    core_clk    book line, word k at [64k+63:64k]
 ``pub0_index``, ``pub1_index``     out    8      core_clk    {bank, line}, equal to instrument [7:0]
 ``scan_en``                        in     1      static      scan enable
@@ -139,9 +139,15 @@ further line's tag is one more, modulo 2\ :sup:`32`.
 Slice ports
 -----------
 
-``updN_ready`` and ``pubN_valid`` come from flops. The top holds ``updN_valid`` and ``updN_data`` until the
-transfer, and the slice holds ``pubN_valid``, ``pubN_line`` and ``pubN_index`` until the transfer. Lines of one
-lane leave in the order of the lane's queue.
+``updN_ready`` and ``pubN_valid`` come from flops in the slice, and ``pubN_ready`` comes from a flop in the top's
+chain stage. The top holds ``updN_valid`` and ``updN_data`` until the transfer, and the slice holds
+``pubN_valid``, ``pubN_line`` and ``pubN_index`` until the transfer. Lines of one lane leave in the order of the
+lane's queue.
+
+The top offers a publish slot one cycle ahead by raising ``pubN_ready``, so ``pubN_ready`` never depends on
+``pubN_valid`` in the same cycle and may be high while ``pubN_valid`` is low. A line that appears on ``pubN_valid``
+after edge t, while its lane holds no offer, is taken at edge t + 3 at the earliest. A lane that has just
+delivered a line keeps the offer for the next cycle when no other lane waits.
 
 The slice's ``core_rst_n`` is synchronous. From the first edge at which it is sampled low, ``updN_ready`` and
 ``pubN_valid`` are low and ``cfg_idle`` is high, and they stay so until the first edge at which it is sampled
@@ -162,14 +168,45 @@ The write address and write data channels are accepted together, and one write a
   until ``s_axi_rready`` is sampled high.
 * The master must keep a valid high until its ready is sampled high, as AXI requires.
 
-A value written to ``BASE`` or ``ENABLE`` acts in the core domain, at the ingress, the slices and the link
-arbiter, no later than the fourth ``core_clk`` edge after the ``axi_clk`` edge that wrote it. The ``core_clk``
-edge that coincides with the writing edge still sees the old value. Each user of the value may switch at a
-different edge within that window, so the testbench must accept either value there.
+Values cross between ``axi_clk`` and ``core_clk`` through registers next to their users, so a change is seen a
+fixed number of core edges after it is made. In the tables below, edges are ``core_clk`` edges, and an
+``axi_clk`` edge coincides with the ``core_clk`` edge at which it is timed.
 
-A counter read counts every event at a ``core_clk`` edge four or more core cycles before the read's completing
-edge and no event at or after that edge. An event in between may or may not be counted. ``STATUS`` follows the
-same window.
+A write takes effect in the register file at edge W, the edge at which the write completes. Its value acts in the
+core domain as follows. Every user has the new value from edge W + 3, so the testbench must accept either value
+for the events at edges W + 1 and W + 2 that the table leaves open.
+
+=======================================  ==================================================================
+Value and user                           Old value up to, new value from
+=======================================  ==================================================================
+slice enable, ingress drop decision      update accepted at W + 1, at W + 2
+feed enable, ``feedN_ready``             ready changes after edge W + 2, so a transfer at W + 2 follows the
+                                         old value and one at W + 3 the new
+slice enable, ``cfg_enable``             changes after edge W + 1, and the slice's own copy after W + 2
+slice enable, link arbiter               line leaving the last chain register at W + 1, at W + 2
+slice enable, drain monitor              drained bit computed at edge W + 1, at W + 2
+base, header address                     line loaded into the output register at W + 2, at W + 3
+=======================================  ==================================================================
+
+A read returns values that the core domain held a few edges before it. Let C be the edge at which the read address
+is accepted, at which ``s_axi_rdata`` is loaded. A read returns:
+
+=============================  ===============================================================================
+Register                       Contents
+=============================  ===============================================================================
+``DROP_INVALID``,              every update dropped by a feed transfer at edge C − 4 or earlier, none from
+``DROP_DISABLED``              C − 3 on
+``DROP_LINES``                 every line dropped at edge C − 4 or earlier, none from C − 3 on
+``LINK_SEQ``                   every line loaded into the output register at edge C − 3 or earlier, none from
+                               C − 2 on
+``STATUS``                     the drained bits and the time valid bit as set at edge C − 3, with each drained
+                               bit cleared while the slice's enable in ``ENABLE`` is set
+=============================  ===============================================================================
+
+These figures hold where the ``axi_clk`` edge meets the hold check against the coinciding ``core_clk`` edge, as
+the constraints require. In a zero-delay simulation in which ``axi_clk`` rises after ``core_clk``, a copy on
+``axi_clk`` takes the value after the coinciding ``core_clk`` edge instead, so each edge in the read table moves one
+edge later (C − 3, C − 2 and C − 2). The write table is the same in both.
 
 Where requests meet
 ===================
@@ -206,9 +243,9 @@ A base change in mid-traffic by the            Disable the slice, wait for its d
 procedure                                      the slice. Every line of the slice sent before the disable carries
                                                the old base, and every line sent after the enable the new one.
                                                Lines and updates of the slice in between are dropped and counted.
-A base written while its slice is enabled      Each line takes the base that stands at the core edge at which it is
-                                               loaded into the output register, so lines near the write may carry
-                                               either base. Software must not do this.
+A base written while its slice is enabled      Each line takes the base in force at the edge at which it is loaded
+                                               into the output register, by the table under AXI4-Lite, so lines
+                                               near the write carry either base. Software must not do this.
 An update for a disabled slice                 Dropped at the ingress and counted in ``DROP_DISABLED``. An update
                                                that passed the ingress before the disable is merged.
 A line of a disabled slice                     Dropped by the link arbiter at the edge at which it leaves the last
@@ -237,7 +274,8 @@ exactly two edges and the reset ports change between clock edges, a reset acts a
 * The domain's ready outputs fall after the third edge of the domain's clock after the port falls, and the logic
   behind them is reset from the fourth edge. A transfer may complete at the first three edges, and the reset then
   discards what it carried. No transfer into the block completes from the fourth edge until the ready rises
-  after the release.
+  after the release. The slices are reset from the fifth ``core_clk`` edge, because their ``core_rst_n`` is one
+  flop later than the top's core logic, and they leave reset one edge after it.
 * The domain's valid outputs (``req_valid``, ``s_axi_bvalid`` and ``s_axi_rvalid``) fall after the fourth edge,
   when their registers are reset. A line or response taken at that edge is delivered complete.
 * After the port rises, the ready outputs stay low until the third edge. An access offered at the first edge after
@@ -265,8 +303,10 @@ Time of day
 
 The core-domain time valid bit (``STATUS[8]``) is cleared by a reset of either the core or the time-of-day
 domain. It is set by the first word that crosses after the last of them ends. With the feed enabled and every
-clock running, ``feedN_ready`` rises no later than 3 ``tod_clk`` periods plus 6 ``core_clk`` periods after the
-last reset port rises, and one period of each later where a synchronizer resolves late.
+clock running, ``feedN_ready`` rises no later than 3 ``tod_clk`` periods plus 3 ``core_clk`` periods after the
+last reset port rises, and one period of each later where a synchronizer resolves late. The write side writes its
+first word on the third ``tod_clk`` edge after the release, the pointer takes two ``core_clk`` edges to cross,
+and ``feedN_ready`` rises at the edge that reads the word.
 
 Stamp lag rule. The receive timestamp of an update accepted at ``core_clk`` edge t (packed update bits [268:205],
 published in word 6) equals a value that ``tod_time`` held at a ``tod_clk`` rising edge in the interval from
@@ -279,8 +319,8 @@ Latency and throughput
 Latency measurement rule. The latency of an update is the number of ``core_clk`` cycles from its accept edge
 (``feedN_valid`` and ``feedN_ready`` sampled high) to the first edge at which ``req_valid`` is sampled high with
 its line. It is measured for an update whose line is a change, on an enabled slice, with ``req_ready`` high and no
-other traffic in the block. Without contention the latency is 14 cycles on every lane. It must not exceed the
-bound given in the specification's Targets.
+other traffic in the block. Without contention the latency is 16 cycles on every lane, equal to the bound given in
+the specification's Targets, which it must not exceed.
 
 Throughput measurement rule. The throughput of a workload run is 1,000 times the number of feed transfers,
 summed over the four feeds, divided by the number of ``core_clk`` cycles from the first feed transfer to the last.

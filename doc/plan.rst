@@ -13,13 +13,15 @@ memory where the trading host polls it. The block runs at 1.15 GHz in ASAP7 with
 The block is built at two levels. The partition ``mda_slice`` holds the book lines of 256 instruments and is
 placed six times. The top ``mda_top`` holds everything else.
 
-=============  ============================  ==========================  ==========================================
-Level          Instances                     Standard cells (estimate)   SRAM macros
-=============  ============================  ==========================  ==========================================
-``mda_slice``  ``u_slice0`` to ``u_slice5``  48,000 each                 16 ``fakeregfile_128x64`` and
-                                                                         16 ``fakeregfile_64x64`` each
-``mda_top``    one                           30,000 of its own           none
-=============  ============================  ==========================  ==========================================
+=============  ============================  ==========================================
+Level          Instances                     SRAM macros
+=============  ============================  ==========================================
+``mda_slice``  ``u_slice0`` to ``u_slice5``  16 ``fakeregfile_128x64`` and
+                                             16 ``fakeregfile_64x64`` each
+``mda_top``    one                           none
+=============  ============================  ==========================================
+
+The cell counts of both levels are given under Sizes and margins.
 
 An update enters on one of the four 256-bit feed ports. The ingress registers it, stamps it with the core-domain
 time of day and decodes its slice and lane. The four feed buses run south along the central spine through one
@@ -160,7 +162,8 @@ Slice
 A slice holds two banks of 128 book lines. Each bank has its own merge lane (``MDA_LANES`` = 2), its own eight
 ``fakeregfile_128x64`` book SRAMs, a staging queue in eight ``fakeregfile_64x64`` SRAMs, and three tables in
 flops: the line-valid table, the published table and the queue table. Lane 0 serves bank 0 and update port 0,
-and publishes on publish port 0. Lane 1 serves bank 1 on ports 1.
+and publishes on publish port 0. Lane 1 serves bank 1 on ports 1. The slice registers ``cfg_enable`` once more
+before its lanes use it.
 
 Input buffer
 ------------
@@ -249,8 +252,9 @@ One lane
 
 With ``MDA_LANES`` = 1 a single lane serves both banks. It takes the two update ports by round-robin, keeps one
 staging queue whose queue table covers all 256 lines, and publishes on port 0. Port 1 of the publish side keeps
-``pub1_valid`` low. The port set does not change. This configuration removes about a third of the block's cells
-and halves the slice's merge rate.
+``pub1_valid`` low. The port set does not change. This configuration cuts the slice to about half of its cells and
+halves its merge rate. The slice already synthesizes well below the requirements' estimate (see Sizes and margins),
+and one lane would take it further from it, so the block is built with two lanes.
 
 Top
 ===
@@ -282,16 +286,26 @@ round-robin can serve a later update of one feed ahead of an earlier update of a
 Lane port registers
 -------------------
 
-Each of the twelve lanes has one port register at its row's stage, which drives the slice's ``updN_valid`` and
-``updN_data``. The register holds its update while the slice's ready is low.
+Each of the twelve lanes has a port register of one entry at its row's stage, which drives the slice's
+``updN_valid`` and ``updN_data``. The register loads when it is empty or when the slice's ready is high, and holds
+its update while the slice's ready is low. It needs no second entry, because ``updN_ready`` comes from a flop in the
+slice's input buffer.
 
 Publish chain and weighted round-robin
 --------------------------------------
 
-The publish chain runs from north to south. Each row has a chain register, into which a weighted round-robin
-merges the row's four publish ports and the chain register of the row above. The chain input carries weight 4 for
-each row above, so under full load every one of the twelve lanes receives one twelfth of the request channel. A
-chain entry carries the line, its 8-bit index and the 3-bit slice number.
+The publish chain runs from north to south. Each row has a two-entry chain register, into which a weighted
+round-robin merges the row's four publish ports and the chain register of the row above. The chain input carries
+weight 4 for each row above and asks for all its slots while the register above holds a line, so under full load
+every one of the twelve lanes receives one twelfth of the request channel. A chain entry carries the line, its
+8-bit index and the 3-bit slice number.
+
+``pubN_ready`` comes from a flop. The round-robin grants the next slot one cycle ahead and offers it to one lane
+by raising that lane's ready, and the chain register keeps room for the line. The slice's ``pubN_valid`` arrives
+late in the cycle, so it does not enter the round-robin directly. A request flop for each lane records a valid
+line that was not offered a slot, and the round-robin works from these flops, from the offers and from the chain
+register above. When no lane is waiting, the lane just served is offered the next slot again, which keeps a
+single busy lane at one line per cycle. The offer may therefore be high while the lane has no line.
 
 Link arbiter
 ------------
@@ -300,7 +314,8 @@ The link arbiter at the south end takes the lines of the row 2 chain register. I
 and counts it in ``DROP_LINES``, so no line is sent to a base that software has not programmed. Any other line is
 loaded into a two-entry output register with its header. The tag is the link sequence counter's value at the load
 edge, and the counter then increments, so tags start at zero after a core reset and are consecutive on the
-request channel.
+request channel. The header address is added from the arbiter's own copy of the six bases, so the add does not
+reach back to the register file.
 
 Register file
 -------------
@@ -308,12 +323,26 @@ Register file
 The AXI4-Lite register file runs on ``axi_clk`` and holds the six slice base registers and the enables of each
 feed and slice. A core reset leaves it unchanged, and an AXI reset clears every base and enable. The link sequence
 counter and the three drop counters run on ``core_clk`` beside the logic they count and are cleared by the core
-reset. The register file reads them, and the core logic reads the bases and enables, over timed synchronous paths,
-since ``axi_clk`` is ``core_clk`` divided by two. Because the register file sits in the north-east corner and
-the users of these values are spread over the die, each value is registered again in the capturing domain near
-its user. The extra cycles are harmless, since a base changes only while its slice is drained. A slice's copy
-of its enable must never rise before the link arbiter's, for the reason given under Protocol models. The register
-map is given in the interface specification.
+reset. The register file sits in the north-east corner and the users of these values are spread over the die, so
+every value is registered again next to its reader, over a timed synchronous path, and no path crosses the die in
+one cycle.
+
+======================================  ============================================  ============
+Value                                   Copy next to its reader                       Clock
+======================================  ============================================  ============
+feed and slice enables                  each feed's ingress                           ``core_clk``
+slice enables                           each row stage, which drives ``cfg_enable``   ``core_clk``
+slice enables                           the link arbiter and the drain monitor        ``core_clk``
+bases                                   the link arbiter                              ``axi_clk``
+counters, drained bits, time valid bit  the register file's read side                 ``axi_clk``
+======================================  ============================================  ============
+
+The link arbiter's copy of the bases runs on ``axi_clk``, so its 192 flops stand on the AXI domain's scan chain.
+The copies delay each change by a few core edges, which the interface specification gives exactly. The delay is
+harmless for a base, which changes only while its slice is drained. A slice's copy of its enable must never rise
+before the link arbiter's, for the reason given under Protocol models. The slice registers its ``cfg_enable``
+once more, so its copy follows the arbiter's by one edge. The register map is given in the interface
+specification.
 
 Time of day
 -----------
@@ -340,31 +369,37 @@ Drain monitor
 The drain monitor keeps one drained bit per slice for the ``STATUS`` register. The bit of slice s is set when the
 slice is disabled and no update or line of slice s has been held anywhere between the feed port registers and the
 request channel for four consecutive core cycles. The places watched are the feed port registers, the relays, the
-lane port registers, the slice itself (``cfg_idle``), the chain registers and the output register. The four-cycle
-window covers the one-cycle lag of ``cfg_idle`` and of the other registered busy flags, during which an update
-moving between two watched places may be seen in neither.
+lane port registers, the slice itself (``cfg_idle``), the chain registers and the output register. Each unit
+registers its own held flags for each slice where its entries are, and the monitor registers their OR once more,
+so it joins only flops. The four-cycle window covers the lag of ``cfg_idle`` and of these registered flags, during
+which an update moving between two watched places may be seen in neither.
 
 Latency and throughput
 ======================
 
-The latency counts the registers from the feed port register to the request channel's output register, for an
-update that meets no other traffic and whose line is a change. The count is the same for every row, because the
+The latency of an update that meets no other traffic and whose line is a change is set by the registers on its
+data path, from the feed port register to the request channel's output register, and by two cycles at the lane's
+row in which the line waits for its slot in the publish chain. The count is the same for every row, because the
 relays that a later row adds are taken away from the publish chain.
 
-================================================================  ==========
-Section                                                           Registers
-================================================================  ==========
-feed port register                                                1
-feed relays of rows 0 to the lane's row r                         1 + r
-lane port register                                                1
-slice input buffer, L0, L1, L2, L3, queue read, publish output    7
-chain registers of rows r to 2                                    3 − r
-output register                                                   1
-total                                                             14
-================================================================  ==========
+================================================================  ==========  ======
+Section                                                           Registers   Cycles
+================================================================  ==========  ======
+feed port register                                                1           1
+feed relays of rows 0 to the lane's row r                         1 + r       1 + r
+lane port register                                                1           1
+slice input buffer, L0, L1, L2, L3, queue read, publish output    7           7
+request flop of the lane at its row's chain stage                 0           1
+slot offered on ``pubN_ready`` one cycle ahead                    0           1
+chain registers of rows r to 2                                    3 − r       3 − r
+output register                                                   1           1
+total                                                             14          16
+================================================================  ==========  ======
 
-Fourteen registers leave two cycles against the bound of 16. The queue write at L3 and the queue read are separate
-edges because the queue has no bypass. The measurement rule is given in the interface specification.
+The uncontended latency is therefore 16 cycles, equal to the bound, with no margin left. The queue write at L3 and
+the queue read are separate edges because the queue has no bypass. The two cycles at the chain stage are the price
+of a ``pubN_ready`` that does not depend on ``pubN_valid`` in the same cycle (see Publish chain and weighted
+round-robin). The measurement rule is given in the interface specification.
 
 Each lane merges one update per cycle, so the slices can take twelve updates per cycle. The four feeds deliver up
 to four updates per cycle when their heads target different lanes. The request channel carries one line per
@@ -386,10 +421,16 @@ Clock                   Period       Source
 ``tod_clk``             3200 ps      port, the NIC's PTP timer, asynchronous to both others
 ======================  ===========  ================================================================
 
+The core period is 869.55 ps rather than the rounded 869.6 ps, because ``axi_clk`` is declared as a clock
+generated from ``core_clk`` divided by two and must stay within its 1739.1 ps.
+
 ``axi_clk`` is a port so that the AXI4-Lite master outside and the register file inside see one clock at the
-boundary. Its rising edge follows the ``core_clk`` rising edge by 0 to 30 ps at the boundary, which every mode's
-constraints model as a source latency range on ``axi_clk``, declared as a clock generated from ``core_clk``
-divided by two. Paths between ``core_clk`` and ``axi_clk`` are timed as single-cycle paths of ``core_clk``. Paths
+boundary. Its rising edge follows the ``core_clk`` rising edge by 0 to 30 ps at the boundary. Every mode's
+constraints model this window as inter-clock uncertainty: 30 ps is added to the setup uncertainty from ``axi_clk``
+to ``core_clk`` (56 ps) and to the hold uncertainty from ``core_clk`` to ``axi_clk`` (38 ps), the two checks
+that the window can make worse. A source latency range on ``axi_clk`` would say the same, but sign-off refuses
+source latency on a generated clock. Paths between ``core_clk`` and ``axi_clk`` are timed as single-cycle paths
+of ``core_clk``. Paths
 between ``tod_clk`` and the other clocks cross only through the time FIFO's Gray pointers and data words and the
 reset synchronizers.
 
@@ -411,12 +452,13 @@ Domain              Resets used
 
 The ready flops of a domain fall on the edge after its synchronized reset asserts, and the domain's logic is
 reset from a registered copy of the synchronized reset, one edge later. The ready outputs are therefore low before
-the logic behind them is reset, and no port accepts a transfer while that logic is in reset. Each slice receives
-the synchronized core reset on its ``core_rst_n`` port through at least one register, placed near the slice to
-keep the path across the die short, so the slice's reset is synchronous and follows the top's by a fixed number of
-cycles. Delay in that path shifts assertion and release alike and needs no longer reset pulse. The synchronized
-reset asserts on the second edge after the port falls, or on the third when the first synchronizer flop resolves
-late, and releases in the same way after the port rises.
+the logic behind them is reset, and no port accepts a transfer while that logic is in reset. In the core domain
+the north strip, each row stage and the link arbiter keep their own copy of that register. Each row stage
+registers its copy once more for each of its two slices, so a slice's ``core_rst_n`` is two flops after the
+synchronizer and the slice resets one edge after the top's core logic. The slice's reset is therefore synchronous,
+and the register beside the slice keeps the path across the die short. The delay shifts assertion and release
+alike and needs no longer reset pulse. The synchronized reset asserts on the second edge after the port falls, or
+on the third when the first synchronizer flop resolves late, and releases in the same way after the port rises.
 
 Reset of one domain
 -------------------
@@ -452,41 +494,54 @@ Minimum reset lengths
 
 A reset must be held long enough for every clock, pipeline and handshake that it clears. Within each domain one
 edge of the synchronized reset clears every control flop, because all resets are synchronous and the tables are
-flops, so the bound comes from the synchronizers and from the time FIFO, which two resets in two domains clear
-together.
+flops. The registered copies of the core reset in the rows, the link arbiter and the slices delay assertion and
+release alike, so they need no longer pulse. The bound comes from the synchronizers and from the time FIFO, which
+two resets in two domains clear together.
 
 The time FIFO is cleared safely only if, in each domain, the FIFO side is still held in reset when the other
-side's reset pointer has crossed through its two-flop pointer synchronizer. Otherwise the side that leaves reset
+side's cleared pointer has crossed through its two-flop pointer synchronizer. Otherwise the side that leaves reset
 first compares its own pointer with a stale copy of the other, sees a word that was never written and sets the
 time valid bit with a stale time. For a reset pulse of length P, with periods Tc (``core_clk``) and Tt
-(``tod_clk``):
+(``tod_clk``), and a first synchronizer flop that captures cleanly:
 
-* The write pointer is cleared no later than 3 Tt after the port falls (first clean capture within Tt, two
-  synchronizer flops, one reset edge). Its cleared value reaches the read side's comparison within 2 Tc more.
-* The read side is held in reset until at least P + Tc after the port falls (the release is captured on the first
-  edge after the rise at the earliest, and the reset is still applied one edge later).
-* The condition P + Tc ≥ 3 Tt + 2 Tc gives P ≥ 3 Tt + Tc = 10.47 ns.
-* The converse condition for the read pointer is P ≥ 4 Tc + Tt = 6.68 ns, counting the extra register of the core
-  logic's reset, and the first condition covers it.
+* The write side clears its pointer on the third ``tod_clk`` edge after the port falls, no later than 3 Tt. The
+  cleared pointer reaches the read side's comparison two core edges later, no later than 3 Tt + 2 Tc.
+* Under the core reset the read side is reset from the core logic's registered copy, so it is still reset at the
+  third core edge after the port rises, at least P + 2 Tc after the port falls. Under the time-of-day reset it is
+  reset from the synchronizer's output and is still reset at the second core edge, at least P + Tc.
+* The read side clears its pointer on the fourth core edge after the port falls under the core reset (4 Tc) and
+  on the third under the time-of-day reset (3 Tc). The cleared pointer reaches the write side two ``tod_clk``
+  edges later, and the write side is still reset at least P + Tt after the port falls.
 
-Both the core reset and the time-of-day reset clear both sides, so the same bound applies to each. In every case
-the read side leaves reset at least 2.9 ns before the write side (within 4 Tc of the last release against at
-least 2 Tt), so the FIFO starts empty and the first word read is a fresh one.
+=======================================================  ====================  ======================
+Condition                                                Core reset            Time-of-day reset
+=======================================================  ====================  ======================
+cleared write pointer seen before the read side leaves   P ≥ 3 Tt (9.60 ns)    P ≥ 3 Tt + Tc
+reset                                                                          (10.47 ns)
+cleared read pointer seen before the write side leaves   P ≥ 4 Tc + Tt         P ≥ 3 Tc + Tt
+reset                                                    (6.68 ns)             (5.81 ns)
+=======================================================  ====================  ======================
+
+A first synchronizer flop that resolves late adds one period of its clock to a step. On the write side this raises
+the first condition by Tt, to 12.80 ns for the core reset and 13.67 ns for the time-of-day reset, which is the
+bound used below. A late step on the read side only holds that side in reset longer. In every case the read side
+leaves reset at least 2.9 ns before the write side (within 4 Tc of the last release against at least 2 Tt), so
+the FIFO starts empty and the first word read is a fresh one.
 
 ================  ===========================  ========================  ============================================
 Reset port        Derived bound                Specified minimum         Margin and reason
 ================  ===========================  ========================  ============================================
-``core_rst_n``    10.47 ns, 13 core cycles     16 ``core_clk`` cycles    2.6 ns, which also covers the delay from
-                                               (13.9 ns)                 the port to each synchronizer
-``axi_rst_n``     2 ``axi_clk`` cycles         8 ``axi_clk`` cycles      one reset generator with a 13.9 ns pulse
-                  (one clean capture)          (13.9 ns)                 serves both the core and AXI domains
-``tod_rst_n``     10.47 ns, 4 ``tod_clk``      8 ``tod_clk`` cycles      twice the bound, because a FIFO started
-                  cycles                       (25.6 ns)                 from stale pointers fails silently
+``core_rst_n``    12.80 ns, 15 core cycles     16 ``core_clk`` cycles    1.1 ns, which also covers the delay from
+                                               (13.91 ns)                the port to each synchronizer
+``axi_rst_n``     2 ``axi_clk`` cycles         8 ``axi_clk`` cycles      one reset generator with a 13.91 ns pulse
+                  (one clean capture)          (13.91 ns)                serves both the core and AXI domains
+``tod_rst_n``     13.67 ns, 5 ``tod_clk``      8 ``tod_clk`` cycles      11.9 ns, because a FIFO started from stale
+                  cycles                       (25.6 ns)                 pointers fails silently
 ================  ===========================  ========================  ============================================
 
 Each minimum assumes that every clock of the domains involved runs during the reset. The AXI reset clears only its
-own domain, and the core logic reads the cleared enables over the synchronous path at the next core edge, so it
-needs no more than one clean capture by its synchronizer.
+own domain, and the core logic reads the cleared enables over the synchronous path, so it needs no more than one
+clean capture by its synchronizer.
 
 Modes
 -----
@@ -500,21 +555,28 @@ Scan
 ----
 
 The block has full scan. Chains hold at most 800 flops and never mix clock domains. The chain counts are fixed in
-the shared header and sized from the flop estimate.
+the shared header. They were sized from the plan's flop estimate, and the synthesized flops fit them with room to
+spare. Every flop of the slice and every flop of the top except its 22 synchronizer flops is on a chain. The chain
+lengths below are those that the placement stage of the current run stitched.
 
-==========  ====================  ====================  ==========================  ======================
-Level       Flops (estimate)      Chains                Average flops per chain     Scan port bits
-==========  ====================  ====================  ==========================  ======================
-slice       20,000                32                    625                         ``scan_in[31:0]``
-top         17,000                24                    708                         ``scan_in[215:192]``
-==========  ====================  ====================  ==========================  ======================
+==========  ======  ==========================================  ======================
+Level       Chains  Flops per chain                             Scan port bits
+==========  ======  ==========================================  ======================
+slice       32      293 or 294                                  ``scan_in[31:0]``
+top         24      566 (``axi_clk``), 766 or 767 on each of    ``scan_in[215:192]``
+                    22 (``core_clk``), 326 (``tod_clk``)
+==========  ======  ==========================================  ======================
 
 The top's ``scan_in`` and ``scan_out`` buses are 216 bits wide. Bits [32s+31:32s] connect to the chains of slice
-s, and bits [215:192] to the top's own chains. The top's chains are shared among its three clock domains by flop
-count, in the order ``axi_clk``, ``core_clk`` and ``tod_clk``, so the ``tod_clk`` chain uses bit 215. The AXI
-and time-of-day domains need one chain each, which leaves 22 chains, or 17,600 flops, for the core domain. The
-synthesized flop counts are checked against these figures at the trial synthesis. The RTL declares the scan ports
-and ties ``scan_out`` low, and the flow stitches the chains.
+s, and bits [215:192] to the top's own chains. The top's chains are shared among its three clock domains in the
+order ``axi_clk``, ``core_clk`` and ``tod_clk``: one chain on ``scan_in[192]`` for the ``axi_clk`` flops, 22
+for the ``core_clk`` flops, and one on ``scan_in[215]`` for the ``tod_clk`` flops. The RTL declares the scan
+ports and ties ``scan_out`` low, and the flow stitches the chains.
+
+The scan ports are timed in ``shift`` only. In ``func`` ``scan_en`` is low, so a scan output only repeats the last
+flop of its chain, which no functional receiver reads, and a scan input reaches only scan data pins that the scan
+mux does not select. Both have false paths in ``func``, since a chain pin on the west edge and a slice scan pin
+across the spine are too far apart for a functional budget.
 
 Clock gates are ``ICGx*`` cells behind the wrapper ``mda_clock_gate``, with the test enable on ``scan_en``, so
 every gated flop shifts. The SRAMs are behind ``mda_book_ram`` and ``mda_queue_ram`` and the synchronizers behind
@@ -580,53 +642,69 @@ margins).
 Sizes and margins
 =================
 
-All figures in this section are estimates from the plan. The trial synthesis gives the real cell area, the slice
-and die outline are derived again from it, and the flow's floorplan reports the derivation. The first synthesis of
-the slice gave far fewer cells than the estimate, so the derived outlines are smaller than the figures below, and
-the run records give the current ones.
+The plan sized the block from the requirements' estimates. The outline is derived again from the synthesized
+netlist by the floorplan script, which prints its derivation, and the figures in this section that are not marked
+as estimates come from the current run of the flow, at the stage named.
+
+===============================  ==========================  ==============================================
+Item                             Estimate                    Current run
+===============================  ==========================  ==============================================
+slice cells                      48,000                      27,903 after synthesis
+slice flops                      20,000                      9,396 after synthesis
+top cells of its own             30,000                      53,285 after synthesis, of which 16,906
+                                                             inverters
+top flops                        17,000                      17,787 after synthesis
+===============================  ==========================  ==============================================
+
+The slice has far fewer cells and flops than estimated, so its outline and the die are smaller than the plan's
+first outline (149 x 194 um for the slice and 358 x 662 um for the die).
 
 Slice outline
 -------------
 
-The slice's starting utilization counts standard cells, taps and macros over the core area.
+The slice's starting utilization counts standard cells, taps and macros over the core area. The floorplan stage
+counts every flop as its scan twin and keeps the plan's aspect ratio of 194 to 149.
 
 ==============================================================  ======================
 Item                                                            Area
 ==============================================================  ======================
 16 ``fakeregfile_128x64`` (8.36 x 33.6 um)                      4,494 um2
 16 ``fakeregfile_64x64`` (8.36 x 28.0 um)                       3,745 um2
-20,000 scan flops at about 0.36 um2                             7,290 um2
-28,000 other cells and the taps, at about 0.1 um2               2,680 um2
-total                                                           18,210 um2
-slice at 63%                                                    28,900 um2
+standard cells after synthesis, with scan flops                 4,970 um2
+taps                                                            127 um2
+total                                                           13,336 um2
+core at 63%                                                     127.5 x 166.0 um
+slice with its 0.54 um core margin                              128.63 x 167.13 um
 ==============================================================  ======================
 
-The slice's shape follows from the die's: with a die of 2w + 60 um by 3h + 80 um at a ratio near 1.8 and an area
-wh of 28,900 um2, the slice is about 149 x 194 um. Each lane's two SRAM rows are 61.6 um tall and 67 um wide
-without their channels, which leaves about 82 um of the width for the pair channels and 35 um of each half's
-height for the lane logic.
+The floorplan stage reports 62.6% utilization for this core. Each lane's two SRAM rows are 61.6 um tall. Their
+eight columns, in four back-to-back pairs with 10 um channels between the pairs, take about 97 um of the core's
+width from the side away from the spine. That leaves about 24 um along the spine edge for the port logic and about
+21 um of each half's height for the lane logic.
 
 Spine and die
 -------------
 
 About 1,084 wires of the four feed buses (4 x (269 + 2)) and 525 of the publish chain (512 + 8 + 3 + 2) pass each
-row boundary from north to south. M3, M5 and M7 give about 34 usable tracks per um after straps and routing margin,
-so the spine needs at least 48 um, and it is at least 50 um wide. At 60 um the buses use 80% of its tracks, which
-leaves room for the row stages' local wiring.
+row boundary from north to south. M3, M5 and M7 give about 34 usable tracks per um after straps and routing margin.
+The floorplan gives the buses 60% of the spine's tracks, which leaves the rest for the row stages' local wiring,
+so the spine is (1,084 + 525) / (34 x 0.60) = 78.9 um wide. The top's cells after synthesis cover 8,320 um2 and
+would need only 21.1 um at 25% utilization, so the spine is set by its tracks and not by its cells, and it is
+above the 50 um minimum.
 
 =====================================  ==========================================
 Item                                   Size
 =====================================  ==========================================
-slice                                  149 x 194 um
-spine                                  60 um wide
-north and south strips                 30 um tall
+slice                                  128.63 x 167.13 um
+spine                                  78.89 um wide
+north and south strips                 40 um tall
 channel between stacked slices         10 um
-die                                    358 x 662 um (2 x 149 + 60 by 3 x 194 + 2 x 10 + 2 x 30),
-                                       1.85 times as tall as wide
+die                                    336.15 x 601.56 um (2 x 128.63 + 78.89 by
+                                       3 x 167.13 + 2 x 10 + 2 x 40, rounded up
+                                       to whole rows), 1.79 times as tall as wide
 =====================================  ==========================================
 
-The top's 30,000 cells need about 7,500 um2, against about 57,600 um2 in the spine and strips. The top's
-utilization is therefore low, because its area is set by tracks and not by cells.
+After placement the top's own cells cover 11,665 um2 of the 73,200 um2 of the die outside the slices.
 
 Slice pin edge
 --------------
@@ -640,12 +718,12 @@ Slice port budget
 
 Both sides of every slice port are registered. The slice's constraints set its inputs to arrive 350 ps after
 ``core_clk`` and its outputs to be due 350 ps before the next edge. The 350 ps on the top's side hold the
-clock-to-output of the top register (about 80 ps at SS), up to 60 um of buffered wire across the spine, the
+clock-to-output of the top register (about 80 ps at SS), a buffered wire as long as the spine is wide, the
 enable tree of a lane port register under a registered ready, and the skew between the two levels' port
 registers. The slice keeps 869.55 − 350 − 26 = 493.55 ps for its own side, which holds a buffer and the port
 register's setup or clock-to-output. The same budget applies to ``core_rst_n`` and ``cfg_enable``. In ``shift``
 the scan inputs arrive 2.0 ns after the clock and the scan outputs are due 2.0 ns before the next edge, 40% of the
-period on each side.
+period on each side, and in ``func`` the scan ports are not timed.
 
 Top port budgets
 ----------------
@@ -660,11 +738,11 @@ Ports                                    Clock       Budget
 ``req_ready``                            core_clk    350 ps input delay, like the request channel
 ``s_axi_*``                              axi_clk     870 ps input and output delay (locked)
 ``tod_time``                             tod_clk     1.3 ns input delay (locked)
-``scan_in``, ``scan_out``                each chain  2.0 ns input and output delay in ``shift``
-                                         clock
+``scan_in``, ``scan_out``                each chain  2.0 ns input and output delay in ``shift``, false
+                                         clock       paths in ``func`` (see Scan)
 ``scan_en``                              none        held constant in each mode
-``core_rst_n``, ``axi_rst_n``,           none        asynchronous, at most 500 ps from the port to each
-``tod_rst_n``                                        synchronizer's first flop
+``core_rst_n``, ``axi_rst_n``,           none        asynchronous, at most one ``core_clk`` period from the
+``tod_rst_n``                                        port to each synchronizer's first flop
 =======================================  ==========  ======================================================
 
 Port registers meet the clock within 5% of the period of its mean arrival, which is 43 ps on ``core_clk``. The
@@ -687,11 +765,16 @@ because the drops of the two levels add. The slice is fed over M6 straps 5.4 um 
 share, while most of the drop lies in the top's mesh above the SRAM rows.
 
 The SRAMs draw 1.8 mW per ``fakeregfile_128x64`` and 1.2 mW per ``fakeregfile_64x64``, 48 mW per slice and
-288 mW in all. A lane's 24 mW of SRAM power over its two rows (149 x 61.6 um) is 2.6 W/mm2 from the macros alone,
-and about 3.4 W/mm2 with the lane logic beside them. At a bump pitch of 50 um the top's mesh would drop about 2.8%
-over the SRAM rows. The drop scales with the square of the bump pitch at a given current density, so the bumps
-(the IR analysis's feed points on M9) are set at a 40 um pitch, which gives about 1.8%. The M8 and M9 mesh has a
-10 um pitch. The ir check at both levels, with these feed points, gives the figures that count.
+288 mW in all. In the plan's 149 um slice a lane's 24 mW of SRAM power over its two rows (149 x 61.6 um) is
+2.6 W/mm2 from the macros alone, and about 3.4 W/mm2 with the lane logic beside them. At a bump pitch of 50 um the
+top's mesh would drop about 2.8% over the SRAM rows. The drop scales with the square of the bump pitch at a given
+current density, so the bumps (the IR analysis's feed points on M9) are set at a 40 um pitch, which gives about
+1.8%. The M8 and M9 mesh has a 10 um pitch.
+
+These are estimates for the plan's outline. The current slice is 128.63 um wide with the same SRAM power, so the
+density over the rows is about 16% higher (3.0 W/mm2 from the macros alone), and the same estimate then gives
+about 2.1% at a 40 um pitch, slightly above the top's share. The ir check at both levels, with these feed points,
+gives the figures that count. It has not been run on the current outline.
 
 On-chip variation
 -----------------
