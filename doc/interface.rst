@@ -64,7 +64,10 @@ Name                               Dir    Width  Clock       Description
                                                              flops after its core reset synchronizer
 ``cfg_enable``                     in     1      core_clk    the slice's ``ENABLE`` bit, driven from the top's
                                                              register file and sampled on ``core_clk``. The
-                                                             published tables are held clear while it is low.
+                                                             slice acts on its own copy one edge after the
+                                                             port: the published tables are held clear from
+                                                             the edge after it is sampled low until the edge
+                                                             after it is sampled high.
 ``cfg_idle``                       out    1      core_clk    from a flop, high when no update or line was held in
                                                              the slice in the previous cycle
 ``upd0_valid``, ``upd1_valid``     in     1      core_clk    update for lane 0 (bank 0) or lane 1 (bank 1)
@@ -253,6 +256,10 @@ A line of a disabled slice                     Dropped by the link arbiter at th
                                                needs no ``req_ready``.
 A slice enabled again                          Its published table was held clear, so the first update of each line
                                                publishes the whole line.
+An update in the slice when ``cfg_enable``     The slice's copy of the enable changes one edge after the port. An
+changes                                        update that writes back on that edge sets its published bit only if
+                                               the copy was high, so after an enable the first update of a line
+                                               may publish again. Either outcome is within the rules.
 An invalid update                              Dropped at the ingress and counted in ``DROP_INVALID``. The feed's
                                                ready is not affected.
 =============================================  ===================================================================
