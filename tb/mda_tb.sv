@@ -285,6 +285,7 @@ module mda_tb;
   int latency_worst;
   bit measure_latency;
   int accepted_total;
+  int feed_accepts [4];
   int first_accept_edge = -1;
   int last_accept_edge;
   bit judging;
@@ -493,6 +494,7 @@ module mda_tb;
       end
       if (feed_valid[feed] && feed_ready[feed] === 1'b1) begin
         on_accept(feed, feed_data[feed], edge_time, edge_index);
+        feed_accepts[feed]++;
         offered[feed] = 1'b0;
         if (waiting_ready) begin
           waiting_ready = 1'b0;
@@ -928,6 +930,70 @@ module mda_tb;
       if (ready_high < 50 && phase % 2 == 1)
         req_low_cycles = 150;
       wait_cycles(500);
+    end
+    if (ready_high < 50)
+      check_capacity();
+  endtask
+
+  task automatic withdraw_feed(int feed);
+    @(posedge core_clk);
+    #0.2;
+    feed_queue[feed].delete();
+    offered[feed] = 1'b0;
+    feed_valid[feed] = 1'b0;
+  endtask
+
+  // changes to distinct lines of one lane, with req_ready low, until its feed stops taking them
+  task automatic fill_lane(int lane, bit spaced, output int held);
+    int feed;
+    int start;
+    int seen;
+    int quiet;
+    bit [10:0] instrument;
+    feed = lane % 4;
+    start = feed_accepts[feed];
+    req_ready_percent = 0;
+    for (int line = 0; line < 128; line++) begin
+      instrument = {3'(lane / 2), 1'(lane % 2), 7'(line)};
+      feed_queue[feed].push_back(stimulus.word(instrument, SIDE_TRADE, {$urandom, $urandom}, $urandom));
+      if (spaced) begin
+        quiet = 0;
+        while (feed_accepts[feed] - start <= line && quiet < 60) begin
+          @(posedge core_clk);
+          quiet++;
+        end
+        if (quiet >= 60)
+          break;
+        wait_cycles(3);
+      end
+    end
+    quiet = 0;
+    seen = feed_accepts[feed];
+    while (quiet < 60) begin
+      @(posedge core_clk);
+      quiet = feed_accepts[feed] == seen ? quiet + 1 : 0;
+      seen = feed_accepts[feed];
+    end
+    withdraw_feed(feed);
+    held = feed_accepts[feed] - start;
+    drain(4000);
+  endtask
+
+  // a blocked lane holds as many updates when they arrive one at a time as when they stream, since every
+  // register on the way loads while it is empty, whatever the slice's ready
+  task automatic check_capacity();
+    int streamed;
+    int spaced;
+    drain(4000);
+    for (int lane = 0; lane < 12; lane++) begin
+      fill_lane(lane, 1'b0, streamed);
+      fill_lane(lane, 1'b1, spaced);
+      $display("lane %0d holds %0d updates streamed, %0d spaced", lane, streamed, spaced);
+      if (streamed >= 128)
+        fail($sformatf("lane %0d took 128 updates with req_ready low", lane));
+      else if (spaced != streamed)
+        fail($sformatf("lane %0d holds %0d updates that arrive one at a time, %0d that stream", lane, spaced,
+                       streamed));
     end
   endtask
 
