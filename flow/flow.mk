@@ -14,7 +14,7 @@ LAYOUT_LIB = $(wildcard flow/lib/*.tcl)
 SLICE_ENV = FLOW_BLOCK=mda_slice FLOW_DIR=$(SLICE) TECH_DIR=$(TECH) FLOW_THREADS=$(SLICE_THREADS) \
 	FLOW_SDC=$(SLICE_SDC) FLOW_VT="$(SLICE_VT)"
 
-.PHONY: tech synth-slice floorplan-slice place-slice cts-slice route-slice views-slice FORCE
+.PHONY: tech synth-slice floorplan-slice place-slice cts-slice route-slice ir-slice views-slice FORCE
 
 # a stamp that changes only with the bytes of its inputs and the settings,
 # so that a stage is redone on a change of content, not of a file's time
@@ -97,11 +97,23 @@ $(SLICE)/5_route.odb: $(SLICE)/4_cts.odb $(SLICE)/5_route.sha
 	$(call logged,env $(SLICE_ENV) $(LAYOUT_RUN) flow/stages/route.tcl,$(SLICE)/logs/5_route.log)
 	@cat $(SLICE)/summary.txt
 
+# static IR drop of the latest layout stage
+
+SLICE_IR_SOURCE ?= 5_route
+
+ir-slice: $(SLICE)/$(SLICE_IR_SOURCE).odb flow/stages/ir.tcl
+	$(call logged,env $(SLICE_ENV) FLOW_IR_SOURCE=$(SLICE_IR_SOURCE) $(LAYOUT_RUN) flow/stages/ir.tcl,$(SLICE)/logs/ir_$(SLICE_IR_SOURCE).log)
+	@grep '^ir:' $(SLICE)/logs/ir_$(SLICE_IR_SOURCE).log
+
 # views for the top, each in a session of its own
 
 SLICE_VIEWS = $(SLICE)/views/mda_slice.lef $(foreach corner,SS TT FF,$(SLICE)/views/mda_slice_$(corner).lib)
 
 views-slice: $(SLICE_VIEWS)
+	@sed -e 's/$(SLICE_VIEW_SOURCE) */views      /' -e 's/$$/  (from $(SLICE_VIEW_SOURCE))/' \
+		$(SLICE)/summary/$(SLICE_VIEW_SOURCE).txt > $(SLICE)/summary/views.txt
+	@cat $(SLICE)/summary/*.txt > $(SLICE)/summary.txt
+	@tail -1 $(SLICE)/summary.txt
 
 $(SLICE)/views/mda_slice.lef: $(SLICE)/$(SLICE_VIEW_SOURCE).odb flow/stages/views.tcl
 	$(call logged,env $(SLICE_ENV) FLOW_VIEW=lef FLOW_VIEW_SOURCE=$(SLICE_VIEW_SOURCE) $(LAYOUT_RUN) flow/stages/views.tcl,$(SLICE)/logs/views_lef.log)

@@ -11,7 +11,7 @@ TOP_SDC_MODES = $(TOP_SDC:.sdc=_func.sdc) $(TOP_SDC:.sdc=_shift.sdc)
 TOP_ENV = FLOW_BLOCK=mda_top FLOW_DIR=$(TOP) TECH_DIR=$(TECH) FLOW_THREADS=$(TOP_THREADS) \
 	FLOW_SDC=$(TOP_SDC) FLOW_VT="$(TOP_VT)" SLICE_VIEWS=$(SLICE_VIEWS_DIR)
 
-.PHONY: synth-top floorplan-top place-top check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad
 
 # synthesis, the slice a black box declared by its own sources
 
@@ -54,6 +54,61 @@ $(TOP)/3_place.sha: FORCE
 $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/3_place.sha
 	$(call logged,env $(TOP_ENV) $(LAYOUT_RUN) flow/mda_top/place.tcl,$(TOP)/logs/3_place.log)
 	@cat $(TOP)/summary.txt
+
+# clock tree and repair, with hold repaired again under the shift set
+
+cts-top: $(TOP)/4_cts.odb
+
+$(TOP)/4_cts.sha: FORCE
+	$(call content_stamp,flow/mda_top/cts.tcl flow/mda_top/clock.tcl flow/mda_top/hold_shift.tcl $(LAYOUT_LIB) $(TOP_LAYOUT) $(TOP_SDC) $(TOP_SDC_MODES),$(TOP_VT))
+
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP)/4_cts.sha
+	$(call logged,env $(TOP_ENV) $(LAYOUT_RUN) flow/mda_top/cts.tcl,$(TOP)/logs/4_cts.log)
+	$(call logged,env $(TOP_ENV) FLOW_STAGE=4_cts $(LAYOUT_RUN) flow/mda_top/hold_shift.tcl,$(TOP)/logs/4_cts_shift.log)
+	@cat $(TOP)/summary.txt
+
+# global route with its repair, then the detailed route on it
+
+grt-top: $(TOP)/5_1_grt.odb
+route-top: $(TOP)/5_route.odb
+
+$(TOP)/5_1_grt.sha: FORCE
+	$(call content_stamp,flow/mda_top/route_global.tcl $(LAYOUT_LIB) $(TOP_LAYOUT) $(TOP_SDC) $(TOP_SDC_MODES),$(TOP_VT))
+
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(TOP)/5_1_grt.sha
+	$(call logged,env $(TOP_ENV) $(LAYOUT_RUN) flow/mda_top/route_global.tcl,$(TOP)/logs/5_1_grt.log)
+	@cat $(TOP)/summary.txt
+
+$(TOP)/5_route.sha: FORCE
+	$(call content_stamp,flow/mda_top/route.tcl $(LAYOUT_LIB) $(TOP_LAYOUT) $(TOP_SDC) $(TOP_SDC_MODES),$(TOP_VT))
+
+$(TOP)/5_route.odb: $(TOP)/5_1_grt.odb $(TOP)/5_route.sha
+	$(call logged,env $(TOP_ENV) $(LAYOUT_RUN) flow/mda_top/route.tcl,$(TOP)/logs/5_route.log)
+	@cat $(TOP)/summary.txt
+
+# final database, the GDS merged with the slices' and the memories' stand-ins, and a picture
+
+TOP_FINAL = $(TOP)/final
+SLICE_GDS ?= $(SLICE)/final/mda_slice.gds
+TOP_LEFS = $(TECH)/lef/asap7_tech_1x_201209.lef $(wildcard $(TECH)/lef/asap7sc7p5t_*.lef) $(SLICE_VIEWS_DIR)/mda_slice.lef
+MEMORY_LEFS = $(TECH)/lef/fakeregfile_128x64.lef $(TECH)/lef/fakeregfile_64x64.lef
+CELL_GDS = $(foreach vt,$(TOP_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(firstword $(subst VT, ,$(vt)))_220121a.gds)
+
+final-top: $(TOP_FINAL)/mda_top.gds $(TOP_FINAL)/mda_top.png
+
+$(TOP_FINAL)/mda_top.def: $(TOP)/5_route.odb flow/mda_top/final.tcl
+	$(call logged,env $(TOP_ENV) $(LAYOUT_RUN) flow/mda_top/final.tcl,$(TOP)/logs/6_final.log)
+	@cat $(TOP)/summary.txt
+
+$(TOP_FINAL)/mda_top.gds: $(TOP_FINAL)/mda_top.def $(SLICE_GDS) flow/mda_top/merge_gds.py
+	$(call logged,klayout -zz -rd lyt=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd def_file=$< \
+		-rd lefs="$(abspath $(TOP_LEFS))" -rd cell_gds="$(CELL_GDS)" -rd slice_gds=$(SLICE_GDS) \
+		-rd memory_lefs="$(abspath $(MEMORY_LEFS))" -rd gds=$@ -r flow/mda_top/merge_gds.py,$(TOP)/logs/6_merge.log)
+	@tail -1 $(TOP)/logs/6_merge.log
+
+$(TOP_FINAL)/mda_top.png: $(TOP_FINAL)/mda_top.def flow/mda_top/picture.tcl
+	$(call logged,env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ \
+		openroad -no_init -exit flow/mda_top/picture.tcl,$(TOP)/logs/6_picture.log)
 
 # floorplan and scan targets on each placed level
 

@@ -62,27 +62,13 @@ proc core_size {utilization aspect tap_distance} {
 proc place_macro_at {inst x y orient} {
     global site_width row_height
     place_macro -macro_name [$inst getName] -location [list [snap $x $site_width] [snap $y $row_height]] \
-        -orientation $orient -exact
+        -orientation $orient
     $inst setPlacementStatus FIRM
 }
 
 proc macro_box {inst} {
     set box [$inst getBBox]
     return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-}
-
-# placement keep-out around every macro
-proc macro_keepouts {margin} {
-    set core [[block] getCoreArea]
-    set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
-    foreach inst [macro_insts] {
-        lassign [macro_box $inst] x0 y0 x1 y1
-        set x0 [expr {max([lindex $core_box 0], $x0 - $margin)}]
-        set y0 [expr {max([lindex $core_box 1], $y0 - $margin)}]
-        set x1 [expr {min([lindex $core_box 2], $x1 + $margin)}]
-        set y1 [expr {min([lindex $core_box 3], $y1 + $margin)}]
-        create_blockage -region [list $x0 $y0 $x1 $y1]
-    }
 }
 
 # routing blockages on one layer in bands across the core, left to the parent
@@ -170,8 +156,9 @@ proc port_bits {pattern} {
 }
 
 # pins of the port groups, in order from north to south, on the east or west
-# edge across the horizontal layers, centred on centre_y
-proc place_edge_pins {edge groups layers centre_y step} {
+# edge, centred on centre_y, on horizontal layers given with the step in
+# tracks between their pins
+proc place_edge_pins {edge groups layer_steps centre_y} {
     set die [[block] getDieArea]
     set names {}
     foreach group $groups {
@@ -184,7 +171,7 @@ proc place_edge_pins {edge groups layers centre_y step} {
     set half 2.0
     while {1} {
         set slots {}
-        foreach layer $layers {
+        foreach {layer step} $layer_steps {
             foreach y [free_tracks $layer [expr {$centre_y - $half}] [expr {$centre_y + $half}] $step 0.1] {
                 lappend slots [list $y $layer]
             }
@@ -208,7 +195,7 @@ proc place_edge_pins {edge groups layers centre_y step} {
     }
     lassign [lindex $slots 0] top
     lassign [lindex $slots end] bottom
-    puts [format "pins: %d on the %s edge from y %.2f to %.2f on %s" $count $edge $bottom $top $layers]
+    puts [format "pins: %d on the %s edge from y %.2f to %.2f on %s" $count $edge $bottom $top [dict keys $layer_steps]]
 }
 
 # a fence along the east edge of the core in which the registers of the named
@@ -241,4 +228,39 @@ proc fence_registers_east {name patterns density} {
     }
     puts [format "fence %s: %d registers, %.0f um2, in the east %.2f um of the core" $name [llength $members] $area $width]
     return $x0
+}
+
+# the smallest step that keeps a macro on the site grid and its pins at one
+# offset to the tracks of a layer
+proc track_site_step {layer_name} {
+    global site_width
+    set pitch [[[ord::get_db_tech] findLayer $layer_name] getPitch]
+    set site [dbu $site_width]
+    set a $pitch
+    set b $site
+    while {$b != 0} {
+        lassign [list $b [expr {$a % $b}]] a b
+    }
+    return [microns [expr {$pitch * $site / $a}]]
+}
+
+# a routing blockage on one layer along the edge of each macro that holds its
+# signal pins, so that the pins are reached from beside the macro and no
+# via lands on them from passing wires above
+proc guard_pin_edges {insts layer_name width} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set half [dbu [expr {$width / 2}]]
+    foreach inst $insts {
+        set xs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] eq "SIGNAL"} {
+                set box [$iterm getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+        set box [$inst getBBox]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        set edge [expr {[tcl::mathfunc::min {*}$xs] < $centre ? [$box xMin] : [$box xMax]}]
+        odb::dbObstruction_create [block] $layer [expr {$edge - $half}] [$box yMin] [expr {$edge + $half}] [$box yMax]
+    }
 }

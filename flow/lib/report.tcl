@@ -1,7 +1,12 @@
+proc is_fill {master} {
+    return [expr {[$master isFiller] || [string match DECAP* [$master getName]]}]
+}
+
+# cells, taps and macros over the core; fill and decap cells left out
 proc utilization {} {
     set used 0.0
     foreach inst [[block] getInsts] {
-        if {![[$inst getMaster] isFiller]} {
+        if {![is_fill [$inst getMaster]]} {
             set used [expr {$used + [inst_area $inst]}]
         }
     }
@@ -9,15 +14,28 @@ proc utilization {} {
     return [expr {$used / ([microns [$core dx]] * [microns [$core dy]])}]
 }
 
-proc cell_count {} {
-    set count 0
+# standard cells without taps, fill and decap cells
+proc placed_cells {} {
+    set cells {}
     foreach inst [[block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isCore] && ![$master isFiller] && [$master getType] ne "CORE_WELLTAP"} {
-            incr count
+        if {[$master isCore] && ![is_fill $master] && [$master getType] ne "CORE_WELLTAP"} {
+            lappend cells $inst
         }
     }
-    return $count
+    return $cells
+}
+
+proc cell_count {} {
+    return [llength [placed_cells]]
+}
+
+proc placed_cell_area {} {
+    set area 0.0
+    foreach inst [placed_cells] {
+        set area [expr {$area + [inst_area $inst]}]
+    }
+    return $area
 }
 
 proc slvt_count {} {
@@ -51,7 +69,7 @@ proc report_stage {stage {paths 10}} {
     set channel [open $report w]
     puts $channel [format "core       %.2f x %.2f um" [microns [$core dx]] [microns [$core dy]]]
     puts $channel [format "cells      %d" [cell_count]]
-    puts $channel [format "cell area  %.1f um2" [std_cell_area]]
+    puts $channel [format "cell area  %.1f um2" [placed_cell_area]]
     puts $channel [format "util       %.1f %%" $util]
     puts $channel [format "slvt       %d" [slvt_count]]
     puts $channel "slack      $slack ps"
@@ -65,7 +83,7 @@ proc report_stage {stage {paths 10}} {
     report_design_area >> $report
 
     set line [format "%-10s %-11s cells %6d  area %8.1f um2  util %5.1f %%  wns %7s ps  tns %10s ps" \
-        $design $stage [cell_count] [std_cell_area] $util $wns $tns]
+        $design $stage [cell_count] [placed_cell_area] $util $wns $tns]
     file mkdir $flow_dir/summary
     set channel [open $flow_dir/summary/$stage.txt w]
     puts $channel $line
@@ -84,4 +102,26 @@ proc write_summary {} {
         close $channel
     }
     close $summary
+}
+
+# static drop of each supply at the typical corner, fed at the block's supply
+# pins, with the memories at the power the specification gives them
+proc report_ir_drop {report macro_power} {
+    foreach {master watts} $macro_power {
+        foreach inst [macro_insts $master] {
+            set_pdnsim_inst_power -inst [$inst getName] -power $watts
+        }
+    }
+    set worst 0.0
+    foreach net {VDD VSS} {
+        with_output_to_variable log {
+            analyze_power_grid -net $net -fed_at_ports
+        }
+        regexp {Percentage drop\s*:\s*([0-9.]+)} $log -> drop
+        set worst [expr {max($worst, $drop)}]
+        set channel [open $report a]
+        puts $channel $log
+        close $channel
+    }
+    return $worst
 }

@@ -2,8 +2,7 @@
 # clock wire, which is nearly three times as resistive
 set_wire_rc -clock -layer M5
 
-# memories and flops on one tree from the east-edge clock pin; the skew bound
-# keeps the port registers within the sign-off window (5% or 30 ps)
+# the skew bound keeps the port registers within the sign-off window (5% or 30 ps)
 clock_tree_synthesis \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -root_buf BUFx12_ASAP7_75t_L \

@@ -15,9 +15,11 @@ set core_margin 0.54
 set tap_distance 25
 set macro_halo 0.54
 set edge_channel 6.0
-set pair_channel 10.0
-set port_block_density 0.75
+set memory_channel 10.0
+set pair_gap 0.036
 set row_min_width 5.0
+set pin_guard_width 0.12
+set port_block_density 0.75
 
 # power grid and the third of the M6 tracks left to the top
 set m5_pitch 2.7
@@ -25,6 +27,8 @@ set m6_pitch 10.8
 set m6_offset 0.513
 set m6_band 3.6
 set reserved_layer M6
+set macro_power {fakeregfile_128x64 0.0018 fakeregfile_64x64 0.0012}
+set ir_limit_pct 0.5
 
 # scan
 set scan_max_length 800
@@ -36,13 +40,17 @@ set clock_layers M4-M6
 
 # placement
 set place_density 0.90
-set place_flags {}
 set setup_margin 10
 
 # clock tree and routing
 set timing_corners {SS FF}
-set hold_margin 10
+set hold_margin 0
 set route_adjustment 0.10
 set route_iterations 64
-set fillers [lmap name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {string cat ${name}_ASAP7_75t_ $vt_tag}]
+set fillers {}
+foreach vt $flow_vt {
+    foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fillers ${name}_ASAP7_75t_[string index $vt 0]
+    }
+}
 set cell_gds [lmap vt $flow_vt {string cat $kit_dir/gds/asap7sc7p5t_28_ [string index $vt 0] _220121a.gds}]

@@ -97,9 +97,10 @@ source $here/pdn.tcl
 
 source $here/pins.tcl
 
-# placement regions by hierarchy: each row's stage (relays, round-robins and lane registers of row r,
-# and its publish chain register) in the spine at its slices' mid-height, the ingress and the link
-# arbiter at the spine's ends beside their pins, and the register file and time of day beside theirs
+# placement regions by hierarchy: the ingress and the link arbiter at the spine's ends beside their pins,
+# the register file and time of day beside theirs, and the status copies at mid-height. The row stages are
+# not fenced: held in regions at their slices' mid-height, their registers piled up at the regions' edges
+# toward the neighbouring rows, and the buses turning there overflowed the spine's vertical tracks.
 proc place_units {name box patterns {exclude {}}} {
     set region [odb::dbRegion_create [block] $name]
     $region setRegionType INCLUSIVE
@@ -137,49 +138,59 @@ set south_strip_top [expr {$strip_height - $slice_halo}]
 # The drain monitor joins held flags from the ingress, every row and the link arbiter, and the register file
 # copies the link arbiter's counters and the drained bits: these registers sit in the middle row, halfway
 # between the two strips, so that no one-cycle path runs the length of the die.
-set status_copies {u_regfile.drained_q* u_regfile.drop_line_q* u_regfile.link_sequence_q*}
-for {set row 0} {$row < 3} {incr row} {
-    lassign [macro_box [lindex $slices [expr {2 * $row}]]] - y1 - y2
-    set middle [expr {($y1 + $y2) / 2}]
-    set units [list "row\\\[$row\\\].u_row.*" "chain\\\[$row\\\].u_stage.*"]
-    if {$row == 1} {
-        lappend units u_drain.* {*}$status_copies
-    }
-    place_units row$row [list $spine_left [expr {$middle - $row_stage_height / 2}] $spine_right \
-        [expr {$middle + $row_stage_height / 2}]] $units
-}
+set status_copies {u_drain.* u_regfile.drained_q* u_regfile.drop_line_q* u_regfile.link_sequence_q*}
+lassign [macro_box [lindex $slices 2]] - y1 - y2
+set middle [expr {($y1 + $y2) / 2}]
 set centre [expr {$die_width / 2}]
+place_units status [list [expr {$centre - $status_width / 2}] [expr {$middle - $status_width / 2}] \
+    [expr {$centre + $status_width / 2}] [expr {$middle + $status_width / 2}]] $status_copies
 place_units ingress [list [expr {$centre - $ingress_width / 2}] $north_strip_bottom [expr {$centre + $ingress_width / 2}] \
     $die_height] [list {feed\[*\].u_ingress.*}]
 place_units link [list [expr {$centre - $link_width / 2}] 0 [expr {$centre + $link_width / 2}] $south_strip_top] {u_link.*}
 place_units registers [list [expr {$die_width - $registers_width}] $north_strip_bottom $die_width $die_height] \
     {u_regfile.* u_time.*} $status_copies
 
+# the regions of the cells on a net other than self; a free cell on it counts as the region "free"
+proc net_groups {net self max_pins} {
+    set groups {}
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > $max_pins} {
+        return $groups
+    }
+    foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {$inst eq $self || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set group [$inst getGroup]
+        if {$group eq "NULL"} {
+            set group free
+        }
+        if {$group ni $groups} {
+            lappend groups $group
+        }
+    }
+    return $groups
+}
+
 # Synthesis names registers by hierarchy but not the gates between them, which would float free of their
-# unit's region and stretch its paths. A gate whose nets reach the members of one group alone joins it,
-# pass by pass, so that logic shared between two units stays free.
+# unit's region and stretch its paths. Pass by pass, a gate joins the region that all its loads are in, so that
+# the logic in front of a unit's registers sits with them and whole cones follow.
 proc fill_groups {passes max_pins} {
     for {set pass 0} {$pass < $passes} {incr pass} {
         set joined {}
         foreach inst [[block] getInsts] {
             set master [$inst getMaster]
-            if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master getType] ne "CORE"} {
+            if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master getType] ne "CORE" || [$master isSequential]} {
                 continue
             }
             set groups {}
             foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > $max_pins} {
+                if {![$iterm isOutputSignal]} {
                     continue
                 }
-                foreach other [$net getITerms] {
-                    set group [[$other getInst] getGroup]
-                    if {$group ne "NULL" && $group ni $groups} {
-                        lappend groups $group
-                    }
-                }
+                set groups [lsort -unique [concat $groups [net_groups [$iterm getNet] $inst $max_pins]]]
             }
-            if {[llength $groups] == 1} {
+            if {[llength $groups] == 1 && $groups ne "free"} {
                 lappend joined $inst [lindex $groups 0]
             }
         }
@@ -192,4 +203,4 @@ proc fill_groups {passes max_pins} {
         }
     }
 }
-fill_groups 6 64
+fill_groups 20 64

@@ -8,6 +8,10 @@ set_thread_count $::env(FLOW_THREADS)
 load_stage 2_floorplan SS $func_sdc
 set_dont_use $dont_use
 set_effort $place_effort
+
+# The scan ports carry the slice budget in this mode, and those that run from the west edge to the far side
+# of the spine cannot meet it: repair goes on with every other end instead of stopping at them.
+set_opt_config -close_reachable 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement -timing_driven -density $place_density
@@ -19,6 +23,12 @@ global_placement -incremental -timing_driven -density $place_density
 # scan_en is held by case analysis in this mode, and gets its buffer tree here all the same
 estimate_parasitics -placement
 repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+
+# legalizing moved some repair buffers far from their nets (up to 530 um): repair again from where they stand
+estimate_parasitics -placement
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement

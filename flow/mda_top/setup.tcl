@@ -17,19 +17,19 @@ foreach corner {SS TT FF} {
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
 # floorplan
-set strip_height 30.0
+set strip_height 40.0
 set channel_height 10.0
 set slice_halo 2.0
 set tap_distance 25
 set feed_wires [expr {4 * (269 + 2)}]
 set chain_wires [expr {512 + 8 + 3 + 2}]
 set spine_tracks_per_um 34.0
-set spine_wire_share 0.8
+set spine_wire_share 0.6
 set spine_min_width 50.0
 set top_utilization 0.25
-set row_stage_height 90.0
-set ingress_width 120.0
-set link_width 80.0
+set status_width 30.0
+set ingress_width 160.0
+set link_width 100.0
 set registers_width 60.0
 
 # pins
@@ -59,10 +59,28 @@ set setup_margin 10
 set func_sdc [file rootname $flow_sdc]_func.sdc
 set shift_sdc [file rootname $flow_sdc]_shift.sdc
 
+# clock tree: a trunk of repeaters down the spine, a tap buffer per unit, trees below the taps
+set trunk_buffer BUFx16f_ASAP7_75t_$vt_tag
+set trunk_step 60.0
+set tap_buffer BUFx12f_ASAP7_75t_$vt_tag
+set tap_offset 3.0
+set tree_buffers [lmap size {4 6f 8 12f} {string cat BUFx${size}_ASAP7_75t_ $vt_tag}]
+set clock_max_skew 25
+set clock_pad_buffer BUFx4_ASAP7_75t_$vt_tag
+set clock_pad_step 25.0
+set clock_pad_limit 24
+
 # clock tree and routing
 set timing_corners {SS FF}
 set hold_margin 10
-set route_adjustment 0.25
+set route_adjustment 0.10
+set pin_edge_strip 3.0
 set route_iterations 64
-set fillers [lmap name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {string cat ${name}_ASAP7_75t_ $vt_tag}]
+# fill of both thresholds, since a gap takes the implant of the cells beside it
+set fillers {}
+foreach vt $flow_vt {
+    foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fillers ${name}_ASAP7_75t_[string index $vt 0]
+    }
+}
 set cell_gds [lmap vt $flow_vt {string cat $kit_dir/gds/asap7sc7p5t_28_ [string index $vt 0] _220121a.gds}]

@@ -8,7 +8,7 @@ load_stage 2_floorplan
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-global_placement -timing_driven {*}$place_flags -density $place_density
+global_placement -timing_driven -density $place_density
 
 # chains by place, then the cells they moved are placed again
 stitch_scan_chains scan_in scan_out $scan_max_length BUFx2_ASAP7_75t_$vt_tag
@@ -16,6 +16,12 @@ global_placement -incremental -timing_driven -density $place_density
 
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+improve_placement
+
+# legalizing moves cells far in the full band between the lanes: repair what it broke
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement

@@ -1,0 +1,16 @@
+foreach script [lsort [glob flow/lib/*.tcl]] {
+    source $script
+}
+source flow/mda_top/setup.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+load_stage 5_route $timing_corners $func_sdc
+set final_dir $flow_dir/final
+file mkdir $final_dir
+write_def $final_dir/$design.def
+write_verilog $final_dir/$design.v
+write_sdc $final_dir/$design.sdc
+
+extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $final_dir/$design.spef
+report_stage 6_final 20

@@ -1,0 +1,41 @@
+import os
+import pya
+
+# the top's DEF streamed with the kit's layer map, then every empty cell filled from the GDS that holds it:
+# standard cells from the kit, the slices from their own layout, and the memories from their LEF outline
+technology = pya.Technology()
+technology.load(lyt)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.macro_resolution_mode = 2
+layout = pya.Layout()
+layout.read(def_file, options)
+
+def fill_from(path, reader_options=None):
+    source = pya.Layout()
+    if reader_options is None:
+        source.read(path)
+    else:
+        source.read(path, reader_options)
+    filled = []
+    for cell in list(layout.each_cell()):
+        if cell.is_empty() and cell.child_instances() == 0 and source.has_cell(cell.name):
+            donor = source.cell(cell.name)
+            if not donor.is_empty():
+                cell.copy_tree(donor)
+                filled.append(cell.name)
+    return filled
+
+for path in cell_gds.split():
+    fill_from(path)
+print("merge: slices from", slice_gds, fill_from(slice_gds))
+stand_in_options = technology.load_layout_options
+stand_in_options.lefdef_config.macro_resolution_mode = 1
+for path in memory_lefs.split():
+    print("merge: stand-in from", path, fill_from(path, stand_in_options))
+
+empty = [cell.name for cell in layout.each_cell() if cell.is_empty()]
+if empty:
+    raise SystemExit("merge: cells left empty: " + " ".join(sorted(empty)[:20]))
+layout.write(gds)
+print("merge: wrote", gds, "top", layout.top_cell().name)
