@@ -11,25 +11,66 @@ include flow/top.mk
 include mk/model.mk
 include mk/checks.mk
 
-.PHONY: help ci signoff-quick signoff early check-floorplan handoff clean
+# the last stage that each level reaches in CI, and its router report
+SLICE_LAST ?= 5_route
+SLICE_LAST_DRC ?= 5_route_drc.rpt
+TOP_LAST ?= 5_route
+TOP_LAST_DRC ?= 5_2_route_drc.rpt
+
+.PHONY: help ci test bench-check early gate gate-slice gate-top gate-bad signoff clean
 
 help:
-	@echo "make ci             what CI runs: bench, flow through placement, early checks, floorplan check"
-	@echo "make signoff        every level from a clean checkout to GDS, then the whole sign-off"
-	@echo "make model          protocol models"
-	@echo "make handoff        hand-off views into build/handoff"
+	@echo "make ci        what CI runs: bench, coverage and mutants; both levels through routing;"
+	@echo "               early constraint checks, the flow gate, the floorplan and scan targets, equivalence"
+	@echo "make signoff   every level from a clean checkout to GDS, then the whole sign-off and the own checks"
+	@echo "make model     protocol models (outside CI)"
 
 # bench, coverage and mutants on the sources
-signoff-quick:
-	signoff run signoff/mda_slice.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_mda_slice
-	signoff run signoff/mda_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_mda_top
+bench-check:
+	signoff run signoff/mda_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_mda_slice
+	signoff run signoff/mda_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_mda_top
 
 # constraints and taps on each placed level
 early: place-slice place-top
-	signoff run signoff/mda_slice.toml --early $(BUILD)/mda_slice/3_place.def --out $(BUILD)/signoff/early_mda_slice
-	signoff run signoff/mda_top.toml --early $(BUILD)/mda_top/3_place.def --out $(BUILD)/signoff/early_mda_top
+	signoff run signoff/mda_slice.toml --early $(SLICE)/3_place.def --out $(BUILD)/signoff/early_mda_slice
+	signoff run signoff/mda_top.toml --early $(TOP)/3_place.def --out $(BUILD)/signoff/early_mda_top
 
-ci: signoff-quick place-slice place-top early check-floorplan
+# unconstrained ends, illegal macros, open supplies, unrouted nets, router faults and negative slack,
+# unless signoff/pending lists them
+GATE = $(LAYOUT_RUN) scripts/flow_gate.tcl
+
+gate-slice: $(SLICE)/$(SLICE_LAST).odb
+	env $(SLICE_ENV) GATE_STAGE=$(SLICE_LAST) GATE_DRC=$(SLICE_LAST_DRC) GATE_SDC=constraints/mda_slice_func.sdc \
+		$(GATE) > $(SLICE)/logs/gate.log 2>&1; status=$$?; grep '^gate' $(SLICE)/logs/gate.log || tail -20 $(SLICE)/logs/gate.log; exit $$status
+
+gate-top: $(TOP)/$(TOP_LAST).odb
+	env $(TOP_ENV) GATE_STAGE=$(TOP_LAST) GATE_DRC=$(TOP_LAST_DRC) GATE_SDC=constraints/mda_top_func.sdc \
+		$(GATE) > $(TOP)/logs/gate.log 2>&1; status=$$?; grep '^gate' $(TOP)/logs/gate.log || tail -20 $(TOP)/logs/gate.log; exit $$status
+
+# the gate must fail on a placed database taken for a routed one, and on a clock without port budgets
+gate-bad: $(SLICE)/3_place.odb
+	@mkdir -p $(BUILD)/gate_bad && cp $(SLICE)/3_place.odb $(BUILD)/gate_bad/5_route.odb
+	@if env $(SLICE_ENV) FLOW_DIR=$(BUILD)/gate_bad GATE_STAGE=5_route GATE_DRC=none.rpt \
+		GATE_SDC=constraints/mda_slice_func.sdc $(GATE) > $(BUILD)/gate_bad/gate.log 2>&1; then \
+		grep '^gate' $(BUILD)/gate_bad/gate.log; echo "gate-bad: the gate passed an unrouted database"; exit 1; fi
+	@grep '^gate' $(BUILD)/gate_bad/gate.log
+	@grep -q 'unrouted .* FAIL' $(BUILD)/gate_bad/gate.log || { echo "gate-bad: unrouted nets not found"; exit 1; }
+	@if env $(SLICE_ENV) GATE_STAGE=3_place GATE_DRC=none.rpt GATE_SDC=tests/cases/gate_bad/clock_only.sdc \
+		$(GATE) > $(BUILD)/gate_bad/gate_sdc.log 2>&1; then \
+		grep '^gate' $(BUILD)/gate_bad/gate_sdc.log; echo "gate-bad: the gate passed unconstrained ports"; exit 1; fi
+	@grep '^gate.*unconstrained' $(BUILD)/gate_bad/gate_sdc.log
+	@grep -q 'unconstrained .* FAIL' $(BUILD)/gate_bad/gate_sdc.log || { echo "gate-bad: unconstrained ends not found"; exit 1; }
+	@echo "gate-bad: the gate fails as it should"
+
+gate: gate-slice gate-top gate-bad
+
+ci: bench-check
+	$(MAKE) route-slice route-top
+	$(MAKE) early
+	$(MAKE) -k gate check-floorplan check-floorplan-bad
+	$(MAKE) equiv-slice equiv-top SLICE_CHECK_STAGE=$(SLICE_LAST) TOP_CHECK_STAGE=$(TOP_LAST)
+
+test: ci
 
 clean:
 	rm -rf $(BUILD)/*
