@@ -12,12 +12,12 @@ include mk/model.mk
 include mk/checks.mk
 
 # the last stage that each level reaches in CI, and its router report
-SLICE_LAST ?= 5_route
-SLICE_LAST_DRC ?= 5_route_drc.rpt
+SLICE_LAST ?= 6_eco
+SLICE_LAST_DRC ?= 6_eco_drc.rpt
 TOP_LAST ?= 5_route
 TOP_LAST_DRC ?= 5_2_route_drc.rpt
 
-.PHONY: help ci test bench-check early gate gate-slice gate-top gate-bad signoff clean
+.PHONY: help ci test flow-all bench-check early gate gate-slice gate-top gate-bad signoff clean
 
 help:
 	@echo "make ci        what CI runs: bench, coverage and mutants; both levels through routing;"
@@ -64,13 +64,26 @@ gate-bad: $(SLICE)/3_place.odb
 
 gate: gate-slice gate-top gate-bad
 
-ci: bench-check
-	$(MAKE) route-slice route-top
+# both levels at full size through their last stage; the top reads the slice's views
+flow-all:
+	$(MAKE) eco-slice views-slice
+	$(MAKE) route-top
+
+ci:
+	$(MAKE) -j2 bench-check flow-all
 	$(MAKE) early
 	$(MAKE) -k gate check-floorplan check-floorplan-bad
 	$(MAKE) equiv-slice equiv-top SLICE_CHECK_STAGE=$(SLICE_LAST) TOP_CHECK_STAGE=$(TOP_LAST)
 
 test: ci
+
+# every level to GDS, then the whole sign-off, slice first, and the own checks
+signoff:
+	$(MAKE) final-slice views-slice
+	$(MAKE) final-top
+	signoff run signoff/mda_slice.toml --out $(BUILD)/signoff/mda_slice
+	signoff run signoff/mda_top.toml --out $(BUILD)/signoff/mda_top
+	$(MAKE) checks check-floorplan gate SLICE_CHECK_STAGE=$(SLICE_LAST) TOP_CHECK_STAGE=$(TOP_LAST)
 
 clean:
 	rm -rf $(BUILD)/*

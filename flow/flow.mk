@@ -5,16 +5,17 @@ SLICE := $(BUILD)/mda_slice
 SLICE_THREADS := 6
 SLICE_VT ?= LVT RVT
 SLICE_SDC ?= constraints/mda_slice.sdc
+SLICE_MODE_SDCS = $(SLICE_SDC:.sdc=_func.sdc) $(SLICE_SDC:.sdc=_shift.sdc)
 SLICE_RTL_LIST ?= rtl/slice.f
 SLICE_RTL = $(filter-out +% -%,$(shell sed -e 's@//.*@@' $(SLICE_RTL_LIST) 2>/dev/null)) $(wildcard rtl/*.vh)
-SLICE_VIEW_SOURCE ?= 3_place
+SLICE_VIEW_SOURCE ?= 6_eco
 MEMORY_LIBS = $(TECH)/lib/fakeregfile_128x64.lib $(TECH)/lib/fakeregfile_64x64.lib
 LAYOUT_LIB = $(wildcard flow/lib/*.tcl)
 
 SLICE_ENV = FLOW_BLOCK=mda_slice FLOW_DIR=$(SLICE) TECH_DIR=$(TECH) FLOW_THREADS=$(SLICE_THREADS) \
 	FLOW_SDC=$(SLICE_SDC) FLOW_VT="$(SLICE_VT)"
 
-.PHONY: tech synth-slice floorplan-slice place-slice cts-slice route-slice ir-slice views-slice FORCE
+.PHONY: tech synth-slice floorplan-slice place-slice cts-slice route-slice eco-slice final-slice ir-slice views-slice FORCE
 
 # a stamp that changes only with the bytes of its inputs and the settings,
 # so that a stage is redone on a change of content, not of a file's time
@@ -74,7 +75,7 @@ $(SLICE)/2_floorplan.odb: $(SLICE)/synth/mda_slice.v $(SLICE)/2_floorplan.sha
 	@cat $(SLICE)/summary.txt
 
 $(SLICE)/3_place.sha: FORCE
-	$(call content_stamp,flow/stages/place.tcl $(LAYOUT_LIB) flow/mda_slice/setup.tcl $(SLICE_SDC),$(SLICE_VT))
+	$(call content_stamp,flow/stages/place.tcl $(LAYOUT_LIB) flow/mda_slice/setup.tcl $(SLICE_SDC) $(SLICE_MODE_SDCS),$(SLICE_VT))
 
 $(SLICE)/3_place.odb: $(SLICE)/2_floorplan.odb $(SLICE)/3_place.sha
 	$(call logged,env $(SLICE_ENV) $(LAYOUT_RUN) flow/stages/place.tcl,$(SLICE)/logs/3_place.log)
@@ -84,22 +85,57 @@ cts-slice: $(SLICE)/4_cts.odb
 route-slice: $(SLICE)/5_route.odb
 
 $(SLICE)/4_cts.sha: FORCE
-	$(call content_stamp,flow/stages/cts.tcl $(LAYOUT_LIB) flow/mda_slice/setup.tcl flow/mda_slice/clock.tcl $(SLICE_SDC),$(SLICE_VT))
+	$(call content_stamp,flow/stages/cts.tcl $(LAYOUT_LIB) flow/mda_slice/setup.tcl flow/mda_slice/clock.tcl $(SLICE_SDC) $(SLICE_MODE_SDCS),$(SLICE_VT))
 
 $(SLICE)/4_cts.odb: $(SLICE)/3_place.odb $(SLICE)/4_cts.sha
 	$(call logged,env $(SLICE_ENV) $(LAYOUT_RUN) flow/stages/cts.tcl,$(SLICE)/logs/4_cts.log)
 	@cat $(SLICE)/summary.txt
 
 $(SLICE)/5_route.sha: FORCE
-	$(call content_stamp,flow/stages/route.tcl $(LAYOUT_LIB) flow/mda_slice/setup.tcl $(SLICE_SDC),$(SLICE_VT))
+	$(call content_stamp,flow/stages/route.tcl $(LAYOUT_LIB) flow/mda_slice/setup.tcl $(SLICE_SDC) $(SLICE_MODE_SDCS),$(SLICE_VT))
 
 $(SLICE)/5_route.odb: $(SLICE)/4_cts.odb $(SLICE)/5_route.sha
 	$(call logged,env $(SLICE_ENV) $(LAYOUT_RUN) flow/stages/route.tcl,$(SLICE)/logs/5_route.log)
 	@cat $(SLICE)/summary.txt
 
+# timing repair and the router's last violations, on the routed layout
+
+eco-slice: $(SLICE)/6_eco.odb
+
+$(SLICE)/6_eco.sha: FORCE
+	$(call content_stamp,flow/mda_slice/eco.tcl $(LAYOUT_LIB) flow/mda_slice/setup.tcl $(SLICE_SDC) $(SLICE_MODE_SDCS),$(SLICE_VT))
+
+$(SLICE)/6_eco.odb: $(SLICE)/5_route.odb $(SLICE)/6_eco.sha
+	$(call logged,env $(SLICE_ENV) $(LAYOUT_RUN) flow/mda_slice/eco.tcl,$(SLICE)/logs/6_eco.log)
+	@cat $(SLICE)/summary.txt
+
+# final database, DEF, netlist and GDS, with the memories as black boxes, and a picture
+
+SLICE_FINAL_SOURCE ?= 6_eco
+SLICE_FINAL = $(SLICE)/final
+SLICE_LEFS = $(TECH)/lef/asap7_tech_1x_201209.lef $(wildcard $(TECH)/lef/asap7sc7p5t_*.lef) \
+	$(TECH)/lef/fakeregfile_128x64.lef $(TECH)/lef/fakeregfile_64x64.lef
+SLICE_CELL_GDS = $(foreach vt,$(SLICE_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(firstword $(subst VT, ,$(vt)))_220121a.gds)
+
+final-slice: $(SLICE_FINAL)/mda_slice.gds $(SLICE_FINAL)/mda_slice.png
+
+$(SLICE_FINAL)/mda_slice.def: $(SLICE)/$(SLICE_FINAL_SOURCE).odb flow/stages/final.tcl
+	$(call logged,env $(SLICE_ENV) FLOW_FINAL_SOURCE=$(SLICE_FINAL_SOURCE) $(LAYOUT_RUN) flow/stages/final.tcl,$(SLICE)/logs/7_final.log)
+	@tail -1 $(SLICE)/logs/7_final.log
+
+$(SLICE_FINAL)/mda_slice.gds: $(SLICE_FINAL)/mda_slice.def flow/stages/gds.py
+	$(call logged,klayout -zz -rd lyt=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd def_file=$< \
+		-rd lefs="$(abspath $(SLICE_LEFS))" -rd cell_gds="$(SLICE_CELL_GDS)" -rd black_box_patterns="fakeregfile_*" \
+		-rd gds=$@ -r flow/stages/gds.py,$(SLICE)/logs/7_gds.log)
+	@tail -1 $(SLICE)/logs/7_gds.log
+
+$(SLICE_FINAL)/mda_slice.png: $(SLICE_FINAL)/mda_slice.def flow/stages/picture.tcl
+	$(call logged,env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(SLICE_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ \
+		openroad -no_init -exit flow/stages/picture.tcl,$(SLICE)/logs/7_picture.log)
+
 # static IR drop of the latest layout stage
 
-SLICE_IR_SOURCE ?= 5_route
+SLICE_IR_SOURCE ?= 6_eco
 
 ir-slice: $(SLICE)/$(SLICE_IR_SOURCE).odb flow/stages/ir.tcl
 	$(call logged,env $(SLICE_ENV) FLOW_IR_SOURCE=$(SLICE_IR_SOURCE) $(LAYOUT_RUN) flow/stages/ir.tcl,$(SLICE)/logs/ir_$(SLICE_IR_SOURCE).log)
@@ -115,8 +151,8 @@ views-slice: $(SLICE_VIEWS)
 	@cat $(SLICE)/summary/*.txt > $(SLICE)/summary.txt
 	@tail -1 $(SLICE)/summary.txt
 
-$(SLICE)/views/mda_slice.lef: $(SLICE)/$(SLICE_VIEW_SOURCE).odb flow/stages/views.tcl
+$(SLICE)/views/mda_slice.lef: $(SLICE)/$(SLICE_VIEW_SOURCE).odb flow/stages/views.tcl flow/lib/views.tcl
 	$(call logged,env $(SLICE_ENV) FLOW_VIEW=lef FLOW_VIEW_SOURCE=$(SLICE_VIEW_SOURCE) $(LAYOUT_RUN) flow/stages/views.tcl,$(SLICE)/logs/views_lef.log)
 
-$(SLICE)/views/mda_slice_%.lib: $(SLICE)/$(SLICE_VIEW_SOURCE).odb flow/stages/views.tcl
+$(SLICE)/views/mda_slice_%.lib: $(SLICE)/$(SLICE_VIEW_SOURCE).odb flow/stages/views.tcl flow/lib/views.tcl $(SLICE_SDC)
 	$(call logged,env $(SLICE_ENV) FLOW_VIEW=$* FLOW_VIEW_SOURCE=$(SLICE_VIEW_SOURCE) $(LAYOUT_RUN) flow/stages/views.tcl,$(SLICE)/logs/views_$*.log)

@@ -55,16 +55,17 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/3_place.sha
 	$(call logged,env $(TOP_ENV) $(LAYOUT_RUN) flow/mda_top/place.tcl,$(TOP)/logs/3_place.log)
 	@cat $(TOP)/summary.txt
 
-# clock tree and repair, with hold repaired again under the shift set
+# clock tree and setup repair, then hold at the fast corner under the func and the shift set
 
 cts-top: $(TOP)/4_cts.odb
 
 $(TOP)/4_cts.sha: FORCE
-	$(call content_stamp,flow/mda_top/cts.tcl flow/mda_top/clock.tcl flow/mda_top/hold_shift.tcl $(LAYOUT_LIB) $(TOP_LAYOUT) $(TOP_SDC) $(TOP_SDC_MODES),$(TOP_VT))
+	$(call content_stamp,flow/mda_top/cts.tcl flow/mda_top/clock.tcl flow/mda_top/hold.tcl $(LAYOUT_LIB) $(TOP_LAYOUT) $(TOP_SDC) $(TOP_SDC_MODES),$(TOP_VT))
 
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP)/4_cts.sha
 	$(call logged,env $(TOP_ENV) $(LAYOUT_RUN) flow/mda_top/cts.tcl,$(TOP)/logs/4_cts.log)
-	$(call logged,env $(TOP_ENV) FLOW_STAGE=4_cts $(LAYOUT_RUN) flow/mda_top/hold_shift.tcl,$(TOP)/logs/4_cts_shift.log)
+	$(call logged,env $(TOP_ENV) FLOW_STAGE=4_cts FLOW_MODE=func $(LAYOUT_RUN) flow/mda_top/hold.tcl,$(TOP)/logs/4_cts_hold_func.log)
+	$(call logged,env $(TOP_ENV) FLOW_STAGE=4_cts FLOW_MODE=shift $(LAYOUT_RUN) flow/mda_top/hold.tcl,$(TOP)/logs/4_cts_hold_shift.log)
 	@cat $(TOP)/summary.txt
 
 # global route with its repair, then the detailed route on it
@@ -73,10 +74,11 @@ grt-top: $(TOP)/5_1_grt.odb
 route-top: $(TOP)/5_route.odb
 
 $(TOP)/5_1_grt.sha: FORCE
-	$(call content_stamp,flow/mda_top/route_global.tcl $(LAYOUT_LIB) $(TOP_LAYOUT) $(TOP_SDC) $(TOP_SDC_MODES),$(TOP_VT))
+	$(call content_stamp,flow/mda_top/route_global.tcl flow/mda_top/hold.tcl $(LAYOUT_LIB) $(TOP_LAYOUT) $(TOP_SDC) $(TOP_SDC_MODES),$(TOP_VT))
 
 $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(TOP)/5_1_grt.sha
 	$(call logged,env $(TOP_ENV) $(LAYOUT_RUN) flow/mda_top/route_global.tcl,$(TOP)/logs/5_1_grt.log)
+	$(call logged,env $(TOP_ENV) FLOW_STAGE=5_1_grt FLOW_MODE=func $(LAYOUT_RUN) flow/mda_top/hold.tcl,$(TOP)/logs/5_1_grt_hold_func.log)
 	@cat $(TOP)/summary.txt
 
 $(TOP)/5_route.sha: FORCE

@@ -69,6 +69,36 @@ proc load_stage {stage {corners SS} {sdc ""}} {
     read_wire_values
 }
 
+# the constraints of one mode where the block has them by mode, else the flow's
+proc mode_sdc {mode} {
+    global flow_sdc
+    set name ${mode}_sdc
+    global $name
+    if {[info exists $name]} {
+        return [set $name]
+    }
+    return $flow_sdc
+}
+
+# hold under each mode in turn, so that shift paths get their hold cells too;
+# the functional set stays loaded at the end
+proc repair_hold_by_mode {margin} {
+    repair_timing -hold -hold_margin $margin
+    if {[mode_sdc shift] eq [mode_sdc func]} {
+        return
+    }
+
+    # the functional set cuts the scan ports out by false paths, which a later
+    # read_sdc keeps: take them back before the shift set is read
+    unset_path_exceptions -from [all_inputs]
+    unset_path_exceptions -to [all_outputs]
+    read_sdc [mode_sdc shift]
+    set_propagated_clock [all_clocks]
+    repair_timing -hold -hold_margin $margin
+    read_sdc [mode_sdc func]
+    set_propagated_clock [all_clocks]
+}
+
 proc save_stage {stage} {
     write_db [stage_file $stage odb]
     write_def [stage_file $stage def]

@@ -198,38 +198,6 @@ proc place_edge_pins {edge groups layer_steps centre_y} {
     puts [format "pins: %d on the %s edge from y %.2f to %.2f on %s" $count $edge $bottom $top [dict keys $layer_steps]]
 }
 
-# a fence along the east edge of the core in which the registers of the named
-# hierarchies stay, as wide as they need at the given density; their logic
-# follows them by its wires
-proc fence_registers_east {name patterns density} {
-    global site_width
-    set db [ord::get_db]
-    set members {}
-    set area 0.0
-    foreach inst [[block] getInsts] {
-        set master [$inst getMaster]
-        if {[$master isSequential] && [matches_any [$inst getName] $patterns]} {
-            if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_([RL])$} [$master getName] -> drive vt]} {
-                set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
-            }
-            set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-            lappend members $inst
-        }
-    }
-    set core [[block] getCoreArea]
-    set height [microns [$core dy]]
-    set width [expr {ceil($area / $density / $height / $site_width) * $site_width}]
-    set x0 [expr {[microns [$core xMax]] - $width}]
-    set region [odb::dbRegion_create [block] $name]
-    odb::dbBox_create $region [dbu $x0] [$core yMin] [$core xMax] [$core yMax]
-    set group [odb::dbGroup_create $region $name]
-    foreach inst $members {
-        $group addInst $inst
-    }
-    puts [format "fence %s: %d registers, %.0f um2, in the east %.2f um of the core" $name [llength $members] $area $width]
-    return $x0
-}
-
 # the smallest step that keeps a macro on the site grid and its pins at one
 # offset to the tracks of a layer
 proc track_site_step {layer_name} {

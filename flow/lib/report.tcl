@@ -59,10 +59,14 @@ proc report_stage {stage {paths 10}} {
         set slack [format %.1f [worst_slack -max]]
         set wns [format %.1f [expr {min(0.0, $slack)}]]
         set tns [format %.1f [total_negative_slack -max]]
+        set hold_wns [format %.1f [expr {min(0.0, [worst_slack -min])}]]
+        set hold_tns [format %.1f [total_negative_slack -min]]
     } else {
         set slack -
         set wns -
         set tns -
+        set hold_wns -
+        set hold_tns -
     }
 
     set report $flow_dir/reports/$stage.txt
@@ -75,15 +79,18 @@ proc report_stage {stage {paths 10}} {
     puts $channel "slack      $slack ps"
     puts $channel "wns        $wns ps"
     puts $channel "tns        $tns ps"
+    puts $channel "hold wns   $hold_wns ps"
+    puts $channel "hold tns   $hold_tns ps"
     close $channel
     if {$paths > 0} {
         report_checks -path_delay max -group_path_count $paths -format end >> $report
         report_checks -path_delay max -group_path_count $paths -fields {fanout cap slew} -digits 1 >> $report
+        report_checks -path_delay min -group_path_count $paths -format end >> $report
     }
     report_design_area >> $report
 
-    set line [format "%-10s %-11s cells %6d  area %8.1f um2  util %5.1f %%  wns %7s ps  tns %10s ps" \
-        $design $stage [cell_count] [placed_cell_area] $util $wns $tns]
+    set line [format "%-10s %-11s cells %6d  area %8.1f um2  util %5.1f %%  wns %7s ps  tns %10s ps  hold %7s ps" \
+        $design $stage [cell_count] [placed_cell_area] $util $wns $tns $hold_wns]
     file mkdir $flow_dir/summary
     set channel [open $flow_dir/summary/$stage.txt w]
     puts $channel $line
@@ -105,11 +112,16 @@ proc write_summary {} {
 }
 
 # static drop of each supply at the typical corner, fed at the block's supply
-# pins, with the memories at the power the specification gives them
+# pins; each memory draws its own Liberty power and the power that the
+# specification gives it on top, as sign-off counts it
 proc report_ir_drop {report macro_power} {
     foreach {master watts} $macro_power {
         foreach inst [macro_insts $master] {
-            set_pdnsim_inst_power -inst [$inst getName] -power $watts
+            with_output_to_variable text {
+                report_power -instances [get_cells [$inst getName]] -format json -digits 6
+            }
+            regexp {"total":\s*([-0-9.eE+]+)} $text -> own
+            set_pdnsim_inst_power -inst [$inst getName] -power [expr {$own + $watts}]
         }
     }
     set worst 0.0

@@ -29,7 +29,8 @@ proc pin_net {inst pin} {
 }
 
 # every functional flop (DFFHQN) becomes its scan twin (SDFH) under the same
-# name and nets, with SE on the scan enable; QN keeps the stored polarity
+# name, nets and fence group, with SE on the scan enable; QN keeps the stored
+# polarity
 proc swap_scan_flops {scan_enable exclude} {
     set enable_net [port_net $scan_enable]
     set db [ord::get_db]
@@ -52,8 +53,12 @@ proc swap_scan_flops {scan_enable exclude} {
         }
         set location [$inst getLocation]
         set status [$inst getPlacementStatus]
+        set group [$inst getGroup]
         odb::dbInst_destroy $inst
         set scan [odb::dbInst_create [block] $scan_master $name]
+        if {$group ne "NULL"} {
+            $group addInst $scan
+        }
         foreach {pin net} $nets {
             if {$net ne "NULL"} {
                 [$scan findITerm $pin] connect $net
@@ -150,17 +155,31 @@ proc stitch_scan_chains {scan_in scan_out max_length buffer_master {first 0} {co
         }
     }
 
-    # chains for each domain in proportion to its flops
-    set chains {}
+    # each domain gets the chains it needs, and the spare ports go out in
+    # proportion to the flops
     set used 0
-    foreach clock [lsort [array names domain]] {
-        set count [llength $domain($clock)]
-        set share [expr {max(int(ceil(double($count) / $max_length)), $ports * $count / $total)}]
-        lappend chains $clock $share
-        incr used $share
+    foreach clock [array names domain] {
+        set chain_count($clock) [expr {int(ceil(double([llength $domain($clock)]) / $max_length))}]
+        incr used $chain_count($clock)
     }
     if {$used > $ports} {
         error "scan: $used chains needed, $ports scan ports"
+    }
+    set spare [expr {$ports - $used}]
+    foreach clock [array names domain] {
+        set extra [expr {$spare * [llength $domain($clock)] / $total}]
+        incr chain_count($clock) $extra
+        incr used $extra
+    }
+    foreach entry [lsort -integer -decreasing -index 1 [lmap clock [array names domain] {list $clock [llength $domain($clock)]}]] {
+        if {$used < $ports} {
+            incr chain_count([lindex $entry 0])
+            incr used
+        }
+    }
+    set chains {}
+    foreach clock [lsort [array names domain]] {
+        lappend chains $clock $chain_count($clock)
     }
 
     set index 0

@@ -27,9 +27,6 @@ proc memory_lane_word {inst} {
     return [list $lane $word]
 }
 
-# port logic: the input buffers and publish registers in a block along the east edge
-set port_block_x [fence_registers_east port_logic {*u_input* *u_publish.*} $port_block_density]
-
 # columns whose pins face west start on a common step of the sites and the
 # M5 tracks
 set column_step [track_site_step M5]
@@ -71,26 +68,52 @@ foreach lane {0 1} {
     }
     set x0 [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] - $edge_channel}]
     set x1 [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] + $edge_channel}]
-    set y0 [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] - $macro_halo}]
-    set y1 [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] + $macro_halo}]
-    create_blockage -region [list $x0 [expr {max($core_bottom, $y0)}] [expr {min($port_block_x, $x1)}] [expr {min($core_top, $y1)}]]
+    set y0 [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] - $macro_keepout}]
+    set y1 [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] + $macro_keepout}]
+    create_blockage -region [list $x0 [expr {max($core_bottom, $y0)}] $x1 [expr {min($core_top, $y1)}]]
 }
 
 # taps; rows stop a channel's width from the memories, so the channels hold
 # no row pieces that would lack taps
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_$vt_tag -endcap_master TAPCELL_ASAP7_75t_$vt_tag \
-    -halo_width_x $edge_channel -halo_width_y $macro_halo -row_min_width $row_min_width
+    -halo_width_x $edge_channel -halo_width_y $macro_keepout -row_min_width $row_min_width
 
-block_power_grid $m5_pitch $m6_pitch $m6_offset $macro_halo
+# supply grid: each memory draws several times a row of cells, through the
+# vias from the M6 straps down to its M4 pins, so the M6 pairs over the
+# memory rows are wider and take more cuts; over the band they stay narrow,
+# since the crossing to the port block needs the tracks. The pairs lie
+# evenly between the core's edges.
+set rows {}
+foreach lane {0 1} {
+    set boxes [lmap inst [macro_insts fakeregfile_*] {expr {[lindex [memory_lane_word $inst] 0] == $lane ? [macro_box $inst] : [continue]}}]
+    lappend rows [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+}
+set narrow_pair [expr {2 * $m6_width + 0.096}]
+set m6_offset [expr {($core_height - $narrow_pair - floor(($core_height - $narrow_pair) / $m6_pitch) * $m6_pitch) / 2}]
+set m6_sets {}
+for {set y [expr {$core_margin + $m6_offset}]} {$y + $narrow_pair <= $core_top} {set y [expr {$y + $m6_pitch}]} {
+    set width $m6_width
+    foreach {bottom top} $rows {
+        if {$y >= $bottom && $y + 2 * $m6_row_width + 0.096 <= $top} {
+            set width $m6_row_width
+        }
+    }
+    if {[llength $m6_sets] > 0 && [lindex $m6_sets end-1] == $width} {
+        lset m6_sets end [expr {[lindex $m6_sets end] + 1}]
+    } else {
+        lappend m6_sets $width 1
+    }
+}
+block_power_grid $m5_width $m5_pitch $m6_sets $m6_pitch $m6_offset $macro_halo
+puts "supply grid: M6 pairs from [format %.3f $m6_offset] um, sets $m6_sets"
 
 # memory pins are reached on M4 from the channels; M5 wires running along a
 # pin edge dropped vias onto the pins and left hundreds of spacing faults
 guard_pin_edges [macro_insts fakeregfile_*] M5 $pin_guard_width
 
-# a third of M6 between the supply straps is left to the top's buses; the
-# bands sit midway between the strap pairs (0.672 um each)
-set strap_pair 0.672
-reserve_layer_bands $reserved_layer $m6_band $m6_pitch [expr {$m6_offset + $strap_pair + ($m6_pitch - $strap_pair - $m6_band) / 2}]
+# a third of M6 is left to the top's buses, one band in every second gap
+# between the strap pairs
+reserve_layer_bands $reserved_layer $m6_band $m6_band_pitch [expr {$m6_offset + $m6_pitch / 2 + $narrow_pair / 2 - $m6_band / 2}]
 
 # ports on the east edge at mid-height, lane 0 above lane 1; M4 pins on every
 # track keep the span short, since the port nets must climb to the band

@@ -2,6 +2,8 @@ set design mda_slice
 set flow_dir $::env(FLOW_DIR)
 set netlist $flow_dir/synth/mda_slice.v
 set flow_sdc $::env(FLOW_SDC)
+set func_sdc [file rootname $flow_sdc]_func.sdc
+set shift_sdc [file rootname $flow_sdc]_shift.sdc
 set flow_vt $::env(FLOW_VT)
 set vt_tag [string index [lindex $flow_vt 0] 0]
 
@@ -14,18 +16,21 @@ set aspect [expr {194.0 / 149.0}]
 set core_margin 0.54
 set tap_distance 25
 set macro_halo 0.54
+set macro_keepout 2.0
 set edge_channel 6.0
 set memory_channel 10.0
 set pair_gap 0.036
 set row_min_width 5.0
 set pin_guard_width 0.12
-set port_block_density 0.75
 
 # power grid and the third of the M6 tracks left to the top
-set m5_pitch 2.7
-set m6_pitch 10.8
-set m6_offset 0.513
-set m6_band 3.6
+set m5_width 0.12
+set m5_pitch 1.35
+set m6_width 0.16
+set m6_row_width 0.288
+set m6_pitch 5.4
+set m6_band 3.712
+set m6_band_pitch 10.8
 set reserved_layer M6
 set macro_power {fakeregfile_128x64 0.0018 fakeregfile_64x64 0.0012}
 set ir_limit_pct 0.5
@@ -45,8 +50,10 @@ set setup_margin 10
 # clock tree and routing
 set timing_corners {SS FF}
 set hold_margin 0
+set eco_hold_margin 3
 set route_adjustment 0.10
 set route_iterations 64
+set eco_route_rounds 3
 set fillers {}
 foreach vt $flow_vt {
     foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

@@ -4,7 +4,7 @@ foreach script [lsort [glob flow/lib/*.tcl]] {
 source flow/mda_top/setup.tcl
 set_thread_count $::env(FLOW_THREADS)
 
-load_stage 3_place $timing_corners $func_sdc
+load_stage 3_place $setup_corner $func_sdc
 set_dont_use $dont_use
 set_effort $place_effort
 set_opt_config -close_reachable 1

@@ -93,14 +93,39 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_mast
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The slices route M1 to M6 over their whole area, while their abstract may block only the shapes it holds.
+# The top's grid keeps off these layers over the slices and for a halo beside them, so that its straps end
+# clear of the slices' pins; its wires keep off them but for a strip along the pin edge.
+proc slice_obstructions {slices layers margin strip} {
+    set made {}
+    foreach inst $slices {
+        lassign [macro_box $inst] x1 y1 x2 y2
+        if {[$inst getOrient] eq "MY"} {
+            set x1 [expr {$x1 + $strip - $margin}]
+        } else {
+            set x2 [expr {$x2 - $strip + $margin}]
+        }
+        foreach layer $layers {
+            lappend made [odb::dbObstruction_create [block] [[ord::get_db_tech] findLayer $layer] \
+                [dbu $x1] [dbu [expr {$y1 - $margin}]] [dbu $x2] [dbu [expr {$y2 + $margin}]]]
+        }
+    }
+    return $made
+}
+
+set grid_keepouts [slice_obstructions $slices $slice_layers $slice_halo 0.0]
 source $here/pdn.tcl
+foreach obstruction $grid_keepouts {
+    odb::dbObstruction_destroy $obstruction
+}
+slice_obstructions $slices $slice_layers 0.0 $pin_edge_strip
 
 source $here/pins.tcl
 
 # placement regions by hierarchy: the ingress and the link arbiter at the spine's ends beside their pins,
-# the register file and time of day beside theirs, and the status copies at mid-height. The row stages are
-# not fenced: held in regions at their slices' mid-height, their registers piled up at the regions' edges
-# toward the neighbouring rows, and the buses turning there overflowed the spine's vertical tracks.
+# and the register file and time of day beside theirs. The row stages are not fenced: held in regions at
+# their slices' mid-height, their registers piled up at the regions' edges toward the neighbouring rows, and
+# the buses turning there overflowed the spine's vertical tracks.
 proc place_units {name box patterns {exclude {}}} {
     set region [odb::dbRegion_create [block] $name]
     $region setRegionType INCLUSIVE
@@ -135,15 +160,11 @@ set spine_right [expr {$die_width - $slice_width - $slice_halo}]
 set north_strip_bottom [expr {$die_height - $strip_height + $slice_halo}]
 set south_strip_top [expr {$strip_height - $slice_halo}]
 
-# The drain monitor joins held flags from the ingress, every row and the link arbiter, and the register file
-# copies the link arbiter's counters and the drained bits: these registers sit in the middle row, halfway
-# between the two strips, so that no one-cycle path runs the length of the die.
-set status_copies {u_drain.* u_regfile.drained_q* u_regfile.drop_line_q* u_regfile.link_sequence_q*}
-lassign [macro_box [lindex $slices 2]] - y1 - y2
-set middle [expr {($y1 + $y2) / 2}]
+# The register file's copies of the link arbiter's counters and of the drained bits stay out of its region:
+# placed free, they settle between the counters at the south end and the read mux in the north-east corner,
+# so that no one-cycle path runs the length of the die.
+set status_copies {u_regfile.drained_q* u_regfile.drop_line_q* u_regfile.link_sequence_q*}
 set centre [expr {$die_width / 2}]
-place_units status [list [expr {$centre - $status_width / 2}] [expr {$middle - $status_width / 2}] \
-    [expr {$centre + $status_width / 2}] [expr {$middle + $status_width / 2}]] $status_copies
 place_units ingress [list [expr {$centre - $ingress_width / 2}] $north_strip_bottom [expr {$centre + $ingress_width / 2}] \
     $die_height] [list {feed\[*\].u_ingress.*}]
 place_units link [list [expr {$centre - $link_width / 2}] 0 [expr {$centre + $link_width / 2}] $south_strip_top] {u_link.*}

@@ -35,14 +35,19 @@ proc add_bumps {net_name offset} {
     $term setIoType INOUT
     $term setSigType [$net getSigType]
     set m9 [[[block] getTech] findLayer M9]
-    set straps {}
+    # each strap's extent; a pad's pin stays on the strap, which ends short of the die edge
+    array set low {}
+    array set high {}
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {![$box isVia] && [$box getTechLayer] eq $m9} {
-                lappend straps [list [$box xMin] [$box xMax]]
+                set key [list [$box xMin] [$box xMax]]
+                set low($key) [expr {[info exists low($key)] ? min($low($key), [$box yMin]) : [$box yMin]}]
+                set high($key) [expr {[info exists high($key)] ? max($high($key), [$box yMax]) : [$box yMax]}]
             }
         }
     }
+    set straps [lsort [array names low]]
     set half [expr {round($bump_pad / 2 * $dbu)}]
     set count 0
     for {set x [expr {$offset + $bump_pitch / 2}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
@@ -50,10 +55,10 @@ proc add_bumps {net_name offset} {
             set cx [expr {round($x * $dbu)}]
             set cy [expr {round($y * $dbu)}]
             set pin [odb::dbBPin_create $term]
-            foreach strap [lsort -unique $straps] {
+            foreach strap $straps {
                 lassign $strap x1 x2
                 if {$x2 > $cx - $half && $x1 < $cx + $half} {
-                    odb::dbBox_create $pin $m9 $x1 [expr {max(0, $cy - $half)}] $x2 [expr {min([dbu $die_height], $cy + $half)}]
+                    odb::dbBox_create $pin $m9 $x1 [expr {max($low($strap), $cy - $half)}] $x2 [expr {min($high($strap), $cy + $half)}]
                     lappend ::sources($net_name) [format {["M9", %.3f, %.3f]} [expr {($x1 + $x2) / 2.0 / $dbu}] $y]
                 }
             }

@@ -20,6 +20,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL*
 set strip_height 40.0
 set channel_height 10.0
 set slice_halo 2.0
+set slice_layers {M1 M2 M3 M4 M5 M6}
+set pin_edge_strip 3.0
 set tap_distance 25
 set feed_wires [expr {4 * (269 + 2)}]
 set chain_wires [expr {512 + 8 + 3 + 2}]
@@ -27,8 +29,7 @@ set spine_tracks_per_um 34.0
 set spine_wire_share 0.6
 set spine_min_width 50.0
 set top_utilization 0.25
-set status_width 30.0
-set ingress_width 160.0
+set ingress_width 200.0
 set link_width 100.0
 set registers_width 60.0
 
@@ -71,10 +72,12 @@ set clock_pad_step 25.0
 set clock_pad_limit 24
 
 # clock tree and routing
-set timing_corners {SS FF}
-set hold_margin 10
-set route_adjustment 0.10
-set pin_edge_strip 3.0
+# setup at the slow corner and hold at the fast one, each in a session of its own, since one session of
+# both corners mixes their clock latencies into the port budgets and over-repairs hold at the ports
+set setup_corner SS
+set hold_corner FF
+set hold_margin 2
+set route_adjustment 0.15
 set route_iterations 64
 # fill of both thresholds, since a gap takes the implant of the cells beside it
 set fillers {}

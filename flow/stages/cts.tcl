@@ -4,7 +4,7 @@ foreach script [lsort [glob flow/lib/*.tcl]] {
 source flow/$::env(FLOW_BLOCK)/setup.tcl
 set_thread_count $::env(FLOW_THREADS)
 
-load_stage 3_place $timing_corners
+load_stage 3_place $timing_corners [mode_sdc func]
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -12,12 +12,12 @@ source flow/$::env(FLOW_BLOCK)/clock.tcl
 
 # port budgets follow the tree: the constraints are read again once it stands
 set ::clock_tree_built 1
-read_sdc $flow_sdc
+read_sdc [mode_sdc func]
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_by_mode $hold_margin
 detailed_placement
 check_placement
 

@@ -16,6 +16,10 @@ if {$view eq "lef"} {
 } else {
     set sdc [sdc_without_drivers $flow_sdc $views_dir/${design}_$view.sdc]
     load_stage $source_stage $view $sdc
-    estimate_parasitics -placement
+    if {[string index $source_stage 0] >= 5} {
+        read_routed_parasitics $flow_dir/${source_stage}_$view.spef $view
+    } else {
+        estimate_parasitics -placement
+    }
     write_timing_model -library_name ${design}_$view $views_dir/${design}_$view.lib
 }
