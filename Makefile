@@ -17,7 +17,7 @@ SLICE_LAST_DRC ?= 6_eco_drc.rpt
 TOP_LAST ?= 5_route
 TOP_LAST_DRC ?= 5_2_route_drc.rpt
 
-.PHONY: help ci test flow-all bench-check early gate gate-slice gate-top gate-bad signoff clean
+.PHONY: help bumps ci test flow-all bench-check early gate gate-slice gate-top gate-bad signoff clean
 
 help:
 	@echo "make ci        what CI runs: bench, coverage and mutants; both levels through routing;"
@@ -84,6 +84,11 @@ signoff:
 	signoff run signoff/mda_slice.toml --out $(BUILD)/signoff/mda_slice
 	signoff run signoff/mda_top.toml --out $(BUILD)/signoff/mda_top
 	$(MAKE) checks check-floorplan gate SLICE_CHECK_STAGE=$(SLICE_LAST) TOP_CHECK_STAGE=$(TOP_LAST)
+
+# the bump plan as the sign-off configuration's feed points
+bumps: $(TOP)/2_floorplan.odb
+	{ echo "# feed points at the bumps, copied by \`make bumps\` from the floorplan's bump plan (flow/mda_top/pdn.tcl)"; \
+		echo "[power]"; cat $(TOP)/power_sources.toml; } > signoff/mda_top.bumps.toml
 
 clean:
 	rm -rf $(BUILD)/*

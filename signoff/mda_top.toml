@@ -1,4 +1,4 @@
-include = "signoff/mda_top.limits.toml"
+include = ["signoff/mda_top.limits.toml", "signoff/mda_top.bumps.toml"]
 design = "designs/mda_top.json"
 
 [files]
