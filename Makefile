@@ -55,7 +55,7 @@ gate-bad: $(SLICE)/3_place.odb
 		grep '^gate' $(BUILD)/gate_bad/gate.log; echo "gate-bad: the gate passed an unrouted database"; exit 1; fi
 	@grep '^gate' $(BUILD)/gate_bad/gate.log
 	@grep -q 'unrouted .* FAIL' $(BUILD)/gate_bad/gate.log || { echo "gate-bad: unrouted nets not found"; exit 1; }
-	@if env $(SLICE_ENV) GATE_STAGE=3_place GATE_DRC=none.rpt GATE_SDC=tests/cases/gate_bad/clock_only.sdc \
+	@if env $(SLICE_ENV) FLOW_SDC=tests/cases/gate_bad/clock_only.sdc GATE_STAGE=3_place GATE_DRC=none.rpt GATE_SDC=tests/cases/gate_bad/clock_only.sdc \
 		$(GATE) > $(BUILD)/gate_bad/gate_sdc.log 2>&1; then \
 		grep '^gate' $(BUILD)/gate_bad/gate_sdc.log; echo "gate-bad: the gate passed unconstrained ports"; exit 1; fi
 	@grep '^gate.*unconstrained' $(BUILD)/gate_bad/gate_sdc.log
@@ -69,11 +69,11 @@ flow-all:
 	$(MAKE) eco-slice views-slice
 	$(MAKE) route-top
 
+# every check runs, and the run fails if any of them fails
 ci:
 	$(MAKE) -j2 bench-check flow-all
-	$(MAKE) early
-	$(MAKE) -k gate check-floorplan check-floorplan-bad
-	$(MAKE) equiv-slice equiv-top SLICE_CHECK_STAGE=$(SLICE_LAST) TOP_CHECK_STAGE=$(TOP_LAST)
+	$(MAKE) -k early gate check-floorplan check-floorplan-bad equiv-slice equiv-top \
+		SLICE_CHECK_STAGE=$(SLICE_LAST) TOP_CHECK_STAGE=$(TOP_LAST)
 
 test: ci
 

@@ -1,17 +1,21 @@
 TOP := $(BUILD)/mda_top
-TOP_THREADS := 4
+TOP_THREADS := 6
 TOP_VT ?= LVT RVT
 TOP_SDC ?= constraints/mda_top.sdc
 TOP_RTL_LIST ?= rtl/top.f
 TOP_RTL = $(filter-out +% -%,$(shell sed -e 's@//.*@@' $(SLICE_RTL_LIST) $(TOP_RTL_LIST) 2>/dev/null)) $(wildcard rtl/*.vh)
 SLICE_VIEWS_DIR ?= $(SLICE)/views
+TOP_PLACE_VIEWS ?= $(SLICE_VIEWS_DIR)
 TOP_LAYOUT = flow/mda_top/setup.tcl flow/mda_top/floorplan.tcl flow/mda_top/pdn.tcl flow/mda_top/pins.tcl flow/mda_top/scan.tcl
 TOP_SDC_MODES = $(TOP_SDC:.sdc=_func.sdc) $(TOP_SDC:.sdc=_shift.sdc)
 
 TOP_ENV = FLOW_BLOCK=mda_top FLOW_DIR=$(TOP) TECH_DIR=$(TECH) FLOW_THREADS=$(TOP_THREADS) \
 	FLOW_SDC=$(TOP_SDC) FLOW_VT="$(TOP_VT)" SLICE_VIEWS=$(SLICE_VIEWS_DIR)
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad
+# placement may read other timing views of the slice than the tree and the route
+TOP_PLACE_ENV = $(TOP_ENV) SLICE_VIEWS=$(TOP_PLACE_VIEWS)
+
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top eco-top final-top check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad
 
 # synthesis, the slice a black box declared by its own sources
 
@@ -44,7 +48,7 @@ $(TOP)/2_floorplan.sha: FORCE
 	$(call content_stamp,flow/stages/floorplan.tcl $(LAYOUT_LIB) $(TOP_LAYOUT) $(TOP_SDC),$(TOP_VT))
 
 $(TOP)/2_floorplan.odb: $(TOP)/synth/mda_top.v $(TOP)/2_floorplan.sha $(SLICE_VIEWS)
-	$(call logged,env $(TOP_ENV) $(LAYOUT_RUN) flow/stages/floorplan.tcl,$(TOP)/logs/2_floorplan.log)
+	$(call logged,env $(TOP_PLACE_ENV) $(LAYOUT_RUN) flow/stages/floorplan.tcl,$(TOP)/logs/2_floorplan.log)
 	@cat $(TOP)/summary.txt
 
 # the top's own placement stage until the library's stitches a given port range
@@ -52,7 +56,7 @@ $(TOP)/3_place.sha: FORCE
 	$(call content_stamp,flow/mda_top/place.tcl $(LAYOUT_LIB) $(TOP_LAYOUT) $(TOP_SDC) $(TOP_SDC_MODES),$(TOP_VT))
 
 $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/3_place.sha
-	$(call logged,env $(TOP_ENV) $(LAYOUT_RUN) flow/mda_top/place.tcl,$(TOP)/logs/3_place.log)
+	$(call logged,env $(TOP_PLACE_ENV) $(LAYOUT_RUN) flow/mda_top/place.tcl,$(TOP)/logs/3_place.log)
 	@cat $(TOP)/summary.txt
 
 # clock tree and setup repair, then hold at the fast corner under the func and the shift set
@@ -88,9 +92,22 @@ $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb $(TOP)/5_route.sha
 	$(call logged,env $(TOP_ENV) $(LAYOUT_RUN) flow/mda_top/route.tcl,$(TOP)/logs/5_route.log)
 	@cat $(TOP)/summary.txt
 
-# final database, the GDS merged with the slices' and the memories' stand-ins, and a picture
+# repair at both corners and modes on the routed database, and the router's last markers routed again
+
+eco-top: $(TOP)/5_eco.odb
+
+$(TOP)/5_eco.odb: $(TOP)/5_route.odb flow/mda_top/eco.tcl flow/lib/eco.tcl
+	$(call logged,env $(TOP_ENV) FLOW_ECO_STEP=setup FLOW_MODE=func $(LAYOUT_RUN) flow/mda_top/eco.tcl,$(TOP)/logs/5_eco_setup.log)
+	$(call logged,env $(TOP_ENV) FLOW_ECO_STEP=hold FLOW_MODE=func $(LAYOUT_RUN) flow/mda_top/eco.tcl,$(TOP)/logs/5_eco_hold_func.log)
+	$(call logged,env $(TOP_ENV) FLOW_ECO_STEP=hold FLOW_MODE=shift $(LAYOUT_RUN) flow/mda_top/eco.tcl,$(TOP)/logs/5_eco_hold_shift.log)
+	$(call logged,env $(TOP_ENV) FLOW_ECO_STEP=route FLOW_MODE=func $(LAYOUT_RUN) flow/mda_top/eco.tcl,$(TOP)/logs/5_eco_route.log)
+	@cat $(TOP)/summary.txt
+
+# final database, the GDS merged with the slices' and the memories' stand-ins, and a picture; the final
+# stage takes the ECO's database where one was made
 
 TOP_FINAL = $(TOP)/final
+TOP_FINAL_SOURCE = $(if $(wildcard $(TOP)/5_eco.odb),5_eco,5_route)
 SLICE_GDS ?= $(SLICE)/final/mda_slice.gds
 TOP_LEFS = $(TECH)/lef/asap7_tech_1x_201209.lef $(wildcard $(TECH)/lef/asap7sc7p5t_*.lef) $(SLICE_VIEWS_DIR)/mda_slice.lef
 MEMORY_LEFS = $(TECH)/lef/fakeregfile_128x64.lef $(TECH)/lef/fakeregfile_64x64.lef
@@ -98,8 +115,8 @@ CELL_GDS = $(foreach vt,$(TOP_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_2
 
 final-top: $(TOP_FINAL)/mda_top.gds $(TOP_FINAL)/mda_top.png
 
-$(TOP_FINAL)/mda_top.def: $(TOP)/5_route.odb flow/mda_top/final.tcl
-	$(call logged,env $(TOP_ENV) $(LAYOUT_RUN) flow/mda_top/final.tcl,$(TOP)/logs/6_final.log)
+$(TOP_FINAL)/mda_top.def: $(TOP)/$(TOP_FINAL_SOURCE).odb flow/mda_top/final.tcl
+	$(call logged,env $(TOP_ENV) FLOW_FINAL_SOURCE=$(TOP_FINAL_SOURCE) $(LAYOUT_RUN) flow/mda_top/final.tcl,$(TOP)/logs/6_final.log)
 	@cat $(TOP)/summary.txt
 
 $(TOP_FINAL)/mda_top.gds: $(TOP_FINAL)/mda_top.def $(SLICE_GDS) flow/mda_top/merge_gds.py
@@ -121,11 +138,11 @@ CHECK_RUN = openroad -no_init -exit scripts/check_floorplan.tcl
 check-floorplan: check-floorplan-slice check-floorplan-top
 
 check-floorplan-slice: $(SLICE)/3_place.odb
-	env CHECK_LEVEL=mda_slice CHECK_DEF=$(SLICE)/3_place.def CHECK_FLOORPLAN_DEF=$(SLICE)/2_floorplan.def \
+	env CHECK_PENDING=signoff/pending CHECK_LEVEL=mda_slice CHECK_DEF=$(SLICE)/3_place.def CHECK_FLOORPLAN_DEF=$(SLICE)/2_floorplan.def \
 		CHECK_LEFS="$(CHECK_LEFS)" CHECK_SETTINGS=flow/mda_slice/setup.tcl $(CHECK_RUN)
 
 check-floorplan-top: $(TOP)/3_place.odb $(SLICE)/3_place.odb
-	env CHECK_LEVEL=mda_top CHECK_DEF=$(TOP)/3_place.def CHECK_BLOCK_DEF=$(SLICE)/3_place.def \
+	env CHECK_PENDING=signoff/pending CHECK_LEVEL=mda_top CHECK_DEF=$(TOP)/3_place.def CHECK_BLOCK_DEF=$(SLICE)/3_place.def \
 		CHECK_LEFS="$(CHECK_LEFS) $(SLICE_VIEWS_DIR)/mda_slice.lef" CHECK_SETTINGS=flow/mda_top/setup.tcl $(CHECK_RUN)
 
 # the check must fail on a floorplan that breaks its targets

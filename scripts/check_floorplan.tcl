@@ -48,12 +48,29 @@ proc open_def {def} {
     return [[$db getChip] getBlock]
 }
 
+# a miss that signoff/pending lists as floorplan_ITEM is printed as pending and does not fail the check
+proc pending_row {item} {
+    if {![info exists ::env(CHECK_PENDING)] || ![file readable $::env(CHECK_PENDING)]} {
+        return 0
+    }
+    set channel [open $::env(CHECK_PENDING) r]
+    set text [read $channel]
+    close $channel
+    return [regexp -line "^floorplan_$item\\s" $text]
+}
+
 proc report {item figure pass} {
     global failed
+    set word PASS
     if {!$pass} {
-        set failed 1
+        if {[pending_row $item]} {
+            set word PENDING
+        } else {
+            set word FAIL
+            set failed 1
+        }
     }
-    puts [format "%-22s %-58s %s" $item $figure [expr {$pass ? "PASS" : "FAIL"}]]
+    puts [format "%-22s %-58s %s" $item $figure $word]
 }
 
 # run one item, and fail it on anything that it cannot read

@@ -47,7 +47,9 @@ proc verdict {item check figure bad} {
     puts [format "gate %-10s %-14s %-40s %s" $::design $item $figure $word]
 }
 
-load_stage $stage {SS FF} $::env(GATE_SDC)
+# loose ends under the flow's constraints, which time the scan ports too; slack under the functional ones,
+# which hold scan_en low and add their exceptions to the same set
+load_stage $stage {SS FF} $flow_sdc
 if {$routed} {
     extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
 } else {
@@ -110,7 +112,11 @@ if {$routed} {
     verdict drc routing [expr {$markers < 0 ? "no router report" : "$markers router violations"}] [expr {$markers != 0}]
 }
 
-# slack in the functional mode at the slow corner
+# slack in the functional mode at the slow and fast corners
+read_sdc $::env(GATE_SDC)
+if {[string index $stage 0] >= 4} {
+    set_propagated_clock [all_clocks]
+}
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 verdict setup slack [format "WNS %.1f ps" $setup] [expr {$setup < 0}]
