@@ -127,7 +127,7 @@ proc report_ir_drop {report macro_power} {
     set worst 0.0
     foreach net {VDD VSS} {
         with_output_to_variable log {
-            analyze_power_grid -net $net -fed_at_ports
+            analyze_power_grid -net $net
         }
         regexp {Percentage drop\s*:\s*([0-9.]+)} $log -> drop
         set worst [expr {max($worst, $drop)}]

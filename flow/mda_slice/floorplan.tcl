@@ -78,11 +78,10 @@ foreach lane {0 1} {
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_$vt_tag -endcap_master TAPCELL_ASAP7_75t_$vt_tag \
     -halo_width_x $edge_channel -halo_width_y $macro_keepout -row_min_width $row_min_width
 
-# supply grid: each memory draws several times a row of cells, through the
-# vias from the M6 straps down to its M4 pins, so the M6 pairs over the
-# memory rows are wider and take more cuts; over the band they stay narrow,
-# since the crossing to the port block needs the tracks. The pairs lie
-# evenly between the core's edges.
+# supply grid: each memory draws its current through the vias from the M6
+# straps down to its M4 pins, so the M6 pairs over the memory rows are wider
+# and take more cuts. Over the band they stay narrow, because the buses to the
+# east edge need those tracks. The pairs lie evenly between the core's edges.
 set rows {}
 foreach lane {0 1} {
     set boxes [lmap inst [macro_insts fakeregfile_*] {expr {[lindex [memory_lane_word $inst] 0] == $lane ? [macro_box $inst] : [continue]}}]

@@ -50,7 +50,7 @@ set setup_margin 10
 # clock tree and routing
 set timing_corners {SS FF}
 set hold_margin 0
-set eco_hold_margin 3
+set eco_hold_margin 6
 set route_adjustment 0.10
 set route_iterations 64
 set eco_route_rounds 3
