@@ -8,6 +8,9 @@ module mda_book_ram (
     input  [63:0] write_data
 );
 
+    // words 5 to 7 are written on every update and never read back, and their macros would be dropped
+    // as unused; the book keeps all eight words of a line in SRAM
+    (* keep *)
     fakeregfile_128x64 u_macro (
         .rclk      (clk),
         .wclk      (clk),
