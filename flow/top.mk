@@ -97,9 +97,9 @@ $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb $(TOP)/5_route.sha
 eco-top: $(TOP)/5_eco.odb
 
 $(TOP)/5_eco.odb: $(TOP)/5_route.odb flow/mda_top/eco.tcl flow/lib/eco.tcl
-	$(call logged,env $(TOP_ENV) FLOW_ECO_STEP=setup FLOW_MODE=func $(LAYOUT_RUN) flow/mda_top/eco.tcl,$(TOP)/logs/5_eco_setup.log)
 	$(call logged,env $(TOP_ENV) FLOW_ECO_STEP=hold FLOW_MODE=func $(LAYOUT_RUN) flow/mda_top/eco.tcl,$(TOP)/logs/5_eco_hold_func.log)
 	$(call logged,env $(TOP_ENV) FLOW_ECO_STEP=hold FLOW_MODE=shift $(LAYOUT_RUN) flow/mda_top/eco.tcl,$(TOP)/logs/5_eco_hold_shift.log)
+	$(call logged,env $(TOP_ENV) FLOW_ECO_STEP=setup FLOW_MODE=func $(LAYOUT_RUN) flow/mda_top/eco.tcl,$(TOP)/logs/5_eco_setup.log)
 	$(call logged,env $(TOP_ENV) FLOW_ECO_STEP=route FLOW_MODE=func $(LAYOUT_RUN) flow/mda_top/eco.tcl,$(TOP)/logs/5_eco_route.log)
 	@cat $(TOP)/summary.txt
 

@@ -4,7 +4,7 @@ foreach script [lsort [glob flow/lib/*.tcl]] {
 source flow/mda_top/setup.tcl
 set_thread_count $::env(FLOW_THREADS)
 
-load_stage 5_route $setup_corner $func_sdc
+load_stage $::env(FLOW_FINAL_SOURCE) $setup_corner $func_sdc
 set final_dir $flow_dir/final
 file mkdir $final_dir
 write_def $final_dir/$design.def

@@ -79,6 +79,11 @@ set hold_corner FF
 set hold_margin 2
 set route_adjustment 0.15
 set route_iterations 64
+
+# routed repair, with room for the difference between extraction and sign-off
+set eco_hold_margin 1
+set eco_route_rounds 1
+set eco_route_iterations 16
 # fill of both thresholds, since a gap takes the implant of the cells beside it
 set fillers {}
 foreach vt $flow_vt {

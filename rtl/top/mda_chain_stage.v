@@ -1,5 +1,6 @@
 module mda_chain_stage #(
-    parameter ROW = 0
+    parameter ROW = 0,
+    parameter LAST = 0
 ) (
     input               core_clk,
     input               reset,
@@ -11,9 +12,11 @@ module mda_chain_stage #(
     input               chain_in_valid,
     output              chain_in_ready,
     input  [522:0]      chain_in_data,
+    input  [191:0]      base,
     output              out_valid,
     input               out_ready,
     output [522:0]      out_data,
+    output [31:0]       out_base,
     output [5:0]        held
 );
 
@@ -105,29 +108,81 @@ module mda_chain_stage #(
 
     wire [522:0] selected = offered ? lane_selected : chain_in_data;
 
+    // base of the entry's slice, so the link arbiter only adds the index; a lane's slice is fixed
+    reg  [31:0] chain_base;
+
+    always @(*) begin
+        case (chain_in_data[2:0])
+            3'd1: chain_base = base[63:32];
+            3'd2: chain_base = base[95:64];
+            3'd3: chain_base = base[127:96];
+            3'd4: chain_base = base[159:128];
+            3'd5: chain_base = base[191:160];
+            default: chain_base = base[31:0];
+        endcase
+    end
+
+    wire [31:0] lane_base = (offer[0] | offer[1]) ? base[64*ROW +: 32] : base[64*ROW+32 +: 32];
+    wire [31:0] selected_base = offered ? lane_base : chain_base;
+
     wire [5:0] held_slice;
     wire       unused_ready_next;
 
-    mda_relay #(
-        .WIDTH   (523),
-        .TAG_LSB (0),
-        .TAG_W   (3)
-    ) u_chain (
-        .clk           (core_clk),
-        .reset         (reset),
-        .scan_en       (scan_en),
-        .allow         (1'b1),
-        .in_valid      (lane_taken | chain_take),
-        .in_keep       (1'b1),
-        .in_ready      (ready),
-        .in_ready_next (unused_ready_next),
-        .in_data       (selected),
-        .out_valid     (out_valid),
-        .out_ready     (out_ready),
-        .out_data      (out_data),
-        .held_valid    (held_valid),
-        .held_tag      (held_slice)
-    );
+    // only the last stage carries the base beside its entry
+    generate
+        if (LAST) begin : with_base
+            wire [554:0] entry;
+
+            mda_relay #(
+                .WIDTH   (555),
+                .TAG_LSB (0),
+                .TAG_W   (3)
+            ) u_chain (
+                .clk           (core_clk),
+                .reset         (reset),
+                .scan_en       (scan_en),
+                .allow         (1'b1),
+                .in_valid      (lane_taken | chain_take),
+                .in_keep       (1'b1),
+                .in_ready      (ready),
+                .in_ready_next (unused_ready_next),
+                .in_data       ({selected_base, selected}),
+                .out_valid     (out_valid),
+                .out_ready     (out_ready),
+                .out_data      (entry),
+                .held_valid    (held_valid),
+                .held_tag      (held_slice)
+            );
+
+            assign out_data = entry[522:0];
+            assign out_base = entry[554:523];
+        end else begin : without_base
+            wire [31:0] unused_base = selected_base;
+
+            mda_relay #(
+                .WIDTH   (523),
+                .TAG_LSB (0),
+                .TAG_W   (3)
+            ) u_chain (
+                .clk           (core_clk),
+                .reset         (reset),
+                .scan_en       (scan_en),
+                .allow         (1'b1),
+                .in_valid      (lane_taken | chain_take),
+                .in_keep       (1'b1),
+                .in_ready      (ready),
+                .in_ready_next (unused_ready_next),
+                .in_data       (selected),
+                .out_valid     (out_valid),
+                .out_ready     (out_ready),
+                .out_data      (out_data),
+                .held_valid    (held_valid),
+                .held_tag      (held_slice)
+            );
+
+            assign out_base = 32'd0;
+        end
+    endgenerate
 
     mda_held_summary #(
         .ENTRIES (2)

@@ -5,9 +5,11 @@ module mda_link_arbiter (
     input               scan_en,
     input  [5:0]        slice_enable,
     input  [191:0]      base,
+    output [191:0]      base_copy,
     input               chain_valid,
     output              chain_ready,
     input  [522:0]      chain_data,
+    input  [31:0]       chain_base,
     output              req_valid,
     input               req_ready,
     output [511:0]      req_data,
@@ -34,6 +36,8 @@ module mda_link_arbiter (
         base_q <= base;
     end
 
+    assign base_copy = base_q;
+
     // chain entry is {line, index, slice}
     wire [511:0] line = chain_data[522:11];
     wire [7:0] index = chain_data[10:3];
@@ -43,20 +47,7 @@ module mda_link_arbiter (
     wire [7:0] enable_by_slice = {2'b00, enable_q};
     wire enabled = enable_by_slice[slice];
 
-    reg  [31:0] base_selected;
-
-    always @(*) begin
-        case (slice)
-            3'd1: base_selected = base_q[63:32];
-            3'd2: base_selected = base_q[95:64];
-            3'd3: base_selected = base_q[127:96];
-            3'd4: base_selected = base_q[159:128];
-            3'd5: base_selected = base_q[191:160];
-            default: base_selected = base_q[31:0];
-        endcase
-    end
-
-    wire [31:0] address = base_selected + {24'd0, index};
+    wire [31:0] address = chain_base + {24'd0, index};
 
     // link sequence tag
     reg  [31:0] tag;

@@ -368,16 +368,20 @@ module mda_top (
     wire            chain_valid [0:3];
     wire            chain_ready [0:3];
     wire [522:0]    chain_data [0:3];
+    wire [31:0]     chain_base [1:3];
+    wire [191:0]    base_copy;
 
     assign chain_valid[0] = 1'b0;
     assign chain_data[0] = 523'd0;
 
     wire unused_chain_ready = chain_ready[0];
+    wire [63:0] unused_chain_base = {chain_base[1], chain_base[2]};
 
     generate
         for (r = 0; r < 3; r = r + 1) begin : chain
             mda_chain_stage #(
-                .ROW (r)
+                .ROW  (r),
+                .LAST (r == 2)
             ) u_stage (
                 .core_clk       (core_clk),
                 .reset          (row_reset[r]),
@@ -389,9 +393,11 @@ module mda_top (
                 .chain_in_valid (chain_valid[r]),
                 .chain_in_ready (chain_ready[r]),
                 .chain_in_data  (chain_data[r]),
+                .base           (base_copy),
                 .out_valid      (chain_valid[r+1]),
                 .out_ready      (chain_ready[r+1]),
                 .out_data       (chain_data[r+1]),
+                .out_base       (chain_base[r+1]),
                 .held           (held[42 + 6*r +: 6])
             );
         end
@@ -405,9 +411,11 @@ module mda_top (
         .scan_en         (scan_en),
         .slice_enable    (slice_enable),
         .base            (base),
+        .base_copy       (base_copy),
         .chain_valid     (chain_valid[3]),
         .chain_ready     (chain_ready[3]),
         .chain_data      (chain_data[3]),
+        .chain_base      (chain_base[3]),
         .req_valid       (req_valid),
         .req_ready       (req_ready),
         .req_data        (req_data),

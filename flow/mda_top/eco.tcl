@@ -1,0 +1,115 @@
+foreach script [lsort [glob flow/lib/*.tcl]] {
+    source $script
+}
+source flow/mda_top/setup.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+# each step is a session of its own: hold at the fast corner in each mode first, then setup at the slow corner,
+# since hold buffers at the feed ports cost setup, and last the route of every net that a repair or the router's
+# last markers touched
+set step $::env(FLOW_ECO_STEP)
+set mode $::env(FLOW_MODE)
+set places_file $flow_dir/5_eco_places.tcl
+
+if {$step eq "hold" && $mode eq "func"} {
+    load_stage 5_route $hold_corner $func_sdc
+    set channel [open $places_file w]
+    puts $channel [list set places [cell_places]]
+    close $channel
+} elseif {$step eq "hold"} {
+    load_stage 5_eco $hold_corner [set ${mode}_sdc]
+} else {
+    load_stage 5_eco $setup_corner $func_sdc
+}
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+
+if {$step ne "route"} {
+    remove_fillers
+    # extraction for timing, since it refuses a layout with the router's last shorts otherwise
+    extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+    set report $flow_dir/reports/5_eco_${step}_$mode.txt
+    set channel [open $report w]
+    puts $channel [format "before  setup wns %.1f tns %.1f  hold wns %.1f tns %.1f" \
+        [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+
+    # only new and resized cells move in legalizing
+    set places [cell_places]
+    set placed {}
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend placed [$inst getName]
+        }
+    }
+
+    global_route -start_incremental
+    if {$step eq "setup"} {
+        repair_timing -setup -setup_margin $setup_margin
+    } else {
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
+    set changed [changed_nets $places]
+    set locked {}
+    foreach name $placed {
+        set inst [[block] findInst $name]
+        if {$inst ne "NULL" && [dict get $places $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+    set changed [concat $changed [changed_nets $places]]
+    puts "eco: [destroy_wires $changed] nets of changed cells to route again"
+    global_route -end_incremental
+
+    puts $channel [format "after   setup wns %.1f tns %.1f  hold wns %.1f tns %.1f (%d nets changed)" \
+        [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min] [llength $changed]]
+    close $channel
+    write_db [stage_file 5_eco odb]
+} else {
+    # nets of changed cells since the routed database, and nets named in the route's last report
+    source $places_file
+    set changed [changed_nets $places]
+    puts "eco: [destroy_wires $changed] nets of changed cells without their old wires"
+    set report $flow_dir/reports/5_2_route_drc.rpt
+    for {set round 1} {$round <= $eco_route_rounds} {incr round} {
+        # a marker that names a slice would take every net on its pins: only its own nets and cells count
+        set channel [open $report r]
+        set markers [read $channel]
+        close $channel
+        foreach inst [[block] getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                regsub -all "inst:[$inst getName](?=\\s|$)" $markers {} markers
+            }
+        }
+        set nets_report $flow_dir/reports/5_eco_markers_$round.rpt
+        set channel [open $nets_report w]
+        puts -nonewline $channel $markers
+        close $channel
+        set offenders [violation_nets $nets_report]
+        if {[llength $offenders] == 0 && $round > 1} {
+            break
+        }
+        puts "eco: round $round, [destroy_wires $offenders] nets named in [file tail $report]"
+        set report $flow_dir/reports/5_eco_drc_$round.rpt
+        detailed_route -output_drc $report -droute_end_iter $eco_route_iterations
+        if {[violation_count $report] == 0} {
+            break
+        }
+    }
+    file copy -force $report $flow_dir/reports/5_eco_drc.rpt
+
+    filler_placement $fillers
+    connect_supplies
+    check_placement
+
+    # saved ahead of the extraction, which drops the router's patches
+    save_stage 5_eco
+    extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+    report_stage 5_eco 20
+}
