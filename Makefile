@@ -14,8 +14,8 @@ include mk/checks.mk
 # the last stage that each level reaches in CI, and its router report
 SLICE_LAST ?= 6_eco
 SLICE_LAST_DRC ?= 6_eco_drc.rpt
-TOP_LAST ?= 5_route
-TOP_LAST_DRC ?= 5_2_route_drc.rpt
+TOP_LAST ?= 5_eco
+TOP_LAST_DRC ?= 5_eco_drc.rpt
 
 .PHONY: help bumps ci test flow-all bench-check early gate gate-slice gate-top gate-bad signoff clean
 
@@ -67,7 +67,7 @@ gate: gate-slice gate-top gate-bad
 # both levels at full size through their last stage; the top reads the slice's views
 flow-all:
 	$(MAKE) eco-slice views-slice
-	$(MAKE) route-top
+	$(MAKE) eco-top
 
 # every check runs, and the run fails if any of them fails
 ci:
@@ -80,7 +80,7 @@ test: ci
 # every level to GDS, then the whole sign-off, slice first, and the own checks
 signoff:
 	$(MAKE) final-slice views-slice
-	$(MAKE) final-top
+	$(MAKE) eco-top final-top
 	signoff run signoff/mda_slice.toml --out $(BUILD)/signoff/mda_slice
 	signoff run signoff/mda_top.toml --out $(BUILD)/signoff/mda_top
 	$(MAKE) checks check-floorplan gate SLICE_CHECK_STAGE=$(SLICE_LAST) TOP_CHECK_STAGE=$(TOP_LAST)

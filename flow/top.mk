@@ -92,7 +92,8 @@ $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb $(TOP)/5_route.sha
 	$(call logged,env $(TOP_ENV) $(LAYOUT_RUN) flow/mda_top/route.tcl,$(TOP)/logs/5_route.log)
 	@cat $(TOP)/summary.txt
 
-# repair at both corners and modes on the routed database, and the router's last markers routed again
+# repair at both corners and modes on the routed database, and the router's last markers routed again;
+# a second setup and route round takes the nets whose routed wires outgrew the first round's estimate
 
 eco-top: $(TOP)/5_eco.odb
 
@@ -101,6 +102,8 @@ $(TOP)/5_eco.odb: $(TOP)/5_route.odb flow/mda_top/eco.tcl flow/lib/eco.tcl
 	$(call logged,env $(TOP_ENV) FLOW_ECO_STEP=hold FLOW_MODE=shift $(LAYOUT_RUN) flow/mda_top/eco.tcl,$(TOP)/logs/5_eco_hold_shift.log)
 	$(call logged,env $(TOP_ENV) FLOW_ECO_STEP=setup FLOW_MODE=func $(LAYOUT_RUN) flow/mda_top/eco.tcl,$(TOP)/logs/5_eco_setup.log)
 	$(call logged,env $(TOP_ENV) FLOW_ECO_STEP=route FLOW_MODE=func $(LAYOUT_RUN) flow/mda_top/eco.tcl,$(TOP)/logs/5_eco_route.log)
+	$(call logged,env $(TOP_ENV) FLOW_ECO_STEP=setup FLOW_MODE=func $(LAYOUT_RUN) flow/mda_top/eco.tcl,$(TOP)/logs/5_eco_setup_again.log)
+	$(call logged,env $(TOP_ENV) FLOW_ECO_STEP=route FLOW_MODE=func $(LAYOUT_RUN) flow/mda_top/eco.tcl,$(TOP)/logs/5_eco_route_again.log)
 	@cat $(TOP)/summary.txt
 
 # final database, the GDS merged with the slices' and the memories' stand-ins, and a picture; the final
