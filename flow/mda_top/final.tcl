@@ -5,6 +5,14 @@ source flow/mda_top/setup.tcl
 set_thread_count $::env(FLOW_THREADS)
 
 load_stage $::env(FLOW_FINAL_SOURCE) $setup_corner $func_sdc
+
+# the clock trunk's nets carry their drivers' names, which a netlist reader takes for a clash
+foreach net [[block] getNets] {
+    set name [$net getName]
+    if {[[block] findInst $name] ne "NULL"} {
+        $net rename ${name}_out
+    }
+}
 set final_dir $flow_dir/final
 file mkdir $final_dir
 write_def $final_dir/$design.def
