@@ -1,0 +1,2 @@
+# placement and repair at the router's high effort
+set_effort high
