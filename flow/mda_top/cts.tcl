@@ -6,8 +6,8 @@ set_thread_count $::env(FLOW_THREADS)
 
 load_stage 3_place $setup_corner $func_sdc
 set_dont_use $dont_use
-set_effort $place_effort
-set_opt_config -close_reachable 1
+source $effort_hook
+source $repair_hook
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 source flow/mda_top/clock.tcl

@@ -7,11 +7,11 @@ set_thread_count $::env(FLOW_THREADS)
 
 load_stage 2_floorplan SS $func_sdc
 set_dont_use $dont_use
-set_effort $place_effort
+source $effort_hook
 
 # The scan ports carry the slice budget in this mode, and those that run from the west edge to the far side
 # of the spine cannot meet it: repair goes on with every other end instead of stopping at them.
-set_opt_config -close_reachable 1
+source $repair_hook
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement -timing_driven -density $place_density

@@ -6,7 +6,7 @@ set_thread_count $::env(FLOW_THREADS)
 
 load_stage 4_cts $setup_corner $func_sdc
 set_dont_use $dont_use
-set_opt_config -close_reachable 1
+source $repair_hook
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 

@@ -55,7 +55,9 @@ set clock_layers M4-M7
 
 # placement, repaired and reported with scan held off; hold is repaired in both modes
 set place_density 0.55
-set place_effort high
+# the router's own repair settings, kept with the tools
+set effort_hook tools/hooks/effort.tcl
+set repair_hook tools/hooks/repair.tcl
 set setup_margin 10
 set func_sdc [file rootname $flow_sdc]_func.sdc
 set shift_sdc [file rootname $flow_sdc]_shift.sdc
