@@ -314,8 +314,11 @@ The link arbiter at the south end takes the lines of the row 2 chain register. I
 and counts it in ``DROP_LINES``, so no line is sent to a base that software has not programmed. Any other line is
 loaded into a two-entry output register with its header. The tag is the link sequence counter's value at the load
 edge, and the counter then increments, so tags start at zero after a core reset and are consecutive on the
-request channel. The header address is added from the arbiter's own copy of the six bases, so the add does not
-reach back to the register file.
+request channel. The arbiter keeps its own copy of the six bases, so the header does not reach back to the
+register file. Row 2's chain stage selects the base of each line from that copy as the line enters its chain
+register and carries it beside the line, so the output register's cycle holds only the add of the index. A lane
+entry of row 2 takes its own slice's base, and an entry from the chain register above selects the base by its slice
+number.
 
 Register file
 -------------
@@ -595,8 +598,15 @@ runs along the north edge (ingress and time of day) and another along the south 
 register). Stacked slices are 10 um apart, within the limit of 12 um for channels between partitions. The spine is
 not a channel but the top's own logic area, whose width is set by its tracks.
 
-Each row's stage (relays, lane port registers, round-robin and chain register) is placed at its slices'
-mid-height, where the slices' port pins are, so the lane buses cross the spine from east to west and not along it.
+The ingress, the link arbiter, and the register file with the time of day are held in placement regions beside
+their pins. The ingress region is 200 um wide in the north strip and the link arbiter's is 100 um wide in the south
+strip, both centred on the spine, and the register file's is in the north-east corner. Before placement a gate
+whose loads all lie in one region joins that region, so the logic in front of a unit's registers stays with them.
+
+The row stages (relays, lane port registers, round-robin and chain register) are not held in regions. Fenced at
+their slices' mid-height, their cells piled up at the region edges toward the neighbouring rows, and the buses
+turning there overflowed the spine. The register file's copies of the link arbiter's counters and of the drained
+bits are also left out of its region and placed free.
 
 Pins
 ----
@@ -620,24 +630,74 @@ Lane 0 occupies the north half of the slice and lane 1 the south half. Each lane
 along the slice's outer edge, and its eight queue SRAMs in a row beside them toward the slice's centre, with SRAM
 k of both rows in one column. The columns stand in back-to-back pairs, mirrored so that the pin edges of each pair
 face the channels on either side, which open toward the lane logic. The word-k slice of the datapath sits next to
-its column. The port logic is in a block along the spine edge.
+its column. No cell is placed in the channels or within 2.0 um above and below each lane's SRAM rows.
+
+The port logic (input buffers and publish registers) is not fenced and is placed freely along the spine edge. A
+fence of 6.2 um along that edge, sized for its 2,116 flops at 75% density, drew every port net and queue read bus
+into the strip and routed worse than free placement (see the run record Slice closure, section Port logic
+fence).
 
 Routing layers
 --------------
 
-The slices route signals on M1 to M6 and leave a third of the M6 tracks over their area to the top. Their M6 supply
-straps have a 5.4 um pitch, and in every pitch a band of 1.8 um is kept free of slice wiring, where the top may
-route its crossbar and publish buses and the scan connections to the west edge. The top routes signals up to M7.
-M8 and M9 carry only power.
+The slices route signals on M1 to M6 and leave a third of the M6 tracks over their area to the top. The reserved
+tracks lie in bands of 3.712 um (58 tracks) every 10.8 um, one in every second gap between the M6 supply strap
+pairs. The slice holds 15 bands, which the floorplan check counts as 33.5% of its M6 tracks. The band width is a
+whole number of tracks, because the floorplan check counts tracks and a band of exactly a third of the pitch counts
+short.
+
+The slice's abstract blocks M1 to M5 over the whole slice, and M6 everywhere except the bands and a 1 um strip
+along the pin edge. The top routes signals on M2 to M7. It keeps its wires off M1 to M6 over the slices, except
+in a 3 um strip along each pin edge, because its buses stay in the spine, so the current layout leaves the reserved
+bands empty. M8 and M9 carry only power.
 
 Power grid
 ----------
 
-The slices have M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch. Their supply pins are the M6 straps. The
-top has M7 straps at a 10.8 um pitch, which meet the slice M6 pins and the top's own grid, under an M8 and M9 mesh
-that carries the power from the bumps. The SRAM rows draw about 3.4 W/mm2, more than twice the die's average, so
-the bump pitch and the M8 and M9 strap pitch are set for the SRAM rows and not for the average (see Sizes and
-margins).
+The slices have M1 and M2 rails, M5 straps every 1.35 um and M6 strap pairs every 5.4 um. The M6 pairs are the
+slice's supply pins.
+
+=====================  ==================  ==========  ==========================================
+Layer                  Width               Pitch       Connects
+=====================  ==================  ==========  ==========================================
+M1, M2                 rails               each row    cells
+M5                     0.12 um             1.35 um     rails, and the SRAMs' M4 supply pins
+M6 over the SRAM rows  0.288 um, in pairs  5.4 um      M5 straps, the top's M7 straps
+M6 over the band       0.16 um, in pairs   5.4 um      M5 straps, the top's M7 straps
+=====================  ==================  ==========  ==========================================
+
+With the SRAMs at their specified power the slice's drop lies in the M2 rails and the via stacks down from M5, so
+the M5 pitch counts and the M6 pitch hardly does. Sign-off adds the SRAMs' Liberty power, and that current drops
+mostly in the V5 and V4 cuts between the M6 straps and the SRAMs' M4 supply pins, so the number of cuts counts. A
+wide M6 strap takes 2 x 4 cuts where it crosses an SRAM pin, against 2 x 2 for a narrow one. Over the band the
+straps stay narrow, because the buses to the spine edge need those tracks. Wider M5 straps, or wide M6 straps over
+the whole height, failed global routing.
+
+The top has M7 straps at a 10.8 um pitch, which meet the slice M6 pins and the top's own grid, under an M8 and M9
+mesh that carries the power from the bumps. The top's grid is built with keep-outs on M1 to M6 that are 2 um larger
+than each slice, so its rails and its M5 and M6 straps end clear of the slices' pins, and over a slice it places
+only the M7 straps and their V6 vias onto the slice's M6 pins. Each bump pin is clipped to its M9 strap. The SRAM
+rows draw about 3.4 W/mm2, more than twice the die's average, so the bump pitch and the M8 and M9 strap pitch are
+set for the SRAM rows and not for the average (see Sizes and margins).
+
+Port buffers and repair
+-----------------------
+
+The slice's placement stage puts a buffer on every input and output port, 576 input and 1,077 output buffers, so
+no port pin meets logic directly, as the sign-off electrical check requires.
+
+After detailed routing the slice has an ECO stage. It reads the routed database with extracted parasitics at SS
+and FF, repairs setup under the functional constraints, and repairs hold to a margin of 6 ps under the functional
+and then the shift constraints. The functional set's port exceptions are taken back before the shift set is read,
+because its false paths on the scan ports would otherwise hide every scan-input hold path. The stage then routes
+the nets of the changed cells again, and reroutes the nets that the router's report names, for up to three rounds.
+The 6 ps margin covers the difference between the flow's extraction and sign-off's, which reads about 5% less
+capacitance. With a smaller margin one write-data pin of a book SRAM (50 ps hold time, typical view only) missed
+hold at FF by under 0.5 ps.
+
+At the top, setup is repaired in SS sessions and hold in separate FF sessions, first under the functional and
+then under the shift constraints. A session with both corners loaded mixes their clock arrivals into the port
+budgets, and it over-repaired hold by about 80 ps on every feed port bit.
 
 Sizes and margins
 =================
@@ -709,9 +769,10 @@ After placement the top's own cells cover 11,665 um2 of the 73,200 um2 of the di
 Slice pin edge
 --------------
 
-A slice has 1,655 pins: 542 on the update ports, 1,044 on the publish ports, 65 scan pins and four others. Placed
-on every second track of M4 (96 nm) and of M6 (128 nm) along the spine edge, they take 18 pins per um, about
-91 um, centred at the slice's mid-height.
+A slice has 1,655 pins: 542 on the update ports, 1,044 on the publish ports, 65 scan pins and four others. They are
+placed on every M4 track (48 nm) and on every second M6 track (128 nm) along the spine edge, and the floorplan stage
+puts them from 51.1 to 116.7 um above the slice's south edge, about its mid-height. With M4 pins on every second
+track they spanned 108 um, and the port nets crowded the east end of the band between the lanes, where they turn in.
 
 Slice port budget
 -----------------
@@ -761,8 +822,9 @@ IR drop
 -------
 
 The static drop is shared out as 0.5% of the supply in the slice and 2.0% at the top, against 2.5% on each rail,
-because the drops of the two levels add. The slice is fed over M6 straps 5.4 um apart and drops well under its
-share, while most of the drop lies in the top's mesh above the SRAM rows.
+because the drops of the two levels add. The slice's final layout drops 0.46% at sign-off after its ECO stage,
+close to its share, with the grid given under Power grid. Most of the block's drop is expected in the top's mesh
+above the SRAM rows.
 
 The SRAMs draw 1.8 mW per ``fakeregfile_128x64`` and 1.2 mW per ``fakeregfile_64x64``, 48 mW per slice and
 288 mW in all. In the plan's 149 um slice a lane's 24 mW of SRAM power over its two rows (149 x 61.6 um) is
@@ -774,7 +836,11 @@ current density, so the bumps (the IR analysis's feed points on M9) are set at a
 These are estimates for the plan's outline. The current slice is 128.63 um wide with the same SRAM power, so the
 density over the rows is about 16% higher (3.0 W/mm2 from the macros alone), and the same estimate then gives
 about 2.1% at a 40 um pitch, slightly above the top's share. The ir check at both levels, with these feed points,
-gives the figures that count. It has not been run on the current outline.
+gives the figures that count. It has not been run on the top.
+
+Sign-off counts each SRAM at its Liberty power, about 6.3 mW at the workload, in addition to the specified figure,
+and gives 272 mW for a whole slice. The estimates above count the specified SRAM power only, so they are low for
+the top's mesh.
 
 On-chip variation
 -----------------

@@ -15,12 +15,12 @@ win two slots in a row. After the fix (commit ``09ecd85``) every lane sends 62 l
 
 Sign-off's coverage and mutant checks (``--only coverage,mutants``):
 
-==========  ==============================  ==================  ==================  =========
-Level       Coverage (lines, branches)      Mutants, all        Mutants, control    Survivors
-==========  ==============================  ==================  ==================  =========
-mda_slice   100%, 100%                      27 of 30            20 of 20            3
-mda_top     100%, 99.2%                     caught 48 of 51 in all draws            2
-==========  ==============================  ==================  ==================  =========
+==========  ==============================  ====================  ==================  =========
+Level       Coverage (lines, branches)      Mutants caught, all   Mutants, control    Survivors
+==========  ==============================  ====================  ==================  =========
+mda_slice   100%, 100%                      27 of 30              20 of 20            3
+mda_top     100%, 99.2%                     48 of 51, all draws   -                   2
+==========  ==============================  ====================  ==================  =========
 
 A survivor at the top, a lane port register overwritten while full, was caught by a new capacity check in the
 ``random_stall`` run, which fills every lane with ``req_ready`` low, back to back and one update at a time. The

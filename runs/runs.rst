@@ -5,31 +5,54 @@ One row for each run that decided something. WNS and TNS are setup at SS, hold i
 FF, overflow is the global router's, DRC is the detailed router's violation count. Utilization counts cells, taps
 and macros over the core. The record named in the last column gives the cause, the fix and the report lines.
 
-=====  ==========  ==================  ==========  ============  ==========  ========  ======  =================  ==============================
-Run    Level       Stage reached       WNS         TNS           Hold        Overflow  DRC     Cells, util.       Record
-=====  ==========  ==================  ==========  ============  ==========  ========  ======  =================  ==============================
-S2     mda_slice   placement           -49.3 ps    -153.9 ps     not run     not run   -       33,493, 64.6%      `Slice placement`_
-S4     mda_slice   placement           +58.6 ps    0             not run     not run   -       32,811, 64.5%      `Slice placement`_
-S7     mda_slice   global route        not run     not run       not run     2,483     -       -                  `Slice routing`_
-S16    mda_slice   detailed route      -5.5 ps     -             -           0         2,053   -                  `Slice routing`_
-S19    mda_slice   detailed route      -8.6 ps     -             -           0         48      -                  `Slice routing`_
-S20    mda_slice   placement           +53.3 ps    0             not run     not run   -       32,868, 64.5%      `Slice placement`_
-S21    mda_slice   detailed route      +8.4 ps     0             -5.9 ps     0         162     38,765, 67.1%      `Slice routing`_
-T4     mda_top     placement           -936 ps     -97 ns        not run     not run   -       78,794, 76.6%      `Top placement`_
-T9     mda_top     global route        -83.0 ps    -2,864 ps     not run     overflow  -       71,979, 76.4%      `Top placement`_
-T13    mda_top     global route        -12.5 ps    -27.2 ps      not run     19,998    -       73,012, 69.5%      `Top placement`_
-T15    mda_top     global route        +39.2 ps    0             not run     0         -       71,185, 69.5%      `Top placement`_
-Tc1    mda_top     clock tree          -386.6 ps   -174,706 ps   -507 ps     not run   -       94,111, 77.4%      `Top clock tree`_
-Tc3    mda_top     clock tree          -49.0 ps    -269.8 ps     +10.0 ps    not run   -       94,111, 77.4%      `Top clock tree`_
-=====  ==========  ==================  ==========  ============  ==========  ========  ======  =================  ==============================
+=====  ==========  ==================  ==========  ============  ==========  ========  ==========  =================  ==============================
+Run    Level       Stage reached       WNS         TNS           Hold        Overflow  DRC         Cells, util.       Record
+=====  ==========  ==================  ==========  ============  ==========  ========  ==========  =================  ==============================
+S2     mda_slice   placement           -49.3 ps    -153.9 ps     not run     not run   -           33,493, 64.6%      `Slice placement`_
+S4     mda_slice   placement           +58.6 ps    0             not run     not run   -           32,811, 64.5%      `Slice placement`_
+S7     mda_slice   global route        not run     not run       not run     2,483     -           -                  `Slice routing`_
+S16    mda_slice   detailed route      -5.5 ps     -             -           0         2,053       -                  `Slice routing`_
+S19    mda_slice   detailed route      -8.6 ps     -             -           0         48          -                  `Slice routing`_
+S20    mda_slice   placement           +53.3 ps    0             not run     not run   -           32,868, 64.5%      `Slice placement`_
+S21    mda_slice   detailed route      +8.4 ps     0             -5.9 ps     0         162         38,765, 67.1%      `Slice routing`_
+S22b   mda_slice   global route        not run     not run       not run     2,117     -           -                  `Slice closure`_
+S24    mda_slice   detailed route      +56.2 ps    0             -           0         0           -                  `Slice closure`_
+S25    mda_slice   ECO                 +51.2 ps    0             -65.7 ps    0         0           39,767, 67.5%      `Slice closure`_
+S31    mda_slice   signed off          +42.7 ps    0             +4.5 ps     0         0           42,396, 68.2%      `Slice closure`_
+T4     mda_top     placement           -936 ps     -97 ns        not run     not run   -           78,794, 76.6%      `Top placement`_
+T9     mda_top     global route        -83.0 ps    -2,864 ps     not run     overflow  -           71,979, 76.4%      `Top placement`_
+T13    mda_top     global route        -12.5 ps    -27.2 ps      not run     19,998    -           73,012, 69.5%      `Top placement`_
+T15    mda_top     global route        +39.2 ps    0             not run     0         -           71,185, 69.5%      `Top placement`_
+Tc1    mda_top     clock tree          -386.6 ps   -174,706 ps   -507 ps     not run   -           94,111, 77.4%      `Top clock tree`_
+Tc3    mda_top     clock tree          -49.0 ps    -269.8 ps     +10.0 ps    not run   -           94,111, 77.4%      `Top clock tree`_
+Tr1    mda_top     detailed route      0           0             -           0         11,572      99,720             `Top routing`_
+Tr2    mda_top     route stopped       -10.3 ps    -18.7 ps      -           0         706         128,021            `Top routing`_
+Tr3    mda_top     detailed route      0           0             -           0         120         107,872            `Top routing`_
+Tr4    mda_top     route stopped       not read    not read      -           0         564 to 664  about 107,000      `Top routing`_
+Tr5    mda_top     detailed route      -108.2 ps   -1,553 ps     -           0         409         108,988            `Top routing`_
+Tr6    mda_top     detailed route      0           0             0 (SS)      0         354         107,002            `Top routing`_
+Tr7    mda_top     final               -51.9 ps    -133.2 ps     -13.1 ps    0         199         106,740, 71.0%     `Top routing`_
+Tr8    mda_top     detailed route      -467.0 ps   -11,223 ps    -           0         273         99,014             `Top routing`_
+Tr9    mda_top     detailed route      +16.3 ps    0             -5.9 ps     0         291         89,516, 70.3%      `Top closing`_
+Tr9.1  mda_top     ECO, dropped        -23.5 ps    -69.1 ps      -           -         512         -                  `Top closing`_
+Tr9.2  mda_top     ECO                 -23.3 ps    -57.0 ps      +3.3 ps     -         180         -                  `Top closing`_
+Tr9.3  mda_top     ECO, final          +10.4 ps    0             +3.3 ps     -         176         90,771, 70.4%      `Top closing`_
+=====  ==========  ==================  ==========  ============  ==========  ========  ==========  =================  ==============================
 
 S21's WNS and hold are read with the functional constraints by the flow gate. The earlier figures are from the
-flow constraints, which also time ``scan_en`` at the core period.
+flow constraints, which also time ``scan_en`` at the core period. From S24 on the slice is timed with the
+functional constraints, and the figures of S25 and S31 are sign-off's. The top is timed with its functional
+constraints from T9 on, and its routed runs on extracted parasitics. Tr2 and Tr4 were stopped before the detailed
+route ended, and Tr6's hold was read at SS only. Tr9.1 to Tr9.3 are the ECO passes on the route of Tr9, and the
+hold of Tr9.2 and Tr9.3 is the worst of SS shift and FF.
 
 .. _Slice placement: slice_placement.rst
 .. _Slice routing: slice_routing.rst
 .. _Top placement: top_placement.rst
 .. _Top clock tree: top_clock_tree.rst
+.. _Slice closure: slice_closure.rst
+.. _Top routing: top_routing.rst
+.. _Top closing: top_closing.rst
 
 Other records: `Trial synthesis and the lane count <trial_synthesis.rst>`_, `Testbench, coverage and mutants
 <bench_mutants.rst>`_.

@@ -4,10 +4,8 @@ Slice routing
 Runs 5 to 19 judged the slice's floorplan at global and detailed route, in a scratch folder, with layer
 adjustment 0.10. Run 21 is the first route of the final floorplan in the flow.
 
-The first global routes stopped with congestion, and the router named the cause::
-
-    [WARNING GRT-1285] 2504 nets must cross the edge of the area from (0.0, 0.0) to (102.6, 167.1) um,
-    but at these settings the router counts 2063 tracks across it
+The first global routes stopped with congestion. The router's congestion report named the east edge of the SRAM
+array (x = 102.6 um, over the slice's whole height) as the cause: 2,504 nets had to cross it over 2,063 tracks.
 
 Every port net and all lane logic east of the SRAM array must cross the array's east edge. Over the SRAM rows only
 M6 runs horizontally, a third of it is reserved for the top and the supply straps take more, so the crossing rests

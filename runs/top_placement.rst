@@ -50,10 +50,9 @@ whose nets reach the members of one region only now joins it. Run 9's remaining 
 ``pub*_index`` (556 ps clock to output against the 519.55 ps that the slice budget allows), the chain arbiter and
 the scan ports, which are now timed in shift only.
 
-Global route of the placement of run 9 overflowed (17% of the die over capacity, up to 200% near the middle row)::
-
-    [WARNING GRT-1285] 8199 nets must cross the edge of the area from (127.7, 207.5) to (188.1, 248.5) um,
-    but at these settings the router counts 6494 tracks across it ... Macros there: u_slice2, u_slice3.
+Global route of the placement of run 9 overflowed (17% of the die over capacity, up to 200% near the middle row).
+The congestion report put the worst crossing in the spine beside ``u_slice2`` and ``u_slice3``, where 8,199 nets
+had to cross the box from (127.7, 207.5) to (188.1, 248.5) um over 6,494 tracks.
 
 3,272 nets crossed the spine between two rows against the plan's 1,609 bus wires: gates that connect two units
 had been placed in the wrong row, and the row stages packed the 59.2 um spine to about 60% density. The spine is
