@@ -63,7 +63,7 @@ if {$step eq "export"} {
 
         set spef $out/${level}_$stage.spef
         if {[stage_rank $stage] >= 5} {
-            extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+            extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
             write_spef $spef
         } else {
             estimate_parasitics -placement -spef_file $spef
