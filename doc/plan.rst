@@ -905,3 +905,18 @@ status, the crossing of the enables into the core domain, feed enables, invalid 
 sequence tag, the time of day, the second lane of a slice, more than one slice and the weighted round-robin. The
 lane model keeps the slice enabled, so its published table is cleared only by a reset, and the message model
 covers the clear while disabled. Each model runs in under two minutes, and ``make model`` in about three.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``ec6e775``, whose last change selects the base in row 2's chain register. Later
+changes to ``rtl/`` need a reason from a report, a review or a failing test. The outline that the frozen RTL gives
+at 63% starting utilization of the slice is the following.
+
+==========================  ===============================
+Item                        Size
+==========================  ===============================
+Slice (``mda_slice``)       128.628 x 167.130 um
+Die (``mda_top``)           336.150 x 601.560 um
+Die area                    202,214 um2
+==========================  ===============================
