@@ -93,12 +93,6 @@ if {[catch {
     read_verilog $top_netlist
     link_design $top
 
-    # the top's own constraints only: the block's would put a driving cell on its clock port
-    read_sdc [readable [input FLAT_SDC]]
-    if {[stage_rank $top_stage] >= 4} {
-        set_propagated_clock [all_clocks]
-    }
-
     set copies [get_cells -filter "ref_name == $block" *]
     if {[llength $copies] == 0} {
         error "no instance of $block in $top"
@@ -107,6 +101,16 @@ if {[catch {
         read_spef -path [get_full_name $copy] $block_spef
     }
     read_spef $top_spef
+
+    # the top's own constraints only: the block's would put a driving cell on its clock port; behind the tree
+    # the port budgets count from the registers' mean clock arrival, so the parasitics come first
+    if {[stage_rank $top_stage] >= 4} {
+        set ::clock_tree_built 1
+    }
+    read_sdc [readable [input FLAT_SDC]]
+    if {[stage_rank $top_stage] >= 4} {
+        set_propagated_clock [all_clocks]
+    }
 } message]} {
     puts "flat timing: $message"
     puts "flat timing FAIL"
