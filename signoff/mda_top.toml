@@ -79,6 +79,41 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_time.read_gray", "u_time.write_gray"]
+reason = "Gray-coded pointers of the time-of-day FIFO, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_time.slot[*].value"]
+to = ["u_time.time_q"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written, and held until the slot is freed"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.meta", "u_core_reset_tod_sync.meta"]
+reason = "the core reset is synchronized on assertion and release into the core and time-of-day domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_axi_reset_sync.meta"]
+reason = "the AXI reset is synchronized on assertion and release into the axi_clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["tod_rst_n"]
+to = ["u_tod_reset_core_sync.meta", "u_tod_reset_sync.meta"]
+reason = "the time-of-day reset is synchronized on assertion and release into the time-of-day and core domains"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+reason = "scan data, false in the functional mode because scan_en holds every scan mux on its functional input; it is timed in the shift mode"
+
 [[allow]]
 what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
