@@ -108,3 +108,21 @@ The figures measured on the block (timing at each corner and mode, area, utiliza
 lengths, latency and throughput) are recorded in ``runs/``, with one table of all runs and a short record of each
 run that decided something. The README's table of targets against measured results is taken from them. Until a
 figure appears there, the sizes and margins in the specification are estimates from the plan.
+
+Threshold voltages and M6 use
+=============================
+
+Both levels use RVT and LVT cells only. The counts below are of the final netlists, without fill, decap and tap
+cells (the slice at its ECO stage, the top at its second ECO round).
+
+===============  ==========  ==========  ==========  ========================================================
+Level            RVT cells   LVT cells   LVT share   M6 tracks
+===============  ==========  ==========  ==========  ========================================================
+``mda_slice``    38,121      4,275       10.1%       33.5% of the tracks over the slice left free for the top
+``mda_top``      82,970      7,801       8.6%        no signal wire on M6 over the slices; M6 only in the spine
+                                                     and the strips
+===============  ==========  ==========  ==========  ========================================================
+
+The slice's abstract opens 28.8% of the M6 tracks to the top, less than the third that the slice keeps free,
+because its pin-edge strip and the supply straps' keep-outs close the rest. The top routes none of its buses
+over the slices, so nothing depends on the difference, and it is listed as open.
