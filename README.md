@@ -20,7 +20,7 @@ SS and FF for hold, with 5% OCV and 10% on the typical-only SRAM views. Runs are
 
 | target | requirement | `mda_slice` | `mda_top` | run |
 |---|---|---|---|---|
-| core clock | 1.15 GHz (869.55 ps) | setup +42.7 ps, hold +4.5 ps | setup +10.4 ps, hold +3.3 ps (flow, SS and FF, both modes) | slice sign-off; top Tr9.3 |
+| core clock | 1.15 GHz (869.55 ps) | setup +42.7 ps, hold +4.5 ps | setup -3.4 ps on one of 38,982 endpoints (pending), hold met at SS and FF in both modes | slice and top sign-off |
 | uncertainty, setup and hold | 26 ps and 8 ps | in the SDC, `sdc` passes | in the SDC, early `sdc` passes | slice sign-off; CI early run |
 | port budgets | feeds 390 ps in, request 350 ps out, AXI4-Lite 870 ps, time of day 1.3 ns | - | in the SDC, early `sdc` passes | CI early run |
 | SLVT instances | none | 0 | 0 | floorplan check |
