@@ -37,6 +37,7 @@ Tr9    mda_top     detailed route      +16.3 ps    0             -5.9 ps     0  
 Tr9.1  mda_top     ECO, dropped        -23.5 ps    -69.1 ps      -           -         512         -                  `Top closing`_
 Tr9.2  mda_top     ECO                 -23.3 ps    -57.0 ps      +3.3 ps     -         180         -                  `Top closing`_
 Tr9.3  mda_top     ECO, final          +10.4 ps    0             +3.3 ps     -         176         90,771, 70.4%      `Top closing`_
+G1     mda_slice   sign-off, PASS      +42.7 ps    0             +4.5 ps     -         0           42,396, 68.2%      `Whole sign-off runs`_
 =====  ==========  ==================  ==========  ============  ==========  ========  ==========  =================  ==============================
 
 S21's WNS and hold are read with the functional constraints by the flow gate. The earlier figures are from the
@@ -46,6 +47,7 @@ constraints from T9 on, and its routed runs on extracted parasitics. Tr2 and Tr4
 route ended, and Tr6's hold was read at SS only. Tr9.1 to Tr9.3 are the ECO passes on the route of Tr9, and the
 hold of Tr9.2 and Tr9.3 is the worst of SS shift and FF.
 
+.. _Whole sign-off runs: signoff_runs.rst
 .. _Slice placement: slice_placement.rst
 .. _Slice routing: slice_routing.rst
 .. _Top placement: top_placement.rst

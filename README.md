@@ -9,9 +9,11 @@ at 1.15 GHz, as the partition `mda_slice` (placed six times) and the top `mda_to
 ![layout of mda_top: six slices in two columns around the spine](doc/images/mda_top.png)
 
 **Status: not signed off.** The partition `mda_slice` passes the whole sign-off (SIGNOFF PASS, run of
-commit `07cbe36`, verdict lines in `runs/signoff/mda_slice.txt`). The top `mda_top` is routed and written to GDS
-but keeps 176 router markers at the slices' pin edges, so its sign-off stays open; `signoff/pending` lists every
-open item with its figure. The RTL is frozen at commit `ec6e775` (the specification, section RTL freeze).
+commit `07cbe36`, verdict lines in `runs/signoff/mda_slice.txt`). The top `mda_top` is routed and written to GDS,
+and its whole sign-off run (verdict lines in `runs/signoff/mda_top.txt`) passes the bench, coverage, equivalence,
+RTL, structure, crossings, gate-level and power checks but fails on router markers, LVS wells and shorts, IR drop,
+slew and port buffers, and one feed port path 3.4 ps short; `signoff/pending` lists every open item with its
+figure. The RTL is frozen at commit `ec6e775` (the specification, section RTL freeze).
 
 ## Targets and results
 
@@ -20,16 +22,16 @@ SS and FF for hold, with 5% OCV and 10% on the typical-only SRAM views. Runs are
 
 | target | requirement | `mda_slice` | `mda_top` | run |
 |---|---|---|---|---|
-| core clock | 1.15 GHz (869.55 ps) | setup +42.7 ps, hold +4.5 ps | setup -3.4 ps on one of 38,982 endpoints (pending), hold met at SS and FF in both modes | slice and top sign-off |
-| uncertainty, setup and hold | 26 ps and 8 ps | in the SDC, `sdc` passes | in the SDC, early `sdc` passes | slice sign-off; CI early run |
+| core clock | 1.15 GHz (869.55 ps) | setup +42.7 ps, hold +4.5 ps | setup -3.4 ps on one of 38,982 endpoints (pending), hold met at SS and FF in both modes | G1, G2 |
+| uncertainty, setup and hold | 26 ps and 8 ps | in the SDC, `sdc` passes | in the SDC, early `sdc` passes | G1; CI early run |
 | port budgets | feeds 390 ps in, request 350 ps out, AXI4-Lite 870 ps, time of day 1.3 ns | - | in the SDC, early `sdc` passes | CI early run |
 | SLVT instances | none | 0 | 0 | floorplan check |
 | latency without contention | at most 16 core cycles | - | 16 cycles on every row and lane | bench `latency` |
 | throughput | each lane one update per cycle | - | 4000 updates per 1000 cycles from four feeds | bench `workload` |
 | partition starting utilization | 63% | 62.6% at the floorplan | - | floorplan check |
 | channels between partitions | at most 12 um | - | 10.09 um | floorplan check |
-| static IR drop | 2.5% per rail (0.5% slice, 2.0% top) | 0.46% | not yet measured | slice sign-off |
-| router DRC | none | 0 | 176 markers (pending) | slice sign-off; top Tr9.3 |
+| static IR drop | 2.5% per rail (0.5% slice, 2.0% top) | 0.46% | 14.6% on VDD (pending) | G1, G2 |
+| router DRC | none | 0 | 176 markers (pending) | G1; Tr9.3 |
 | cells, as placed | about 318,000 | 35,220 each | 67,427 of its own, 278,747 in all (345,147 after routing) | floorplan check (pending) |
 | SRAMs | 192 | 32 each | 192 in all | floorplan check |
 | M6 reserved for the top | a third of the tracks over the slices | 33.5% free | 28.8% open in the abstract (pending) | floorplan check |
