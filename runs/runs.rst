@@ -38,6 +38,7 @@ Tr9.1  mda_top     ECO, dropped        -23.5 ps    -69.1 ps      -           -  
 Tr9.2  mda_top     ECO                 -23.3 ps    -57.0 ps      +3.3 ps     -         180         -                  `Top closing`_
 Tr9.3  mda_top     ECO, final          +10.4 ps    0             +3.3 ps     -         176         90,771, 70.4%      `Top closing`_
 G1     mda_slice   sign-off, PASS      +42.7 ps    0             +4.5 ps     -         0           42,396, 68.2%      `Whole sign-off runs`_
+G2     mda_top     sign-off, ended     -3.4 ps     -3.4 ps       met       -         176         90,771, 70.4%      `Whole sign-off runs`_
 =====  ==========  ==================  ==========  ============  ==========  ========  ==========  =================  ==============================
 
 S21's WNS and hold are read with the functional constraints by the flow gate. The earlier figures are from the

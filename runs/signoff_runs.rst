@@ -48,4 +48,22 @@ a clean-clone CI run (the machine's memory ran short), after these results::
 the Gray pointers, FIFO words, reset synchronizers and scan data into the slices, none of which the configuration
 named yet. Both are now listed with their reasons. ``electrical`` found 60 scan-enable pins of chain[0]'s register at
 0.380 ns slew (limit 0.32 ns) and 75 input ports without a port buffer, and ``slack`` one feed port path 3.4 ps short
-at SS. These three stay in the pending list. The third run, alone on the machine, is recorded below when it ends.
+at SS. These three stay in the pending list.
+
+The third run, alone on the machine and with both lists mended, passed structure (7 of 7) and crossings (8 of 8),
+and with them lock, size, placement, design, bench, coverage, equivalence, RTL, grid, parasitics, corners, macros,
+power, gate simulation (24 of 24), the timing audit (sdc, constrained, exceptions, clocks) and mutants. Routing,
+electrical and slack are open as the pending list states. Two checks failed on the top's layout::
+
+    FAIL  lvs          5 of 7 items passed, 743 s
+            fail wells: 1848 n-wells reach no tap (fill every row): 64.314,300.582 um, 271.836,300.582 um ...
+            fail shorts: 16 shorts: _024746_ to _024804_, ...
+    FAIL  ir           0 of 2 items passed, 850 s
+            fail drop/VDD: 14.574 % (at most 2), 102 mV at u_slice3 (271.836, 300.859)
+            error drop/VSS: power.sources: ['M9', 32.0, 600.0] lies on no wire of VSS
+
+The DRC deck splits the top into 415 windows and had finished 133 of them after 50 minutes. The session had to
+stop, so the run was ended before it reported drc, levels, goals and record, and the top has no verdict. Its
+verdict lines are in ``runs/signoff/mda_top.txt``. Both failures are listed as open: the untapped wells and the IR
+drop in the top's mesh are not yet diagnosed, and the VSS feed point off its strap comes from the bump plan's
+export, which does not clip the points as it clips the bump pins.

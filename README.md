@@ -10,10 +10,10 @@ at 1.15 GHz, as the partition `mda_slice` (placed six times) and the top `mda_to
 
 **Status: not signed off.** The partition `mda_slice` passes the whole sign-off (SIGNOFF PASS, run of
 commit `07cbe36`, verdict lines in `runs/signoff/mda_slice.txt`). The top `mda_top` is routed and written to GDS,
-and its whole sign-off run (verdict lines in `runs/signoff/mda_top.txt`) passes the bench, coverage, equivalence,
-RTL, structure, crossings, gate-level and power checks but fails on router markers, LVS wells and shorts, IR drop,
-slew and port buffers, and one feed port path 3.4 ps short; `signoff/pending` lists every open item with its
-figure. The RTL is frozen at commit `ec6e775` (the specification, section RTL freeze).
+and its whole sign-off run (verdict lines in `runs/signoff/mda_top.txt`) passes the bench, coverage, mutant,
+equivalence, RTL, structure, crossing, gate-level, power and timing-audit checks but fails on router markers, LVS
+wells and shorts, IR drop, slew and port buffers, and one feed port path 3.4 ps short. That run was ended before
+its DRC step finished, so the top has no verdict yet. `signoff/pending` lists every open item with its figure. The RTL is frozen at commit `ec6e775` (the specification, section RTL freeze).
 
 ## Targets and results
 
