@@ -7,6 +7,9 @@ SYNTH_RUN = gatesyn tools/synth.tcl
 # layout: a Tcl script of OpenROAD commands, run to its end
 LAYOUT_RUN = laypnr -exit
 
+# the router's own settings, sourced by the layout stages
+LAYOUT_HOOKS = $(wildcard tools/hooks/*.tcl)
+
 # simulation and equivalence
 SIM_RUN = poppy sim
 
