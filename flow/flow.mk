@@ -151,8 +151,14 @@ views-slice: $(SLICE_VIEWS)
 	@cat $(SLICE)/summary/*.txt > $(SLICE)/summary.txt
 	@tail -1 $(SLICE)/summary.txt
 
-$(SLICE)/views/mda_slice.lef: $(SLICE)/$(SLICE_VIEW_SOURCE).odb flow/stages/views.tcl flow/lib/views.tcl
+# the M6 supply pins in pieces one M5 strap pitch long (flow/mda_slice/setup.tcl), so that the top's
+# drop analysis draws the slice's current along its straps and not at their middles
+SLICE_PIN_PIECE := 1.35
+
+$(SLICE)/views/mda_slice.lef: $(SLICE)/$(SLICE_VIEW_SOURCE).odb flow/stages/views.tcl flow/lib/views.tcl scripts/split_supply_pins.py
 	$(call logged,env $(SLICE_ENV) FLOW_VIEW=lef FLOW_VIEW_SOURCE=$(SLICE_VIEW_SOURCE) $(LAYOUT_RUN) flow/stages/views.tcl,$(SLICE)/logs/views_lef.log)
+	mv $@ $(@D)/mda_slice_whole.lef
+	python3 scripts/split_supply_pins.py $(@D)/mda_slice_whole.lef $@ M6 $(SLICE_PIN_PIECE)
 
 $(SLICE)/views/mda_slice_%.lib: $(SLICE)/$(SLICE_VIEW_SOURCE).odb flow/stages/views.tcl flow/lib/views.tcl $(SLICE_SDC)
 	$(call logged,env $(SLICE_ENV) FLOW_VIEW=$* FLOW_VIEW_SOURCE=$(SLICE_VIEW_SOURCE) $(LAYOUT_RUN) flow/stages/views.tcl,$(SLICE)/logs/views_$*.log)

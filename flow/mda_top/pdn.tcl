@@ -29,7 +29,7 @@ pdngen -dont_add_pins
 # bumps: each rail on a square pitch, the two rails offset by half a pitch in both directions,
 # with a supply pin on every m9 strap of the rail under the pad
 proc add_bumps {net_name offset} {
-    global bump_pitch bump_pad die_width die_height dbu
+    global bump_pitch bump_pad bump_points die_width die_height dbu
     set net [[block] findNet $net_name]
     set term [odb::dbBTerm_create $net $net_name]
     $term setIoType INOUT
@@ -57,9 +57,15 @@ proc add_bumps {net_name offset} {
             set pin [odb::dbBPin_create $term]
             foreach strap $straps {
                 lassign $strap x1 x2
-                if {$x2 > $cx - $half && $x1 < $cx + $half} {
-                    odb::dbBox_create $pin $m9 $x1 [expr {max($low($strap), $cy - $half)}] $x2 [expr {min($high($strap), $cy + $half)}]
-                    lappend ::sources($net_name) [format {["M9", %.3f, %.3f]} [expr {($x1 + $x2) / 2.0 / $dbu}] $y]
+                set y1 [expr {max($low($strap), $cy - $half)}]
+                set y2 [expr {min($high($strap), $cy + $half)}]
+                if {$x2 > $cx - $half && $x1 < $cx + $half && $y2 > $y1} {
+                    odb::dbBox_create $pin $m9 $x1 $y1 $x2 $y2
+                    # feed points spread along the strap where the pad covers it
+                    for {set point 0} {$point < $bump_points} {incr point} {
+                        lappend ::sources($net_name) [format {["M9", %.3f, %.3f]} [expr {($x1 + $x2) / 2.0 / $dbu}] \
+                            [expr {($y1 + ($y2 - $y1) * ($point + 0.5) / $bump_points) / $dbu}]]
+                    }
                 }
             }
             $pin setPlacementStatus FIRM
@@ -69,7 +75,7 @@ proc add_bumps {net_name offset} {
     return $count
 }
 
-# feed points for the drop analysis: one on each strap under each pad
+# feed points for the drop analysis on each strap under each pad
 array set sources {}
 set vdd_bumps [add_bumps VDD 0.0]
 set vss_bumps [add_bumps VSS [expr {$bump_pitch / 2}]]

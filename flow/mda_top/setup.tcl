@@ -42,6 +42,7 @@ set m7_strap {width 0.544 pitch 10.8}
 set mesh_strap {width 2.0 pitch 10.0}
 set bump_pitch 40.0
 set bump_pad 16.0
+set bump_points 4
 
 # scan: the synchronizers stay out of the chains
 set scan_max_length 800
