@@ -38,5 +38,8 @@ for path in memory_lefs.split():
 empty = [cell.name for cell in layout.each_cell() if cell.is_empty()]
 if empty:
     raise SystemExit("merge: cells left empty: " + " ".join(sorted(empty)[:20]))
-layout.write(gds)
+# no time stamps, so that the same layout gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds, options)
 print("merge: wrote", gds, "top", layout.top_cell().name)

@@ -25,5 +25,8 @@ kept = [name for name in empty if any(fnmatch.fnmatch(name, pattern) for pattern
 missing = [name for name in empty if name not in kept]
 if missing:
     raise SystemExit("gds: cells without layout: " + " ".join(missing[:20]))
-layout.write(gds)
+# no time stamps, so that the same layout gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds, options)
 print("gds: wrote", gds, "top", layout.top_cell().name, "black boxes", " ".join(kept))
