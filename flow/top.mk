@@ -53,7 +53,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/synth/mda_top.v $(TOP)/2_floorplan.sha $(SLICE_VI
 
 # the top's own placement stage until the library's stitches a given port range
 $(TOP)/3_place.sha: FORCE
-	$(call content_stamp,flow/mda_top/place.tcl $(LAYOUT_LIB) $(TOP_LAYOUT) $(TOP_SDC) $(TOP_SDC_MODES),$(TOP_VT))
+	$(call content_stamp,flow/mda_top/place.tcl $(LAYOUT_LIB) $(LAYOUT_HOOKS) $(TOP_LAYOUT) $(TOP_SDC) $(TOP_SDC_MODES),$(TOP_VT))
 
 $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/3_place.sha
 	$(call logged,env $(TOP_PLACE_ENV) $(LAYOUT_RUN) flow/mda_top/place.tcl,$(TOP)/logs/3_place.log)
@@ -64,7 +64,7 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/3_place.sha
 cts-top: $(TOP)/4_cts.odb
 
 $(TOP)/4_cts.sha: FORCE
-	$(call content_stamp,flow/mda_top/cts.tcl flow/mda_top/clock.tcl flow/mda_top/hold.tcl $(LAYOUT_LIB) $(TOP_LAYOUT) $(TOP_SDC) $(TOP_SDC_MODES),$(TOP_VT))
+	$(call content_stamp,flow/mda_top/cts.tcl flow/mda_top/clock.tcl flow/mda_top/hold.tcl $(LAYOUT_LIB) $(LAYOUT_HOOKS) $(TOP_LAYOUT) $(TOP_SDC) $(TOP_SDC_MODES),$(TOP_VT))
 
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP)/4_cts.sha
 	$(call logged,env $(TOP_ENV) $(LAYOUT_RUN) flow/mda_top/cts.tcl,$(TOP)/logs/4_cts.log)
@@ -78,7 +78,7 @@ grt-top: $(TOP)/5_1_grt.odb
 route-top: $(TOP)/5_route.odb
 
 $(TOP)/5_1_grt.sha: FORCE
-	$(call content_stamp,flow/mda_top/route_global.tcl flow/mda_top/hold.tcl $(LAYOUT_LIB) $(TOP_LAYOUT) $(TOP_SDC) $(TOP_SDC_MODES),$(TOP_VT))
+	$(call content_stamp,flow/mda_top/route_global.tcl flow/mda_top/hold.tcl $(LAYOUT_LIB) $(LAYOUT_HOOKS) $(TOP_LAYOUT) $(TOP_SDC) $(TOP_SDC_MODES),$(TOP_VT))
 
 $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb $(TOP)/5_1_grt.sha
 	$(call logged,env $(TOP_ENV) $(LAYOUT_RUN) flow/mda_top/route_global.tcl,$(TOP)/logs/5_1_grt.log)
@@ -97,7 +97,7 @@ $(TOP)/5_route.odb: $(TOP)/5_1_grt.odb $(TOP)/5_route.sha
 
 eco-top: $(TOP)/5_eco.odb
 
-$(TOP)/5_eco.odb: $(TOP)/5_route.odb flow/mda_top/eco.tcl flow/lib/eco.tcl
+$(TOP)/5_eco.odb: $(TOP)/5_route.odb flow/mda_top/eco.tcl flow/lib/eco.tcl $(LAYOUT_HOOKS)
 	$(call logged,env $(TOP_ENV) FLOW_ECO_STEP=hold FLOW_MODE=func $(LAYOUT_RUN) flow/mda_top/eco.tcl,$(TOP)/logs/5_eco_hold_func.log)
 	$(call logged,env $(TOP_ENV) FLOW_ECO_STEP=hold FLOW_MODE=shift $(LAYOUT_RUN) flow/mda_top/eco.tcl,$(TOP)/logs/5_eco_hold_shift.log)
 	$(call logged,env $(TOP_ENV) FLOW_ECO_STEP=setup FLOW_MODE=func $(LAYOUT_RUN) flow/mda_top/eco.tcl,$(TOP)/logs/5_eco_setup.log)

@@ -98,3 +98,52 @@ proc read_routed_parasitics {spef corners} {
         read_spef -corner $corner $spef
     }
 }
+
+# the nets of a port's buffer tree: the port's net and every net behind a buffer or inverter on it
+proc buffer_tree_nets {port_name} {
+    set start [[[block] findBTerm $port_name] getNet]
+    set found [list $start]
+    set queue [list $start]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                set next [$output getNet]
+                if {[$output isOutputSignal] && $next ne "NULL" && $next ni $found} {
+                    lappend found $next
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# nets of the pins over their slew or capacitance limit at the loaded corner
+proc limit_violation_nets {} {
+    with_output_to_variable text {
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    set names {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+            foreach net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]] {
+                lappend names [get_full_name $net]
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+
+# repair of the given nets alone, every other net held as it is
+proc repair_nets_alone {names} {
+    set_dont_touch [get_nets *]
+    unset_dont_touch [get_nets $names]
+    repair_case_ports
+    unset_dont_touch [get_nets *]
+    return [llength $names]
+}

@@ -22,6 +22,7 @@ if {$step eq "hold" && $mode eq "func"} {
     load_stage 5_eco $setup_corner $func_sdc
 }
 set_dont_use $dont_use
+source $repair_hook
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
@@ -45,6 +46,11 @@ if {$step ne "route"} {
 
     global_route -start_incremental
     if {$step eq "setup"} {
+        # the scan_en tree and the nets over a slew or load limit again on the routed wires, which placement's
+        # estimate undercounted; every other net is held, since a repair of all nets here buffered 14,000 of
+        # them and cost 38 ps of setup
+        set nets [concat [lmap net [buffer_tree_nets scan_en] {$net getName}] [limit_violation_nets]]
+        puts "eco: [repair_nets_alone [lsort -unique $nets]] nets of the scan_en tree and over limits repaired"
         repair_timing -setup -setup_margin $setup_margin
     } else {
         repair_timing -hold -hold_margin $eco_hold_margin

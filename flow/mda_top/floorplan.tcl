@@ -88,7 +88,8 @@ foreach inst $slices {
     }
 }
 
-tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+# the slices' tap master, since sign-off's well check takes as taps only masters that the top itself places
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_$vt_tag -endcap_master TAPCELL_ASAP7_75t_$vt_tag \
     -halo_width_x $slice_halo -halo_width_y $slice_halo
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

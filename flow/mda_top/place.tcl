@@ -20,9 +20,11 @@ global_placement -timing_driven -density $place_density
 stitch_top_chains scan_in scan_out $scan_max_length BUFx2_ASAP7_75t_$vt_tag $scan_first $scan_chains
 global_placement -incremental -timing_driven -density $place_density
 
-# scan_en is held by case analysis in this mode, and gets its buffer tree here all the same
+# a buffer on every port, so that no port meets logic directly; scan_en is held by case analysis in this
+# mode, and gets its buffer tree here all the same
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design -case_ports
+repair_case_ports
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 
