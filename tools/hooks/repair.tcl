@@ -2,6 +2,6 @@
 set_opt_config -close_reachable 1
 
 # ports held by case analysis (scan_en) keep all their loads unless the router's repair is told to buffer them
-proc repair_case_ports {} {
-    repair_design -case_ports
+proc repair_case_ports {args} {
+    repair_design -case_ports {*}$args
 }
