@@ -140,10 +140,10 @@ proc limit_violation_nets {} {
 }
 
 # repair of the given nets alone, every other net held as it is
-proc repair_nets_alone {names} {
+proc repair_nets_alone {names slew_margin} {
     set_dont_touch [get_nets *]
     unset_dont_touch [get_nets $names]
-    repair_case_ports
+    repair_case_ports -slew_margin $slew_margin
     unset_dont_touch [get_nets *]
     return [llength $names]
 }

@@ -48,9 +48,10 @@ if {$step ne "route"} {
     if {$step eq "setup"} {
         # the scan_en tree and the nets over a slew or load limit again on the routed wires, which placement's
         # estimate undercounted; every other net is held, since a repair of all nets here buffered 14,000 of
-        # them and cost 38 ps of setup
+        # them and cost 38 ps of setup. The margin is for the nets that the repair changes, whose new wires
+        # are only estimated here: without it their slew came out up to 0.42 ns against 0.32 once routed.
         set nets [concat [lmap net [buffer_tree_nets scan_en] {$net getName}] [limit_violation_nets]]
-        puts "eco: [repair_nets_alone [lsort -unique $nets]] nets of the scan_en tree and over limits repaired"
+        puts "eco: [repair_nets_alone [lsort -unique $nets] $eco_slew_margin] nets of the scan_en tree and over limits repaired"
         repair_timing -setup -setup_margin $setup_margin
     } else {
         repair_timing -hold -hold_margin $eco_hold_margin

@@ -7,7 +7,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# m5 at half the m6 pitch: at 5.4 um the clock buffers at the spine's row ends, up to 5 um of rail from
+# the nearest strap, dropped 14 mV
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width [dict get $m7_strap width] -pitch [dict get $m7_strap pitch] -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width [dict get $mesh_strap width] -pitch [dict get $mesh_strap pitch] -offset 2.0

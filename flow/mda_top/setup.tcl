@@ -85,6 +85,7 @@ set route_iterations 64
 
 # routed repair, with room for the difference between extraction and sign-off
 set eco_hold_margin 1
+set eco_slew_margin 25
 set eco_route_rounds 1
 set eco_route_iterations 16
 # fill of both thresholds, since a gap takes the implant of the cells beside it
