@@ -113,7 +113,6 @@ TOP_FINAL = $(TOP)/final
 TOP_FINAL_SOURCE = $(if $(wildcard $(TOP)/5_eco.odb),5_eco,5_route)
 SLICE_GDS ?= $(SLICE)/final/mda_slice.gds
 TOP_LEFS = $(TECH)/lef/asap7_tech_1x_201209.lef $(wildcard $(TECH)/lef/asap7sc7p5t_*.lef) $(SLICE_VIEWS_DIR)/mda_slice.lef
-MEMORY_LEFS = $(TECH)/lef/fakeregfile_128x64.lef $(TECH)/lef/fakeregfile_64x64.lef
 CELL_GDS = $(foreach vt,$(TOP_VT),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(firstword $(subst VT, ,$(vt)))_220121a.gds)
 
 final-top: $(TOP_FINAL)/mda_top.gds $(TOP_FINAL)/mda_top.png
@@ -125,7 +124,7 @@ $(TOP_FINAL)/mda_top.def: $(TOP)/$(TOP_FINAL_SOURCE).odb flow/mda_top/final.tcl
 $(TOP_FINAL)/mda_top.gds: $(TOP_FINAL)/mda_top.def $(SLICE_GDS) flow/mda_top/merge_gds.py
 	$(call logged,klayout -zz -rd lyt=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd def_file=$< \
 		-rd lefs="$(abspath $(TOP_LEFS))" -rd cell_gds="$(CELL_GDS)" -rd slice_gds=$(SLICE_GDS) \
-		-rd memory_lefs="$(abspath $(MEMORY_LEFS))" -rd gds=$@ -r flow/mda_top/merge_gds.py,$(TOP)/logs/6_merge.log)
+		-rd black_box_patterns="fakeregfile_*" -rd gds=$@ -r flow/mda_top/merge_gds.py,$(TOP)/logs/6_merge.log)
 	@tail -1 $(TOP)/logs/6_merge.log
 
 $(TOP_FINAL)/mda_top.png: $(TOP_FINAL)/mda_top.def flow/mda_top/picture.tcl

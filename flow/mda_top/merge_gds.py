@@ -1,8 +1,9 @@
+import fnmatch
 import os
 import pya
 
 # the top's DEF streamed with the kit's layer map, then every empty cell filled from the GDS that holds it:
-# standard cells from the kit, the slices from their own layout, and the memories from their LEF outline
+# standard cells from the kit and the slices from their own layout
 technology = pya.Technology()
 technology.load(lyt)
 options = technology.load_layout_options
@@ -30,16 +31,15 @@ def fill_from(path, reader_options=None):
 for path in cell_gds.split():
     fill_from(path)
 print("merge: slices from", slice_gds, fill_from(slice_gds))
-stand_in_options = technology.load_layout_options
-stand_in_options.lefdef_config.macro_resolution_mode = 1
-for path in memory_lefs.split():
-    print("merge: stand-in from", path, fill_from(path, stand_in_options))
-
+# the memories stay empty, as in the slice's own GDS: filled from their LEF, their pin shapes broke the deck's M4
+# width and spacing rules, which sign-off leaves to the memory's own layout
+black_boxes = black_box_patterns.split()
 empty = [cell.name for cell in layout.each_cell() if cell.is_empty()]
-if empty:
-    raise SystemExit("merge: cells left empty: " + " ".join(sorted(empty)[:20]))
+missing = [name for name in empty if not any(fnmatch.fnmatch(name, pattern) for pattern in black_boxes)]
+if missing:
+    raise SystemExit("merge: cells left empty: " + " ".join(sorted(missing)[:20]))
 # no time stamps, so that the same layout gives the same file
 options = pya.SaveLayoutOptions()
 options.gds2_write_timestamps = False
 layout.write(gds, options)
-print("merge: wrote", gds, "top", layout.top_cell().name)
+print("merge: wrote", gds, "top", layout.top_cell().name, "black boxes", " ".join(sorted(set(empty) - set(missing))))
