@@ -73,7 +73,8 @@ Supply and bumps
 ================
 
 The block has one supply pair, VDD and VSS, and no power domains. Its own grid ends in an M8 and M9 mesh at a
-10 um pitch, and the chip feeds it through bumps on M9 at a 40 um pitch over the whole block. The pitch is set by
+10 um pitch, and the chip feeds it through bumps on M9 at a 40 um pitch over the whole block, each a 16 um pad
+over the M9 straps of its rail. The pitch is set by
 the SRAM rows in the slices, which draw more than twice the block's average power density. The block's static IR
 budget of 2.5% on each rail is shared as 0.5% in the slice and 2.0% in the top, measured from the bumps, so the
 drop in the package and the chip's bump connection must be budgeted outside it. The block uses M1 to M9 over its

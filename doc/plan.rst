@@ -674,9 +674,17 @@ straps stay narrow, because the buses to the spine edge need those tracks. Wider
 the whole height, failed global routing.
 
 The top has M7 straps at a 10.8 um pitch, which meet the slice M6 pins and the top's own grid, under an M8 and M9
-mesh that carries the power from the bumps. The top's grid is built with keep-outs on M1 to M6 that are 2 um larger
-than each slice, so its rails and its M5 and M6 straps end clear of the slices' pins, and over a slice it places
-only the M7 straps and their V6 vias onto the slice's M6 pins. Each bump pin is clipped to its M9 strap. The SRAM
+mesh that carries the power from the bumps. In its own rows the top has M5 straps every 2.7 um and M6 straps
+every 5.4 um. At a 5.4 um M5 pitch the clock buffers at the ends of the spine's rows, up to 5 um of rail from the
+nearest strap, dropped 14 mV. The top's grid is built with keep-outs on M1 to M6 that are 2 um larger than each
+slice, so its rails and its M5 and M6 straps end clear of the slices' pins, and over a slice it places only the M7
+straps and their V6 vias onto the slice's M6 pins. Each bump is a 16 um pad whose pins are clipped to the M9
+straps under it, and the drop analysis takes four feed points along each of those straps.
+
+The drop analysis draws a hardened block's current at the middle of each of its supply pin shapes. The slice's
+abstract therefore gives each M6 supply strap as pieces 1.35 um long, one M5 strap pitch, so that the slice's
+current enters the top's grid along its straps, where the slice's own M5 straps feed them. Given whole, each
+strap took its share of 0.27 W at one point, and the top read 14.6%. The SRAM
 rows draw about 3.4 W/mm2, more than twice the die's average, so the bump pitch and the M8 and M9 strap pitch are
 set for the SRAM rows and not for the average (see Sizes and margins).
 
@@ -698,6 +706,11 @@ hold at FF by under 0.5 ps.
 At the top, setup is repaired in SS sessions and hold in separate FF sessions, first under the functional and
 then under the shift constraints. A session with both corners loaded mixes their clock arrivals into the port
 budgets, and it over-repaired hold by about 80 ps on every feed port bit.
+
+The top's placement buffers every port too (961 input and 834 output buffers) and builds the ``scan_en`` tree. Its
+setup sessions on the routed database repair that tree and every net over a slew or load limit again, with 25% of
+the slew limit in hand and every other net held. A repair of all nets at that point buffered 14,763 nets and cost
+38 ps of setup.
 
 Sizes and margins
 =================
@@ -836,7 +849,8 @@ current density, so the bumps (the IR analysis's feed points on M9) are set at a
 These are estimates for the plan's outline. The current slice is 128.63 um wide with the same SRAM power, so the
 density over the rows is about 16% higher (3.0 W/mm2 from the macros alone), and the same estimate then gives
 about 2.1% at a 40 um pitch, slightly above the top's share. The ir check at both levels, with these feed points,
-gives the figures that count. It has not been run on the top.
+gives the figures that count: 0.46% in the slice, and 1.10% on VDD and 1.29% on VSS in the top (runs, Top sign-off
+items).
 
 Sign-off counts each SRAM at its Liberty power, about 6.3 mW at the workload, in addition to the specified figure,
 and gives 272 mW for a whole slice. The estimates above count the specified SRAM power only, so they are low for

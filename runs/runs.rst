@@ -39,6 +39,11 @@ Tr9.2  mda_top     ECO                 -23.3 ps    -57.0 ps      +3.3 ps     -  
 Tr9.3  mda_top     ECO, final          +10.4 ps    0             +3.3 ps     -         176         90,771, 70.4%      `Top closing`_
 G1     mda_slice   sign-off, PASS      +42.7 ps    0             +4.5 ps     -         0           42,396, 68.2%      `Whole sign-off runs`_
 G2     mda_top     sign-off, ended     -3.4 ps     -3.4 ps       met       -         176         90,771, 70.4%      `Whole sign-off runs`_
+Tr10   mda_top     ECO, final          +6.2 ps     0             met         0         193         87,636, 70.3%      `Top sign-off items`_
+Tr11   mda_top     ECO, final          +8.7 ps     0             -5.2 ps     0         197         95,332, 70.6%      `Top sign-off items`_
+G3     mda_slice   sign-off, PASS      +42.7 ps    0             +4.5 ps     -         0           42,396, 68.2%      `Whole sign-off runs`_
+G4     mda_top     sign-off, FAIL      +8.7 ps     0             -5.2 ps     -         197         95,332, 70.6%      `Whole sign-off runs`_
+G5     mda_top     sign-off, OPEN      +8.7 ps     0             -5.2 ps     -         197         95,332, 70.6%      `Whole sign-off runs`_
 =====  ==========  ==================  ==========  ============  ==========  ========  ==========  =================  ==============================
 
 S21's WNS and hold are read with the functional constraints by the flow gate. The earlier figures are from the
@@ -46,7 +51,8 @@ flow constraints, which also time ``scan_en`` at the core period. From S24 on th
 functional constraints, and the figures of S25 and S31 are sign-off's. The top is timed with its functional
 constraints from T9 on, and its routed runs on extracted parasitics. Tr2 and Tr4 were stopped before the detailed
 route ended, and Tr6's hold was read at SS only. Tr9.1 to Tr9.3 are the ECO passes on the route of Tr9, and the
-hold of Tr9.2 and Tr9.3 is the worst of SS shift and FF.
+hold of Tr9.2 and Tr9.3 is the worst of SS shift and FF. The WNS, hold and DRC of Tr10 and Tr11 are sign-off's
+slack checks and the router's last ECO report.
 
 .. _Whole sign-off runs: signoff_runs.rst
 .. _Slice placement: slice_placement.rst
@@ -56,6 +62,7 @@ hold of Tr9.2 and Tr9.3 is the worst of SS shift and FF.
 .. _Slice closure: slice_closure.rst
 .. _Top routing: top_routing.rst
 .. _Top closing: top_closing.rst
+.. _Top sign-off items: top_signoff_items.rst
 
 Other records: `Trial synthesis and the lane count <trial_synthesis.rst>`_, `Testbench, coverage and mutants
 <bench_mutants.rst>`_.

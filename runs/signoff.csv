@@ -11,3 +11,18 @@ mda_slice,setup_slack_ns,0.042696
 mda_slice,synth_cells,27871
 mda_slice,timed_endpoints,44546
 mda_slice,wire_length_um,520845
+mda_top,bench_latency_cycles,16
+mda_top,bench_updates_per_kcycle,4000
+mda_top,cell_area_um2,13558.6
+mda_top,core_area_um2,202214
+mda_top,die_area_um2,202214
+mda_top,excepted_endpoints,740
+mda_top,exceptions,16
+mda_top,hold_slack_ns,-0.005226
+mda_top,max_delays_ns,0.86955
+mda_top,period_ns,0.86955
+mda_top,power_mw,1663.47
+mda_top,setup_slack_ns,0.008712
+mda_top,synth_cells,53475
+mda_top,timed_endpoints,79632
+mda_top,wire_length_um,2.00284e+06

@@ -23,6 +23,11 @@ in ``runs/signoff/mda_slice.txt``::
     figures: synth_cells=27871 die_area_um2=21498 core_area_um2=21179 cell_area_um2=6159.2 wire_length_um=5.2085e+05 power_mw=271.86 period_ns=0.86955 setup_slack_ns=0.042696 hold_slack_ns=0.004463
     SIGNOFF PASS mda_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
+The slice's GDS was then written again, without time stamps, so that a rebuild gives the same file and the top's
+``levels`` check finds the slice's run on it. The slice's DEF and abstract were unchanged. Its whole run on that GDS
+(run G3, the slice's files of commit ``ebbeef4``) passed again with the same figures, 27 checks and SIGNOFF PASS;
+its verdict lines replace the earlier ones in ``runs/signoff/mda_slice.txt``.
+
 mda_top
 -------
 
@@ -64,6 +69,37 @@ electrical and slack are open as the pending list states. Two checks failed on t
 
 The DRC deck splits the top into 415 windows and had finished 133 of them after 50 minutes. The session had to
 stop, so the run was ended before it reported drc, levels, goals and record, and the top has no verdict. Its
-verdict lines are in ``runs/signoff/mda_top.txt``. Both failures are listed as open: the untapped wells and the IR
-drop in the top's mesh are not yet diagnosed, and the VSS feed point off its strap comes from the bump plan's
-export, which does not clip the points as it clips the bump pins.
+verdict lines are in ``runs/signoff/mda_top_third.txt``. The causes of both failures, and the changes that followed,
+are in `Top sign-off items <top_signoff_items.rst>`_.
+
+The fourth run (run G4, commit ``9d93717``, layout Tr11 of `Top sign-off items <top_signoff_items.rst>`_) was the
+first to finish every check, in 33 minutes with 12 jobs. It passed ``ir`` (1.10% on VDD, 1.29% on VSS) and
+``wells``, and it ended in SIGNOFF FAIL on ``drc``::
+
+    FAIL  drc          3 of 7 items passed, 1966 s
+            fail rule/M4.S.2: 582 of 'Min. horizontal spacing between M4 : 40nm' at (88.58, 242.46) in mda_top ...
+            fail rule/M4.W.5: 510 of 'Min. horizontal width of M4 : 44nm' at (88.56, 244.33) in mda_top ...
+            fail rule/M5.S.2: 18 of 'Min. vertical spacing between M5 : 40nm' at (207.56, 110.72) in mda_top ...
+            fail rule/V4.S.1-2-3: 9 of 'Min. spacing between V4 : 33nm' at (207.56, 110.72) in mda_top ...
+
+The M4 markers all lay at the pin edges of the memories inside the slices (x 88.6 um in the west slices, 247 um in
+the east ones), where the top's GDS merge had filled each memory cell with its LEF's pin shapes. The slice's own GDS
+and sign-off take the memories as black boxes, and the merge now leaves them empty too. The M5 and V4 markers stand
+at the router's markers on the east slices' pin edge and were added to the pending list.
+
+The fifth run (run G5, commit ``137fe48``, the same layout with the memories empty in the GDS) ended in SIGNOFF
+OPEN: 24 checks passed, and routing, drc, lvs, slack and electrical failed only on items of the pending list. Its
+verdict lines are in ``runs/signoff/mda_top.txt``::
+
+    PASS  ir           2 of 2 items passed, 823 s
+    OPEN  drc          3 of 5 items passed, 1936 s
+            fail rule/M5.S.2: 18 of 'Min. vertical spacing between M5 : 40nm' at (207.56, 110.72) in mda_top ...
+            fail rule/V4.S.1-2-3: 9 of 'Min. spacing between V4 : 33nm' at (207.56, 110.72) in mda_top ...
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: ... power_mw=1663.5 period_ns=0.86955 setup_slack_ns=0.008712 hold_slack_ns=-0.005226 ...
+    SIGNOFF OPEN mda_top (not signed off): 24 passed; open: routing, drc, lvs, slack, electrical
+
+The open items are the router's 197 markers at the slices' pin edges, the deck's 27 markers and the 19 shorts
+among them, 68 scan-enable pins at up to 0.403 ns slew and one port without its buffer, and one scan path 5.2 ps
+short of hold at FF. Each is a row of ``signoff/pending`` with its figure.

@@ -8,12 +8,14 @@ at 1.15 GHz, as the partition `mda_slice` (placed six times) and the top `mda_to
 
 ![layout of mda_top: six slices in two columns around the spine](doc/images/mda_top.png)
 
-**Status: not signed off.** The partition `mda_slice` passes the whole sign-off (SIGNOFF PASS, run of
-commit `07cbe36`, verdict lines in `runs/signoff/mda_slice.txt`). The top `mda_top` is routed and written to GDS,
-and its whole sign-off run (verdict lines in `runs/signoff/mda_top.txt`) passes the bench, coverage, mutant,
-equivalence, RTL, structure, crossing, gate-level, power and timing-audit checks but fails on router markers, LVS
-wells and shorts, IR drop, slew and port buffers, and one feed port path 3.4 ps short. That run was ended before
-its DRC step finished, so the top has no verdict yet. `signoff/pending` lists every open item with its figure. The RTL is frozen at commit `ec6e775` (the specification, section RTL freeze).
+**Status: not signed off.** The partition `mda_slice` passes the whole sign-off (SIGNOFF PASS, run G3, verdict
+lines in `runs/signoff/mda_slice.txt`). The top `mda_top` has been through the whole sign-off (run G5 of commit
+`137fe48`, verdict lines in `runs/signoff/mda_top.txt`) and ends in SIGNOFF OPEN: 24 checks pass, among them the
+bench, coverage, mutants, equivalence, RTL, crossings, gate-level simulation, power, IR drop, the timing audit and
+the levels check, and five fail only on items of `signoff/pending`. These are 197 router markers at the slices' pin
+edges, with 27 markers of the DRC deck and 19 shorts among them, 68 scan-enable pins over the slew limit and one
+port without its buffer, and one scan path 5.2 ps short of hold at FF. The RTL is frozen at commit `ec6e775` (the
+specification, section RTL freeze).
 
 ## Targets and results
 
@@ -22,26 +24,29 @@ SS and FF for hold, with 5% OCV and 10% on the typical-only SRAM views. Runs are
 
 | target | requirement | `mda_slice` | `mda_top` | run |
 |---|---|---|---|---|
-| core clock | 1.15 GHz (869.55 ps) | setup +42.7 ps, hold +4.5 ps | setup -3.4 ps on one of 38,982 endpoints (pending), hold met at SS and FF in both modes | G1, G2 |
-| uncertainty, setup and hold | 26 ps and 8 ps | in the SDC, `sdc` passes | in the SDC, early `sdc` passes | G1; CI early run |
-| port budgets | feeds 390 ps in, request 350 ps out, AXI4-Lite 870 ps, time of day 1.3 ns | - | in the SDC, early `sdc` passes | CI early run |
+| core clock | 1.15 GHz (869.55 ps) | setup +42.7 ps, hold +4.5 ps | setup +8.7 ps; hold -5.2 ps at FF on one scan path of 38,971 endpoints (pending) | G3, G5 |
+| uncertainty, setup and hold | 26 ps and 8 ps | in the SDC, `sdc` passes | in the SDC, `sdc` passes | G3, G5 |
+| port budgets | feeds 390 ps in, request 350 ps out, AXI4-Lite 870 ps, time of day 1.3 ns | - | in the SDC, `sdc` and `constrained` pass | G5 |
 | SLVT instances | none | 0 | 0 | floorplan check |
 | latency without contention | at most 16 core cycles | - | 16 cycles on every row and lane | bench `latency` |
 | throughput | each lane one update per cycle | - | 4000 updates per 1000 cycles from four feeds | bench `workload` |
 | partition starting utilization | 63% | 62.6% at the floorplan | - | floorplan check |
 | channels between partitions | at most 12 um | - | 10.09 um | floorplan check |
-| static IR drop | 2.5% per rail (0.5% slice, 2.0% top) | 0.46% | 14.6% on VDD (pending) | G1, G2 |
-| router DRC | none | 0 | 176 markers (pending) | G1; Tr9.3 |
-| cells, as placed | about 318,000 | 35,220 each | 67,427 of its own, 278,747 in all (345,147 after routing) | floorplan check (pending) |
+| static IR drop | 2.5% per rail (0.5% slice, 2.0% top) | 0.46% | 1.10% on VDD, 1.29% on VSS | G3, G5 |
+| router DRC | none | 0 | 197 markers at the slices' pin edges (pending) | G3; Tr11 |
+| cells, as placed | about 318,000 | 35,220 each | 68,798 of its own, 280,118 in all (349,708 after routing) | floorplan check (pending) |
 | SRAMs | 192 | 32 each | 192 in all | floorplan check |
 | M6 reserved for the top | a third of the tracks over the slices | 33.5% free | 28.8% open in the abstract (pending) | floorplan check |
 | outline | about 1.8 times as tall as wide | 128.63 x 167.13 um | 336.15 x 601.56 um (1.79) | top floorplan |
+| flat timing through the slice boundary | met | - | setup +75.6 ps, hold +114.6 ps across the boundary | `make checks` on Tr11 |
+| scan chains | at most 800 flops, one clock each | 32 chains of 293 or 294 | 24 own chains of up to 770; all 216 shifted | `make checks` on Tr11 |
 
 The slice is about 28,000 synthesized cells against the requirements' estimate of 48,000, because the RTL needs
 about 9,400 flops where the estimate assumed 20,000 (runs, Trial synthesis and the lane count). Both levels use
 RVT and LVT cells only.
 
-Hand-off views: `make signoff` writes the slice's LEF and Liberty per corner (`build/mda_slice/views/`), the GDS,
+Hand-off views: `make signoff` writes the slice's LEF (each M6 supply strap in 1.35 um pieces, for the top's drop
+analysis, as the specification's Power grid section says) and Liberty per corner (`build/mda_slice/views/`), the GDS,
 DEF, netlist and SPEF of both levels (`build/*/final/`), and the constraints by mode are in `constraints/`.
 The pin order is set by `flow/mda_slice/floorplan.tcl` and `flow/mda_top/pins.tcl`.
 
