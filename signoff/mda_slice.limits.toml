@@ -29,7 +29,7 @@ macro_mw.fakeregfile_64x64 = 1.2
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
-period_ns = 0.8696
+period_ns = 0.869565
 uncertainty_ns = [0.008, 0.026]
 
 [[timing.clock]]
@@ -37,3 +37,7 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.026]
+
+[[goal]]
+figure = "die_area_um2"
+max = 21498

@@ -25,13 +25,13 @@ top_supply_layer = "M9"
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
-period_ns = 0.8696
+period_ns = 0.869565
 uncertainty_ns = [0.008, 0.026]
 
 [[timing.clock]]
 name = ["axi_clk"]
 modes = ["func"]
-period_ns = 1.7391
+period_ns = 1.73913
 uncertainty_ns = [0.008, 0.026]
 
 [[timing.clock]]
@@ -74,3 +74,7 @@ min = 4000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+[[goal]]
+figure = "die_area_um2"
+max = 202215
