@@ -5,10 +5,14 @@ TOOLS_MK := 1
 SYNTH_RUN = gatesyn tools/synth.tcl
 
 # layout: a Tcl script of OpenROAD commands, run to its end
-LAYOUT_RUN = laypnr -exit
+LAYOUT_RUN = env FLOW_EXTRACT_OPTIONS="$(LAYOUT_EXTRACT_OPTIONS)" laypnr -exit
 
 # the router's own settings, sourced by the layout stages
 LAYOUT_HOOKS = $(wildcard tools/hooks/*.tcl)
+
+# The router's extraction keeps no parasitics of a layout with shorts unless it only feeds the timer, so
+# every layout step's extraction gets this option through FLOW_EXTRACT_OPTIONS.
+LAYOUT_EXTRACT_OPTIONS = -for_timing
 
 # simulation and equivalence
 SIM_RUN = poppy sim
