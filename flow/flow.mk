@@ -15,7 +15,7 @@ LAYOUT_LIB = $(wildcard flow/lib/*.tcl)
 SLICE_ENV = FLOW_BLOCK=mda_slice FLOW_DIR=$(SLICE) TECH_DIR=$(TECH) FLOW_THREADS=$(SLICE_THREADS) \
 	FLOW_SDC=$(SLICE_SDC) FLOW_VT="$(SLICE_VT)"
 
-.PHONY: tech synth-slice floorplan-slice place-slice cts-slice route-slice eco-slice final-slice ir-slice views-slice FORCE
+.PHONY: tech synth-slice floorplan-slice place-slice cts-slice route-slice eco-slice final-slice ir-slice views-slice abstract-bad FORCE
 
 # a stamp that changes only with the bytes of its inputs and the settings,
 # so that a stage is redone on a change of content, not of a file's time
@@ -75,7 +75,7 @@ $(SLICE)/2_floorplan.odb: $(SLICE)/synth/mda_slice.v $(SLICE)/2_floorplan.sha
 	@cat $(SLICE)/summary.txt
 
 $(SLICE)/3_place.sha: FORCE
-	$(call content_stamp,flow/stages/place.tcl $(LAYOUT_LIB) flow/mda_slice/setup.tcl $(SLICE_SDC) $(SLICE_MODE_SDCS),$(SLICE_VT))
+	$(call content_stamp,flow/stages/place.tcl $(LAYOUT_LIB) $(LAYOUT_HOOKS) flow/mda_slice/setup.tcl $(SLICE_SDC) $(SLICE_MODE_SDCS),$(SLICE_VT))
 
 $(SLICE)/3_place.odb: $(SLICE)/2_floorplan.odb $(SLICE)/3_place.sha
 	$(call logged,env $(SLICE_ENV) $(LAYOUT_RUN) flow/stages/place.tcl,$(SLICE)/logs/3_place.log)
@@ -155,10 +155,27 @@ views-slice: $(SLICE_VIEWS)
 # drop analysis draws the slice's current along its straps and not at their middles
 SLICE_PIN_PIECE := 1.35
 
-$(SLICE)/views/mda_slice.lef: $(SLICE)/$(SLICE_VIEW_SOURCE).odb flow/stages/views.tcl flow/lib/views.tcl scripts/split_supply_pins.py
+# and the obstructions cut back from the signal pins by each layer's spacing, since the abstract's merged
+# obstructions grew over the pins on their own layer and the top could reach no pin without a short
+SLICE_PIN_CLEARANCE := M4=0.024 M6=0.072
+
+$(SLICE)/views/mda_slice.lef: $(SLICE)/$(SLICE_VIEW_SOURCE).odb flow/stages/views.tcl flow/lib/views.tcl \
+		scripts/split_supply_pins.py scripts/clear_pin_obstructions.py
 	$(call logged,env $(SLICE_ENV) FLOW_VIEW=lef FLOW_VIEW_SOURCE=$(SLICE_VIEW_SOURCE) $(LAYOUT_RUN) flow/stages/views.tcl,$(SLICE)/logs/views_lef.log)
 	mv $@ $(@D)/mda_slice_whole.lef
-	python3 scripts/split_supply_pins.py $(@D)/mda_slice_whole.lef $@ M6 $(SLICE_PIN_PIECE)
+	python3 scripts/split_supply_pins.py $(@D)/mda_slice_whole.lef $(@D)/mda_slice_pieces.lef M6 $(SLICE_PIN_PIECE)
+	python3 scripts/clear_pin_obstructions.py $(@D)/mda_slice_pieces.lef $@ $(SLICE_PIN_CLEARANCE)
+
+# the cut must fail on an abstract without pins on a named layer and on one without an outline
+abstract-bad:
+	@for case in no_pins no_size; do \
+		if python3 scripts/clear_pin_obstructions.py tests/cases/abstract_bad/$$case.lef $(BUILD)/abstract_bad_$$case.lef \
+			$(SLICE_PIN_CLEARANCE) > $(BUILD)/abstract_bad_$$case.log 2>&1; then \
+			echo "abstract-bad: $$case passed"; exit 1; fi; \
+		cat $(BUILD)/abstract_bad_$$case.log; \
+	done
+	@grep -q "no signal pin on M4" $(BUILD)/abstract_bad_no_pins.log && grep -q "no SIZE" $(BUILD)/abstract_bad_no_size.log
+	@echo "abstract-bad: every case failed as it should"
 
 $(SLICE)/views/mda_slice_%.lib: $(SLICE)/$(SLICE_VIEW_SOURCE).odb flow/stages/views.tcl flow/lib/views.tcl $(SLICE_SDC)
 	$(call logged,env $(SLICE_ENV) FLOW_VIEW=$* FLOW_VIEW_SOURCE=$(SLICE_VIEW_SOURCE) $(LAYOUT_RUN) flow/stages/views.tcl,$(SLICE)/logs/views_$*.log)

@@ -159,4 +159,6 @@ check-floorplan-bad: $(TECH)/tech.done
 	@for item in channels keepouts pin_sides orientation chains routing_layers m6_reservation slvt placed_cells srams; do \
 		grep -q "^$$item .*FAIL$$" $(TOP)/check_bad/check.log || { echo "check-floorplan-bad: $$item not failed"; exit 1; }; \
 	done
+	@grep -q "^placed_cells  *[0-9]* = .*(plan [0-9]* +- [0-9]*%, requirements' estimate about [0-9]*)" $(TOP)/check_bad/check.log || \
+		{ echo "check-floorplan-bad: placed_cells failed without counting"; exit 1; }
 	@echo "check-floorplan-bad: every item failed as it should"

@@ -8,6 +8,11 @@ proc input {name {default ""}} {
     return $default
 }
 
+# options of the router's extraction, which the tools' make include passes
+proc extraction_options {} {
+    return [expr {[info exists ::env(FLOW_EXTRACT_OPTIONS)] ? $::env(FLOW_EXTRACT_OPTIONS) : ""}]
+}
+
 proc readable {path} {
     if {![file readable $path]} {
         error "cannot read $path"
@@ -63,7 +68,7 @@ if {$step eq "export"} {
 
         set spef $out/${level}_$stage.spef
         if {[stage_rank $stage] >= 5} {
-            extract_parasitics -for_timing -ext_model_file $kit/rcx_patterns.rules
+            extract_parasitics {*}[extraction_options] -ext_model_file $kit/rcx_patterns.rules
             write_spef $spef
         } else {
             estimate_parasitics -placement -spef_file $spef

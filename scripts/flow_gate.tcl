@@ -51,7 +51,7 @@ proc verdict {item check figure bad} {
 # which hold scan_en low and add their exceptions to the same set
 load_stage $stage {SS FF} $flow_sdc
 if {$routed} {
-    extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+    extract_parasitics {*}[extraction_options] -ext_model_file $kit_dir/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
 }
@@ -75,6 +75,11 @@ foreach inst [macro_insts] {
     }
 }
 verdict macros macros "$outside macros outside the die" [expr {$outside > 0}]
+
+# a buffer of its own on every signal port but the clocks, which the tree builder buffers
+set unbuffered [unbuffered_ports]
+verdict ports port_buffers [format "%d of %d ports without their buffer%s" [llength $unbuffered] [llength [signal_ports]] \
+    [expr {[llength $unbuffered] ? " ([lindex $unbuffered 0])" : ""}]] [expr {[llength $unbuffered] > 0}]
 
 # supply pins on a supply net
 set floating 0

@@ -120,3 +120,8 @@ proc microns {dbu} {
 proc snap {value grid} {
     return [expr {round(double($value) / $grid) * $grid}]
 }
+
+# options of the router's extraction, which the tools' make include passes
+proc extraction_options {} {
+    return [expr {[info exists ::env(FLOW_EXTRACT_OPTIONS)] ? $::env(FLOW_EXTRACT_OPTIONS) : ""}]
+}

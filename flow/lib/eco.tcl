@@ -139,11 +139,22 @@ proc limit_violation_nets {} {
     return [lsort -unique $names]
 }
 
-# repair of the given nets alone, every other net held as it is
+# repair of the given nets alone, every other net held as it is; what was held before stays held,
+# and the given nets with their drivers are released for this repair only
 proc repair_nets_alone {names slew_margin} {
+    set held [held_objects]
     set_dont_touch [get_nets *]
     unset_dont_touch [get_nets $names]
+    foreach name $names {
+        set net [[block] findNet $name]
+        foreach iterm [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+            if {[$iterm isOutputSignal]} {
+                [$iterm getInst] setDoNotTouch 0
+            }
+        }
+    }
     repair_case_ports -slew_margin $slew_margin
     unset_dont_touch [get_nets *]
+    restore_held $held
     return [llength $names]
 }

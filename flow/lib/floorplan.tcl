@@ -71,23 +71,25 @@ proc macro_box {inst} {
     return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 
-# routing blockages on one layer in bands across the core, left to the parent
+# routing blockages on one layer in bands across the block, left to the parent; they run from edge to
+# edge of the die, so that no wire of the block takes a band's track in the margin or the pin strip
 proc reserve_layer_bands {layer_name width pitch offset} {
     set layer [[ord::get_db_tech] findLayer $layer_name]
     set core [[block] getCoreArea]
+    set die [[block] getDieArea]
     set bands 0
     if {[$layer getDirection] eq "HORIZONTAL"} {
         for {set y [expr {[microns [$core yMin]] + $offset}]} {$y + $width <= [microns [$core yMax]]} {set y [expr {$y + $pitch}]} {
-            odb::dbObstruction_create [block] $layer [$core xMin] [dbu $y] [$core xMax] [dbu [expr {$y + $width}]]
+            odb::dbObstruction_create [block] $layer [$die xMin] [dbu $y] [$die xMax] [dbu [expr {$y + $width}]]
             incr bands
         }
     } else {
         for {set x [expr {[microns [$core xMin]] + $offset}]} {$x + $width <= [microns [$core xMax]]} {set x [expr {$x + $pitch}]} {
-            odb::dbObstruction_create [block] $layer [dbu $x] [$core yMin] [dbu [expr {$x + $width}]] [$core yMax]
+            odb::dbObstruction_create [block] $layer [dbu $x] [$die yMin] [dbu [expr {$x + $width}]] [$die yMax]
             incr bands
         }
     }
-    puts [format "%s: %d reserved bands of %.2f um every %.2f um (%.0f%% of the tracks)" \
+    puts [format "%s: %d reserved bands of %.2f um every %.2f um (%.1f%% of the tracks)" \
         $layer_name $bands $width $pitch [expr {100.0 * $width / $pitch}]]
 }
 

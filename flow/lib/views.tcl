@@ -16,8 +16,12 @@ proc sdc_without_drivers {sdc copy} {
 
 # the abstract states what the parent may use on the reserved layer: the bands
 # stay open, and the rest of the layer is obstructed but for a strip along the
-# pin edge where the parent reaches the pins
-proc write_block_abstract {path layer_name {pin_strip 1.0}} {
+# pin edge where the parent reaches the pins. On the layers between the pin
+# layers the strip is obstructed to the edge, so that the parent reaches each
+# pin on the pin's own layer from outside the block and sets its first via
+# down in its own area: a via dropped on a pin inside the block faces the vias
+# on the neighbouring pins, one track away, and cannot meet cut spacing.
+proc write_block_abstract {path layer_name closed_layers {pin_strip 1.0}} {
     set layer [[ord::get_db_tech] findLayer $layer_name]
     set open {}
     foreach obstruction [[block] getObstructions] {
@@ -39,6 +43,9 @@ proc write_block_abstract {path layer_name {pin_strip 1.0}} {
     }
     if {$y < [$die yMax]} {
         odb::dbObstruction_create [block] $layer [$die xMin] $y $x1 [$die yMax]
+    }
+    foreach name $closed_layers {
+        odb::dbObstruction_create [block] [[ord::get_db_tech] findLayer $name] $x1 [$die yMin] [$die xMax] [$die yMax]
     }
     write_abstract_lef $path
 }

@@ -122,4 +122,4 @@ set port_order {
     cfg_enable cfg_idle core_rst_n core_clk scan_en scan_in* scan_out*
     pub1_line* pub1_index* pub1_ready pub1_valid upd1_data* upd1_ready upd1_valid
 }
-place_edge_pins east $port_order {M4 1 M6 2} [expr {$die_height / 2}]
+place_edge_pins east $port_order {M4 2 M6 2} [expr {$die_height / 2}]

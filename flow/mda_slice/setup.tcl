@@ -32,6 +32,8 @@ set m6_pitch 5.4
 set m6_band 3.712
 set m6_band_pitch 10.8
 set reserved_layer M6
+# layers closed in the abstract along the pin edge, between and beside the M4 and M6 pins
+set pin_strip_closed_layers {M1 M2 M3 M5}
 set macro_power {fakeregfile_128x64 0.0018 fakeregfile_64x64 0.0012}
 set ir_limit_pct 0.5
 
@@ -45,6 +47,11 @@ set clock_layers M4-M6
 
 # placement
 set place_density 0.90
+# the router's own repair settings, kept with the tools
+set repair_hook tools/hooks/repair.tcl
+# the scan_en tree: its port buffer, and the share of the slew limit that its placed estimate keeps in hand
+set scan_en_port_buffer BUFx4_ASAP7_75t_$vt_tag
+set scan_en_slew_margin 35
 set setup_margin 10
 
 # clock tree and routing

@@ -16,6 +16,7 @@ if {$step eq "hold" && $mode eq "func"} {
     set channel [open $places_file w]
     puts $channel [list set places [cell_places]]
     close $channel
+    file delete $flow_dir/reports/5_eco_drc.rpt
 } elseif {$step eq "hold"} {
     load_stage 5_eco $hold_corner [set ${mode}_sdc]
 } else {
@@ -29,7 +30,7 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 if {$step ne "route"} {
     remove_fillers
     # extraction for timing, since it refuses a layout with the router's last shorts otherwise
-    extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+    extract_parasitics {*}[extraction_options] -ext_model_file $kit_dir/rcx_patterns.rules
     set report $flow_dir/reports/5_eco_${step}_$mode.txt
     set channel [open $report w]
     puts $channel [format "before  setup wns %.1f tns %.1f  hold wns %.1f tns %.1f" \
@@ -46,12 +47,12 @@ if {$step ne "route"} {
 
     global_route -start_incremental
     if {$step eq "setup"} {
-        # the scan_en tree and the nets over a slew or load limit again on the routed wires, which placement's
-        # estimate undercounted; every other net is held, since a repair of all nets here buffered 14,000 of
-        # them and cost 38 ps of setup. The margin is for the nets that the repair changes, whose new wires
-        # are only estimated here: without it their slew came out up to 0.42 ns against 0.32 once routed.
-        set nets [concat [lmap net [buffer_tree_nets scan_en] {$net getName}] [limit_violation_nets]]
-        puts "eco: [repair_nets_alone [lsort -unique $nets] $eco_slew_margin] nets of the scan_en tree and over limits repaired"
+        # the nets over a slew or load limit on the routed wires, the scan_en tree's among them; every other
+        # net is held, since a repair of all nets here buffered 14,000 of them and cost 38 ps of setup. The
+        # margin is for the nets that the repair changes, whose new wires are only estimated here: without it
+        # their slew came out up to 0.42 ns against 0.32 once routed.
+        puts "eco: [repair_nets_alone [limit_violation_nets] $eco_slew_margin] nets over limits repaired"
+        hold_buffer_tree scan_en
         repair_timing -setup -setup_margin $setup_margin
     } else {
         repair_timing -hold -hold_margin $eco_hold_margin
@@ -79,11 +80,16 @@ if {$step ne "route"} {
     close $channel
     write_db [stage_file 5_eco odb]
 } else {
-    # nets of changed cells since the routed database, and nets named in the route's last report
+    # nets of cells changed since the last route, and nets named in that route's report; a second route takes
+    # only what the repair between the two changed, since routing again every net changed since the routed
+    # database left more markers than the first (20 against 6)
     source $places_file
     set changed [changed_nets $places]
     puts "eco: [destroy_wires $changed] nets of changed cells without their old wires"
-    set report $flow_dir/reports/5_2_route_drc.rpt
+    set report $flow_dir/reports/5_eco_drc.rpt
+    if {![file exists $report]} {
+        set report $flow_dir/reports/5_2_route_drc.rpt
+    }
     for {set round 1} {$round <= $eco_route_rounds} {incr round} {
         # a marker that names a slice would take every net on its pins: only its own nets and cells count
         set channel [open $report r]
@@ -117,6 +123,9 @@ if {$step ne "route"} {
 
     # saved ahead of the extraction, which drops the router's patches
     save_stage 5_eco
-    extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+    set channel [open $places_file w]
+    puts $channel [list set places [cell_places]]
+    close $channel
+    extract_parasitics {*}[extraction_options] -ext_model_file $kit_dir/rcx_patterns.rules
     report_stage 5_eco 20
 }

@@ -19,6 +19,6 @@ write_def $final_dir/$design.def
 write_verilog $final_dir/$design.v
 write_sdc $final_dir/$design.sdc
 
-extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+extract_parasitics {*}[extraction_options] -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $final_dir/$design.spef
 report_stage 6_final 20

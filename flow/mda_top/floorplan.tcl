@@ -119,7 +119,12 @@ source $here/pdn.tcl
 foreach obstruction $grid_keepouts {
     odb::dbObstruction_destroy $obstruction
 }
-slice_obstructions $slices $slice_layers 0.0 $pin_edge_strip
+# Only the pins themselves are left open, on their own layers, and M7 is closed over the slices too. The
+# pins are then reached from the spine, and every via of their nets lands there. With a strip open along the
+# pin edge the router took the slices' edge for the vertical runs that the spine lacked, stacking vias on the
+# pins up to M6 and M7 over the slice, whose cuts and line ends faced those on the neighbouring pins.
+slice_obstructions $slices [lmap layer $slice_layers {expr {$layer in $slice_pin_layers ? $layer : [continue]}}] 0.0 $pin_edge_strip
+slice_obstructions $slices [concat [lmap layer $slice_layers {expr {$layer in $slice_pin_layers ? [continue] : $layer}}] M7] 0.0 0.0
 
 source $here/pins.tcl
 

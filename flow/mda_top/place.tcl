@@ -21,10 +21,30 @@ stitch_top_chains scan_in scan_out $scan_max_length BUFx2_ASAP7_75t_$vt_tag $sca
 global_placement -incremental -timing_driven -density $place_density
 
 # a buffer on every port, so that no port meets logic directly; scan_en is held by case analysis in this
-# mode, and gets its buffer tree here all the same
+# mode, which the port buffering leaves out, so its buffer is inserted by name
 buffer_ports -inputs -outputs
+
+# The scan_en tree is designed here, as the clock trees are, and held through every later repair. The buffers
+# that timing-driven placement gave it go first. Its leaves are placed by the enables' places, and repair
+# builds the few nets above them with a slew margin for the slow corner's routed wires, which placement's
+# estimate undercounts. Built by placement and repair alone, a BUFx2 drove 22 to 34 enables over 60 to 80 um,
+# and the routed slew reached 0.36 to 0.40 ns against 0.32.
+set placed_buffers [lmap net [buffer_tree_nets scan_en] {
+    set driver [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : [continue]}}]
+    expr {[llength $driver] == 1 ? [lindex $driver 0] : [continue]}
+}]
+if {[llength $placed_buffers] > 0} {
+    remove_buffers {*}$placed_buffers
+}
+puts "enable tree: [llength $placed_buffers] buffers of placement removed"
+insert_buffer -buffer_cell $scan_en_port_buffer -net [get_nets scan_en] -buffer_name scan_en_port -net_name scan_en_buffered
+set enables [lindex [lsort -integer -decreasing -index 1 [lmap net [buffer_tree_nets scan_en] {list $net [llength [$net getITerms]]}]] 0 0]
+build_leaf_buffers $enables $scan_en_leaf_side $scan_en_leaf_loads $scan_en_leaf_buffer scan_en_leaf
 estimate_parasitics -placement
 repair_case_ports
+repair_nets_alone [lmap net [buffer_tree_nets scan_en] {$net getName}] $scan_en_slew_margin
+hold_buffer_tree scan_en
+hold_port_buffers
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 

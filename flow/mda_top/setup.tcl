@@ -21,7 +21,8 @@ set strip_height 40.0
 set channel_height 10.0
 set slice_halo 2.0
 set slice_layers {M1 M2 M3 M4 M5 M6}
-set pin_edge_strip 3.0
+set slice_pin_layers {M4 M6}
+set pin_edge_strip 0.1
 set tap_distance 25
 set feed_wires [expr {4 * (269 + 2)}]
 set chain_wires [expr {512 + 8 + 3 + 2}]
@@ -56,6 +57,13 @@ set clock_layers M4-M7
 
 # placement, repaired and reported with scan held off; hold is repaired in both modes
 set place_density 0.55
+# the scan_en tree: its port buffer, and the share of the slew limit that its placed estimate keeps in hand
+set scan_en_port_buffer BUFx4_ASAP7_75t_$vt_tag
+set scan_en_slew_margin 35
+# its leaves: a buffer for each square of enables, as the clock tree's leaves are sized
+set scan_en_leaf_side 15.0
+set scan_en_leaf_loads 16
+set scan_en_leaf_buffer BUFx4_ASAP7_75t_$vt_tag
 # the router's own repair settings, kept with the tools
 set effort_hook tools/hooks/effort.tcl
 set repair_hook tools/hooks/repair.tcl
@@ -83,10 +91,13 @@ set hold_margin 2
 set route_adjustment 0.15
 set route_iterations 64
 
-# routed repair, with room for the difference between extraction and sign-off
-set eco_hold_margin 1
+# routed repair. The hold margin covers what the later steps take back: in run G5 the ECO repaired hold at
+# FF to +1.0 ps, the setup rounds and routes after it left -4.6 ps in the flow's extraction, and sign-off read
+# -5.2 ps, so 6.2 ps went after the repair; 7 ps keeps the path above zero.
+set eco_hold_margin 7
 set eco_slew_margin 25
-set eco_route_rounds 1
+# a second round takes the nets of the markers that the first round's iterations left
+set eco_route_rounds 2
 set eco_route_iterations 16
 # fill of both thresholds, since a gap takes the implant of the cells beside it
 set fillers {}

@@ -7,7 +7,7 @@ set_thread_count $::env(FLOW_THREADS)
 set source_stage $::env(FLOW_IR_SOURCE)
 load_stage $source_stage TT
 if {[string index $source_stage 0] >= 5} {
-    extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+    extract_parasitics {*}[extraction_options] -ext_model_file $kit_dir/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
 }

@@ -23,5 +23,5 @@ check_placement
 
 # saved ahead of the extraction, which drops the router's patches
 save_stage 5_route
-extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+extract_parasitics {*}[extraction_options] -ext_model_file $kit_dir/rcx_patterns.rules
 report_stage 5_route 20

@@ -12,7 +12,7 @@ file mkdir $views_dir
 if {$view eq "lef"} {
     read_libraries SS
     read_db [stage_file $source_stage odb]
-    write_block_abstract $views_dir/$design.lef $reserved_layer
+    write_block_abstract $views_dir/$design.lef $reserved_layer $pin_strip_closed_layers
 } else {
     set sdc [sdc_without_drivers $flow_sdc $views_dir/${design}_$view.sdc]
     load_stage $source_stage $view $sdc
