@@ -8,9 +8,11 @@ SLICE_NETLIST := $(LEVEL_NETLISTS)/mda_slice_$(SLICE_CHECK_STAGE).v
 TOP_NETLIST := $(LEVEL_NETLISTS)/mda_top_$(TOP_CHECK_STAGE).v
 
 .PHONY: checks flat-timing scan-shift scan-shift-slice scan-shift-top scan-shift-bad \
-	reset-xcheck reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-bad equiv-slice equiv-top equiv-bad
+	reset-xcheck reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-bad equiv-slice equiv-top equiv-bad \
+	ir-budget ir-budget-bad
 
-checks: flat-timing scan-shift reset-xcheck equiv-slice equiv-top scan-shift-bad reset-xcheck-bad equiv-bad
+checks: flat-timing scan-shift reset-xcheck equiv-slice equiv-top ir-budget scan-shift-bad reset-xcheck-bad equiv-bad \
+	ir-budget-bad
 
 # netlist and parasitics of each level at the stage checked
 
@@ -135,3 +137,32 @@ equiv-bad: $(SLICE_NETLIST) $(SLICE)/synth/mda_slice.v
 		$(SLICE)/synth/stages $(TECH) $(SLICE_RTL_LIST) -- core_clk; status=$$?; \
 		if [ $$status -ne 1 ]; then echo "equiv-bad: exit $$status, not a difference found"; exit 1; fi
 	@echo "equiv-bad: failed as it should"
+
+# static drop of both levels summed on each rail, each level also held to the share in its limits
+
+IR_BUDGET = python3 scripts/ir_budget.py --budget 2.5 --limits signoff
+IR_REPORTS ?= $(BUILD)/signoff/mda_slice/report.json $(BUILD)/signoff/mda_top/report.json
+IR_BAD := tests/cases/ir_budget_bad
+IR_OVER := $(IR_BAD)/over_budget/mda_slice/report.json $(IR_BAD)/over_budget/mda_top/report.json
+
+ir-budget:
+	$(IR_BUDGET) $(IR_REPORTS)
+
+# a bad case must fail with every line of its expected.txt
+define ir_budget_fails
+	@if $(IR_BUDGET) $(2) > $(CHECKS)/ir_bad/$(1).log 2>&1; then \
+		cat $(CHECKS)/ir_bad/$(1).log; echo "ir-budget-bad: $(1) passed"; exit 1; fi
+	@sed 's/^/$(1): /' $(CHECKS)/ir_bad/$(1).log
+	@while IFS= read -r line; do grep -qxF -- "$$line" $(CHECKS)/ir_bad/$(1).log || \
+		{ echo "ir-budget-bad: $(1) lacks: $$line"; exit 1; }; done < $(IR_BAD)/$(1)/expected.txt
+endef
+
+# the check must fail on a level over its share, a sum over the budget with shares that allow it,
+# a report without the ir check or a drop, and a report that is not there
+ir-budget-bad:
+	@mkdir -p $(CHECKS)/ir_bad
+	$(call ir_budget_fails,over_budget,$(IR_OVER))
+	$(call ir_budget_fails,loose_split,--limits $(IR_BAD)/loose_split $(IR_OVER))
+	$(call ir_budget_fails,unparsed,$(IR_BAD)/unparsed/mda_slice/report.json $(IR_BAD)/unparsed/mda_top/report.json)
+	$(call ir_budget_fails,missing,$(IR_BAD)/missing/mda_slice/report.json $(IR_BAD)/over_budget/mda_top/report.json)
+	@echo "ir-budget-bad: every case failed as it should"

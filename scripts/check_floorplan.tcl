@@ -159,7 +159,13 @@ proc m6_free_share {tech taken reserved x1 y1 x2 y2} {
             incr free
         }
     }
-    return [expr {$total == 0 ? 0.0 : double($free) / $total}]
+    return [list $free $total]
+}
+
+# a share of whole tracks: a third of 2,611 tracks is met by 870
+proc tracks_meet {counts share} {
+    lassign $counts free total
+    return [expr {$total > 0 && $free >= round($total * $share)}]
 }
 
 # where a clock pin's net comes from, through buffers, inverters and clock gates
@@ -537,7 +543,7 @@ item routing_layers {
 
 item m6_reservation {
     set m6 [$tech findLayer M6]
-    set worst 1.0
+    set all_counts {}
     set areas 0
     if {[target m6_from] eq "blocks"} {
         foreach master [lsort -unique [lmap m $macros {$m getMaster}]] {
@@ -559,8 +565,8 @@ item m6_reservation {
                     }
                 }
             }
-            set share [m6_free_share $tech $shapes {} 0 0 [$master getWidth] [$master getHeight]]
-            set worst [expr {min($worst, $share)}]
+            set counts [m6_free_share $tech $shapes {} 0 0 [$master getWidth] [$master getHeight]]
+            lappend all_counts $counts
             incr areas
         }
     } else {
@@ -585,11 +591,21 @@ item m6_reservation {
             error "no M6 routing obstructions reserve tracks for the top"
         }
         lassign [core_box $block] x1 y1 x2 y2
-        set worst [m6_free_share $tech $straps $reserved $x1 $y1 $x2 $y2]
+        lappend all_counts [m6_free_share $tech $straps $reserved $x1 $y1 $x2 $y2]
         incr areas
     }
-    report m6_reservation [format "%.1f%% of the M6 tracks free over the slice (at least %.1f%%)" \
-        [expr {100 * $worst}] [expr {100 * [target m6_free_min]}]] [expr {$areas > 0 && $worst >= [target m6_free_min]}]
+    set met [expr {$areas > 0}]
+    set worst {0 0}
+    foreach counts $all_counts {
+        set met [expr {$met && [tracks_meet $counts [target m6_free_min]]}]
+        if {[lindex $worst 1] == 0 || [lindex $counts 0] * [lindex $worst 1] < [lindex $worst 0] * [lindex $counts 1]} {
+            set worst $counts
+        }
+    }
+    lassign $worst free total
+    report m6_reservation [format "%d of %d M6 tracks free over the slice, %.2f%% (at least %d, a share of %.4f)" \
+        $free $total [expr {$total ? 100.0 * $free / $total : 0}] [expr {round($total * [target m6_free_min])}] \
+        [target m6_free_min]] $met
 }
 
 item slvt {
@@ -611,8 +627,9 @@ if {[has_target placed_cells]} {
         set total [expr {$own_cells + [llength $macros] * $block_cells}]
         set goal [target placed_cells]
         set tolerance [target placed_cells_tolerance_pct]
-        report placed_cells [format "%d = %d + %d x %d (%d +- %.0f%%)" $total $own_cells [llength $macros] \
-            $block_cells $goal $tolerance] [expr {abs($total - $goal) <= $goal * $tolerance / 100.0}]
+        report placed_cells [format "%d = %d + %d x %d (plan %d +- %.0f%%, requirements' estimate about %d)" \
+            $total $own_cells [llength $macros] $block_cells $goal $tolerance [target placed_cells_estimate]] \
+            [expr {abs($total - $goal) <= $goal * $tolerance / 100.0}]
         set srams [expr {$own_srams + [llength $macros] * $block_srams}]
         report srams [format "%d = %d + %d x %d (%d)" $srams $own_srams [llength $macros] $block_srams \
             [target srams]] [expr {$srams == [target srams]}]

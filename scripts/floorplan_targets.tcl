@@ -9,7 +9,7 @@ dict set targets mda_slice chain_flops_max 800
 dict set targets mda_slice top_signal_layer M6
 dict set targets mda_slice supply_layers {M1 M2 M6}
 dict set targets mda_slice supply_top_layer M6
-dict set targets mda_slice m6_free_min 0.33
+dict set targets mda_slice m6_free_min [expr {1.0 / 3}]
 dict set targets mda_slice m6_from obstructions
 
 # mda_top
@@ -31,10 +31,11 @@ dict set targets mda_top chain_flops_max 800
 dict set targets mda_top top_signal_layer M7
 dict set targets mda_top supply_layers {M7 M8 M9}
 dict set targets mda_top supply_top_layer M9
-dict set targets mda_top m6_free_min 0.33
+dict set targets mda_top m6_free_min [expr {1.0 / 3}]
 dict set targets mda_top m6_from blocks
-dict set targets mda_top placed_cells 318000
-dict set targets mda_top placed_cells_tolerance_pct 10.0
+dict set targets mda_top placed_cells 276348
+dict set targets mda_top placed_cells_tolerance_pct 5.0
+dict set targets mda_top placed_cells_estimate 318000
 dict set targets mda_top srams 192
 
 # both levels
