@@ -10,6 +10,7 @@ include flow/flow.mk
 include flow/top.mk
 include mk/model.mk
 include mk/checks.mk
+include mk/handoff.mk
 
 # the last stage that each level reaches in CI, and its router report
 SLICE_LAST ?= 6_eco
@@ -17,7 +18,7 @@ SLICE_LAST_DRC ?= 6_eco_drc.rpt
 TOP_LAST ?= 5_eco
 TOP_LAST_DRC ?= 5_eco_drc.rpt
 
-.PHONY: help bumps ci test flow-all bench-check early gate gate-slice gate-top gate-bad signoff clean
+.PHONY: help bumps ci test flow-all bench-check early gate gate-slice gate-top gate-bad signoff handoff clean
 
 help:
 	@echo "make ci        what CI runs: bench, coverage and mutants; both levels through routing;"
@@ -73,17 +74,21 @@ flow-all:
 ci:
 	$(MAKE) -j2 bench-check flow-all
 	$(MAKE) -k early gate check-floorplan check-floorplan-bad equiv-slice equiv-top \
-		SLICE_CHECK_STAGE=$(SLICE_LAST) TOP_CHECK_STAGE=$(TOP_LAST)
+		abstract-bad ir-budget-bad handoff-bad SLICE_CHECK_STAGE=$(SLICE_LAST) TOP_CHECK_STAGE=$(TOP_LAST)
 
 test: ci
 
 # every level to GDS, then the whole sign-off, slice first, and the own checks
+# (the runs' figures are recorded in runs/signoff.csv, which the next run's record check compares with)
+SIGNOFF_CORES ?= 8
+
 signoff:
 	$(MAKE) final-slice views-slice
 	$(MAKE) eco-top final-top
-	signoff run signoff/mda_slice.toml --out $(BUILD)/signoff/mda_slice
-	signoff run signoff/mda_top.toml --out $(BUILD)/signoff/mda_top
-	$(MAKE) checks check-floorplan gate SLICE_CHECK_STAGE=$(SLICE_LAST) TOP_CHECK_STAGE=$(TOP_LAST)
+	signoff run signoff/mda_slice.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/mda_slice
+	signoff run signoff/mda_top.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/mda_top
+	$(MAKE) checks check-floorplan gate abstract-bad handoff-bad SLICE_CHECK_STAGE=$(SLICE_LAST) TOP_CHECK_STAGE=$(TOP_LAST)
+	$(MAKE) handoff
 
 # the bump plan as the sign-off configuration's feed points
 bumps: $(TOP)/2_floorplan.odb

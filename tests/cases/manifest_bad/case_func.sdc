@@ -1,0 +1,3 @@
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] case.sdc]
