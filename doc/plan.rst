@@ -424,8 +424,8 @@ Clock                   Period       Source
 ``tod_clk``             3200 ps      port, the NIC's PTP timer, asynchronous to both others
 ======================  ===========  ================================================================
 
-The core period is 869.55 ps rather than the rounded 869.6 ps, because ``axi_clk`` is declared as a clock
-generated from ``core_clk`` divided by two and must stay within its 1739.1 ps.
+The core period of 869.55 ps lies within the 869.565 ps of 1.15 GHz. ``axi_clk`` is declared as a clock
+generated from ``core_clk`` divided by two, so its 1739.1 ps lie within the 1739.13 ps of 575 MHz.
 
 ``axi_clk`` is a port so that the AXI4-Lite master outside and the register file inside see one clock at the
 boundary. Its rising edge follows the ``core_clk`` rising edge by 0 to 30 ps at the boundary. Every mode's
@@ -642,14 +642,19 @@ Routing layers
 
 The slices route signals on M1 to M6 and leave a third of the M6 tracks over their area to the top. The reserved
 tracks lie in bands of 3.712 um (58 tracks) every 10.8 um, one in every second gap between the M6 supply strap
-pairs. The slice holds 15 bands, which the floorplan check counts as 33.5% of its M6 tracks. The band width is a
-whole number of tracks, because the floorplan check counts tracks and a band of exactly a third of the pitch counts
-short.
+pairs, and each band runs from edge to edge of the slice, so that no wire of the slice takes a band's track in the
+core margin or along the pin edge. The slice holds 15 bands, 870 of the 2,611 M6 tracks across its full height
+(33.3%), which is a third of the tracks to the nearest whole track. The floorplan check counts whole tracks in the
+slice's abstract and requires that many. Reserving also the 16 tracks of the core margins, for 34%, failed the
+slice's global route (2,415 nets against 2,351 tracks across the east edge of the SRAM array), so the slice has no
+M6 track to spare. The band width is a whole number of tracks, because the check counts tracks.
 
 The slice's abstract blocks M1 to M5 over the whole slice, and M6 everywhere except the bands and a 1 um strip
-along the pin edge. The top routes signals on M2 to M7. It keeps its wires off M1 to M6 over the slices, except
-in a 3 um strip along each pin edge, because its buses stay in the spine, so the current layout leaves the reserved
-bands empty. M8 and M9 carry only power.
+along the pin edge. Along the pin edge it blocks M1, M2, M3 and M5 up to the edge, and it keeps every signal pin
+clear of obstructions on its own layer by that layer's spacing (0.024 um on M4, and the wide-metal spacing of
+0.072 um on M6, because the abstract's merged obstructions count as wide metal). The top routes signals on M2 to
+M7 and keeps them off the slices entirely, on M1 to M7, except for a 0.1 um strip on M4 and M6 that holds the pins.
+Its buses stay in the spine, so the current layout leaves the reserved bands empty. M8 and M9 carry only power.
 
 Power grid
 ----------
@@ -691,8 +696,18 @@ set for the SRAM rows and not for the average (see Sizes and margins).
 Port buffers and repair
 -----------------------
 
-The slice's placement stage puts a buffer on every input and output port, 576 input and 1,077 output buffers, so
-no port pin meets logic directly, as the sign-off electrical check requires.
+Both levels put a buffer on every input and output port in placement, so no port pin meets logic directly, as the
+sign-off electrical check requires. ``scan_en`` is held low by case analysis in the placement's constraints, which
+the port buffering leaves out, so its buffer is inserted by name. Ports that no cell reads, such as unused bits of
+the feed words, get none. The buffers are then held (dont_touch) through every later repair. A setup repair that
+may remove buffers had taken the buffer of ``feed1_valid`` in run G5, and the flow gate now fails on a port without
+its buffer.
+
+The ``scan_en`` tree is built in placement and held, as the clock trees are. After the repair of every net, the
+tree's nets are repaired again alone with 35% of the slew limit in hand, because the placement estimate undercounts
+the routed wires, and then held with their drivers. Left free, setup repair rebuffered the tree's branches: in run
+G5 a BUFx2 drove 34 enables over 60 um, and 68 enables reached 0.403 ns at SS against 0.32 ns. The routed ECO
+still repairs any net over a slew or load limit, releasing a held net for that repair alone.
 
 After detailed routing the slice has an ECO stage. It reads the routed database with extracted parasitics at SS
 and FF, repairs setup under the functional constraints, and repairs hold to a margin of 6 ps under the functional
@@ -705,12 +720,10 @@ hold at FF by under 0.5 ps.
 
 At the top, setup is repaired in SS sessions and hold in separate FF sessions, first under the functional and
 then under the shift constraints. A session with both corners loaded mixes their clock arrivals into the port
-budgets, and it over-repaired hold by about 80 ps on every feed port bit.
-
-The top's placement buffers every port too (961 input and 834 output buffers) and builds the ``scan_en`` tree. Its
-setup sessions on the routed database repair that tree and every net over a slew or load limit again, with 25% of
-the slew limit in hand and every other net held. A repair of all nets at that point buffered 14,763 nets and cost
-38 ps of setup.
+budgets, and it over-repaired hold by about 80 ps on every feed port bit. The top's ECO repairs hold first, then
+setup twice with a route after each, so the hold margin covers what the later steps take back. In run G5 the ECO
+repaired hold at FF to +1.0 ps, the setup rounds and routes after it left -4.6 ps in the flow's extraction, and
+sign-off read -5.2 ps on one scan path, so 6.2 ps were lost after the repair. The margin is 7 ps.
 
 Sizes and margins
 =================
@@ -719,15 +732,36 @@ The plan sized the block from the requirements' estimates. The outline is derive
 netlist by the floorplan script, which prints its derivation, and the figures in this section that are not marked
 as estimates come from the current run of the flow, at the stage named.
 
-===============================  ==========================  ==============================================
-Item                             Estimate                    Current run
-===============================  ==========================  ==============================================
-slice cells                      48,000                      27,903 after synthesis
-slice flops                      20,000                      9,396 after synthesis
-top cells of its own             30,000                      53,285 after synthesis, of which 16,906
-                                                             inverters
-top flops                        17,000                      17,787 after synthesis
-===============================  ==========================  ==============================================
+The frozen RTL has ``MDA_LANES`` at 2, the top of its range, and no logic is added or cut to reach a size. The
+table counts standard cells as the floorplan check does, without taps, fillers, the slice's 32 SRAMs and the
+top's six slices. With them, synthesis reports 27,903 cells for the slice and 53,481 for the top.
+
+=========================  ========  ===============  ======  ============  ============  ============
+Level                      Estimate  After synthesis  Repair  Port buffers  Placed, plan  Placed, run
+=========================  ========  ===============  ======  ============  ============  ============
+``mda_slice``              48,000    27,871           4,997   1,653         34,521        35,220 (G3)
+``mda_top``, own cells     30,000    53,475           13,952  1,795         69,222        68,798 (G5)
+block, with six slices     318,000   220,701          43,934  11,713        276,348       280,118 (G5)
+=========================  ========  ===============  ======  ============  ============  ============
+
+The slice has 9,396 flops after synthesis where the estimate assumed about 20,000, because only the 288 bits of a
+line that an update can keep are read back and forwarded (run record Trial synthesis and the lane count). The top
+has 17,851 flops, close to its estimate of 17,000, but nearly all of them are wide data registers with a select
+in front of every bit. The feed relays hold 6,636 of them, the lane port registers 3,228 and the publish chain
+3,289. Their selects and the chain's merges, with the port buffers and repair, take the top to more than twice its
+estimate. The whole block is placed 12% below the requirements' estimate of about 318,000 cells.
+
+Placement changes the synthesized netlist in three ways. The scan swap replaces every flop by its scan twin and
+adds no cell. Repair adds tie cells, the ``scan_en`` tree and the buffers of timing-driven placement. The repair
+column is what placement added to the same synthesized netlists before every port had a buffer, in run S20 for the
+slice (32,868 placed, run record Slice placement) and in run Tr9 for the top (67,427 placed, run record Top
+closing). The port buffers are given under Port buffers and repair.
+
+The runs placed 2.0% more than the plan in the slice and 0.6% less at the top, 1.4% more over the whole block,
+because repair follows the timing of each placement. The floorplan check holds the whole block's placed count to
+the plan within 5%. That leaves room for the spread of repair and still fails on a missing slice (12.6% of the
+block) or on a lane count of 1, which removes about a third. The check prints the requirements' estimate beside
+the count and does not judge it.
 
 The slice has far fewer cells and flops than estimated, so its outline and the die are smaller than the plan's
 first outline (149 x 194 um for the slice and 358 x 662 um for the die).
@@ -782,10 +816,37 @@ After placement the top's own cells cover 11,665 um2 of the 73,200 um2 of the di
 Slice pin edge
 --------------
 
-A slice has 1,655 pins: 542 on the update ports, 1,044 on the publish ports, 65 scan pins and four others. They are
-placed on every M4 track (48 nm) and on every second M6 track (128 nm) along the spine edge, and the floorplan stage
-puts them from 51.1 to 116.7 um above the slice's south edge, about its mid-height. With M4 pins on every second
-track they spanned 108 um, and the port nets crowded the east end of the band between the lanes, where they turn in.
+A slice has 1,655 pins: 542 on the update ports, 1,044 on the publish ports, 65 scan pins and four others. They
+stand on the spine edge, 1,209 on M4 at every second track (96 nm) and 446 on M6 at every second track (128 nm)
+outside the reserved bands and the supply straps, from 25.2 to 141.2 um above the slice's south edge.
+
+The pitch is set by the line-end rules. On every routing layer the corner keep-out of a line end reaches 0.25 nm
+further sideways than the minimum spacing (0.02425 um against 0.024 um on M4, 0.03225 um against 0.032 um on M6),
+so a wire on the next track may not pass within 48 nm of a line end. Pins on neighbouring tracks end together at
+the slice's edge, and the wire into one of them passes the line end of the next until that one is wired too, so
+the router found no clean way into pins on every track. From the pins' 67 um window on every M4 track it stacked
+vias on the pins and ran up to M7 over the slice, or down onto an M3 track inside the slice, which left 197
+markers, 27 deck markers and 19 shorts (run G5). At every second track the wire into a pin keeps 72 nm from the
+next pin.
+
+The pin access budget per slice edge is therefore:
+
+==============================  ===================  ===================  ==================================
+Item                            M4                   M6                   Reason
+==============================  ===================  ===================  ==================================
+pins                            1,209                446                  M6 outside the bands and straps
+pitch between neighbours        96 nm                128 nm               two tracks, for the line-end rule
+window                          116 um               116 um               25.2 to 141.2 um of 167.1 um
+first via of each net           in the spine         in the spine         strip closed on M1 to M3 and M5
+slice tracks behind the window  every second M4      every M6 track       between the pins and the bands
+                                track                outside the bands
+==============================  ===================  ===================  ==================================
+
+Every net reaches its pin on the pin's own layer from the spine, and its first via lands in the spine, where the
+router can stagger the vias of neighbouring nets. The slice's own wires reach the pins on the tracks between them,
+and its global route has room behind the taller window: with the port logic unfenced, the crowded place is the
+east edge of the SRAM array, not the pin edge. The top's first detailed route on these pins has no violation
+(run Tr12).
 
 Slice port budget
 -----------------
@@ -835,7 +896,9 @@ IR drop
 -------
 
 The static drop is shared out as 0.5% of the supply in the slice and 2.0% at the top, against 2.5% on each rail,
-because the drops of the two levels add. The slice's final layout drops 0.46% at sign-off after its ECO stage,
+because the drops of the two levels add. Sign-off judges each level against its own share. The IR budget check
+(``make ir-budget``) adds the two levels' sign-off drops on each rail and fails where the sum exceeds 2.5% or a
+level exceeds its share. The slice's final layout drops 0.46% at sign-off after its ECO stage,
 close to its share, with the grid given under Power grid. Most of the block's drop is expected in the top's mesh
 above the SRAM rows.
 
@@ -850,7 +913,7 @@ These are estimates for the plan's outline. The current slice is 128.63 um wide 
 density over the rows is about 16% higher (3.0 W/mm2 from the macros alone), and the same estimate then gives
 about 2.1% at a 40 um pitch, slightly above the top's share. The ir check at both levels, with these feed points,
 gives the figures that count: 0.46% in the slice, and 1.10% on VDD and 1.29% on VSS in the top (runs, Top sign-off
-items).
+items). Summed, the drop is 1.56% on VDD and 1.73% on VSS (runs G3 and G5).
 
 Sign-off counts each SRAM at its Liberty power, about 6.3 mW at the workload, in addition to the specified figure,
 and gives 272 mW for a whole slice. The estimates above count the specified SRAM power only, so they are low for

@@ -34,7 +34,7 @@ SS and FF for hold, with 5% OCV and 10% on the typical-only SRAM views. Runs are
 | channels between partitions | at most 12 um | - | 10.09 um | floorplan check |
 | static IR drop | 2.5% per rail (0.5% slice, 2.0% top) | 0.46% | 1.10% on VDD, 1.29% on VSS | G3, G5 |
 | router DRC | none | 0 | 197 markers at the slices' pin edges (pending) | G3; Tr11 |
-| cells, as placed | about 318,000 | 35,220 each | 68,798 of its own, 280,118 in all (349,708 after routing) | floorplan check (pending) |
+| cells, as placed | about 318,000 | 35,220 each | 68,798 of its own, 280,118 in all (349,708 after routing) | floorplan check, against the plan's 276,348 |
 | SRAMs | 192 | 32 each | 192 in all | floorplan check |
 | M6 reserved for the top | a third of the tracks over the slices | 33.5% free | 28.8% open in the abstract (pending) | floorplan check |
 | outline | about 1.8 times as tall as wide | 128.63 x 167.13 um | 336.15 x 601.56 um (1.79) | top floorplan |
@@ -66,7 +66,7 @@ to the RTL.
 |---|---|
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off and the project's own checks |
 | `make model` | the protocol models of the message flow and the merge lane (outside CI) |
-| `make checks` | flat timing across the hierarchy, scan shift through every chain, four-state reset simulation, equivalence |
+| `make checks` | flat timing across the hierarchy, scan shift through every chain, four-state reset simulation, equivalence, the IR drop of both levels summed on each rail |
 | `make route-slice`, `make route-top` | one level through detailed routing; each stage saves its database |
 
 The project needs the machine's sign-off command `signoff` (the project's sign-off; its configuration is in
