@@ -40,27 +40,40 @@ early: place-slice place-top
 # unless signoff/pending lists them
 GATE = $(LAYOUT_RUN) scripts/flow_gate.tcl
 
+# one session a corner, as sign-off times them
+define gate_run
+	@status=0; for corner in SS FF; do \
+		env $(1) GATE_CORNER=$$corner GATE_STAGE=$(2) GATE_DRC=$(3) GATE_SDC=$(4) \
+			$(GATE) > $(5)/logs/gate_$$corner.log 2>&1 || status=1; \
+		grep '^gate' $(5)/logs/gate_$$corner.log || tail -20 $(5)/logs/gate_$$corner.log; \
+	done; exit $$status
+endef
+
 gate-slice: $(SLICE)/$(SLICE_LAST).odb
-	env $(SLICE_ENV) GATE_STAGE=$(SLICE_LAST) GATE_DRC=$(SLICE_LAST_DRC) GATE_SDC=constraints/mda_slice_func.sdc \
-		$(GATE) > $(SLICE)/logs/gate.log 2>&1; status=$$?; grep '^gate' $(SLICE)/logs/gate.log || tail -20 $(SLICE)/logs/gate.log; exit $$status
+	$(call gate_run,$(SLICE_ENV),$(SLICE_LAST),$(SLICE_LAST_DRC),constraints/mda_slice_func.sdc,$(SLICE))
 
 gate-top: $(TOP)/$(TOP_LAST).odb
-	env $(TOP_ENV) GATE_STAGE=$(TOP_LAST) GATE_DRC=$(TOP_LAST_DRC) GATE_SDC=constraints/mda_top_func.sdc \
-		$(GATE) > $(TOP)/logs/gate.log 2>&1; status=$$?; grep '^gate' $(TOP)/logs/gate.log || tail -20 $(TOP)/logs/gate.log; exit $$status
+	$(call gate_run,$(TOP_ENV),$(TOP_LAST),$(TOP_LAST_DRC),constraints/mda_top_func.sdc,$(TOP))
 
 # the gate must fail on a placed database taken for a routed one, and on a clock without port budgets
-gate-bad: $(SLICE)/3_place.odb
+gate-bad: $(SLICE)/3_place.odb $(SLICE)/2_floorplan.odb
 	@mkdir -p $(BUILD)/gate_bad && cp $(SLICE)/3_place.odb $(BUILD)/gate_bad/5_route.odb
-	@if env $(SLICE_ENV) FLOW_DIR=$(BUILD)/gate_bad GATE_STAGE=5_route GATE_DRC=none.rpt \
+	@if env $(SLICE_ENV) FLOW_DIR=$(BUILD)/gate_bad GATE_CORNER=SS GATE_STAGE=5_route GATE_DRC=none.rpt \
 		GATE_SDC=constraints/mda_slice_func.sdc $(GATE) > $(BUILD)/gate_bad/gate.log 2>&1; then \
 		grep '^gate' $(BUILD)/gate_bad/gate.log; echo "gate-bad: the gate passed an unrouted database"; exit 1; fi
 	@grep '^gate' $(BUILD)/gate_bad/gate.log
 	@grep -q 'unrouted .* FAIL' $(BUILD)/gate_bad/gate.log || { echo "gate-bad: unrouted nets not found"; exit 1; }
-	@if env $(SLICE_ENV) FLOW_SDC=tests/cases/gate_bad/clock_only.sdc GATE_STAGE=3_place GATE_DRC=none.rpt GATE_SDC=tests/cases/gate_bad/clock_only.sdc \
+	@if env $(SLICE_ENV) FLOW_SDC=tests/cases/gate_bad/clock_only.sdc GATE_CORNER=SS GATE_STAGE=3_place GATE_DRC=none.rpt GATE_SDC=tests/cases/gate_bad/clock_only.sdc \
 		$(GATE) > $(BUILD)/gate_bad/gate_sdc.log 2>&1; then \
 		grep '^gate' $(BUILD)/gate_bad/gate_sdc.log; echo "gate-bad: the gate passed unconstrained ports"; exit 1; fi
 	@grep '^gate.*unconstrained' $(BUILD)/gate_bad/gate_sdc.log
 	@grep -q 'unconstrained .* FAIL' $(BUILD)/gate_bad/gate_sdc.log || { echo "gate-bad: unconstrained ends not found"; exit 1; }
+	@cp $(SLICE)/2_floorplan.odb $(BUILD)/gate_bad/3_place.odb
+	@if env $(SLICE_ENV) FLOW_DIR=$(BUILD)/gate_bad GATE_CORNER=FF GATE_STAGE=3_place GATE_DRC=none.rpt \
+		GATE_SDC=constraints/mda_slice_func.sdc $(GATE) > $(BUILD)/gate_bad/gate_ports.log 2>&1; then \
+		grep '^gate' $(BUILD)/gate_bad/gate_ports.log; echo "gate-bad: the gate passed ports without buffers"; exit 1; fi
+	@grep '^gate.*ports' $(BUILD)/gate_bad/gate_ports.log
+	@grep -q 'ports .* FAIL' $(BUILD)/gate_bad/gate_ports.log || { echo "gate-bad: unbuffered ports not found"; exit 1; }
 	@echo "gate-bad: the gate fails as it should"
 
 gate: gate-slice gate-top gate-bad

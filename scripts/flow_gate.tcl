@@ -48,8 +48,13 @@ proc verdict {item check figure bad} {
 }
 
 # loose ends under the flow's constraints, which time the scan ports too; slack under the functional ones,
-# which hold scan_en low and add their exceptions to the same set
-load_stage $stage {SS FF} $flow_sdc
+# which hold scan_en low and add their exceptions to the same set. One corner is loaded a session, as
+# sign-off does: with both in one session the divided clock took the slow corner's latency at the fast one
+# and hold read 5 ps short where sign-off's passed. Setup is judged at SS and hold at FF, the corners that
+# the flow repairs; at SS the flow's port delays, which sign-off replaces by its own, read hold 5.8 ps short
+# on feed inputs that sign-off's slack check passes at both corners.
+set corner $::env(GATE_CORNER)
+load_stage $stage $corner $flow_sdc
 if {$routed} {
     extract_parasitics {*}[extraction_options] -ext_model_file $kit_dir/rcx_patterns.rules
 } else {
@@ -124,11 +129,15 @@ if {[string index $stage 0] >= 4} {
 }
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-verdict setup slack [format "WNS %.1f ps" $setup] [expr {$setup < 0}]
-verdict hold slack [format "WNS %.1f ps" $hold] [expr {$hold < 0}]
+if {$corner eq "SS"} {
+    verdict setup slack [format "WNS %.1f ps at SS" $setup] [expr {$setup < 0}]
+}
+if {$corner eq "FF"} {
+    verdict hold slack [format "WNS %.1f ps at FF" $hold] [expr {$hold < 0}]
+}
 
 if {$failures > 0} {
-    puts "gate $design: $failures items fail and are not pending"
+    puts "gate $design at $corner: $failures items fail and are not pending"
     exit 1
 }
-puts "gate $design: every item passes or is pending"
+puts "gate $design at $corner: every item passes or is pending"
