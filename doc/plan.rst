@@ -739,9 +739,9 @@ top's six slices. With them, synthesis reports 27,903 cells for the slice and 53
 =========================  ========  ===============  ======  ============  ============  ============
 Level                      Estimate  After synthesis  Repair  Port buffers  Placed, plan  Placed, run
 =========================  ========  ===============  ======  ============  ============  ============
-``mda_slice``              48,000    27,871           4,997   1,653         34,521        35,220 (G3)
-``mda_top``, own cells     30,000    53,475           13,952  1,795         69,222        68,798 (G5)
-block, with six slices     318,000   220,701          43,934  11,713        276,348       280,118 (G5)
+``mda_slice``              48,000    27,871           4,997   1,653         34,521        34,999 (S35)
+``mda_top``, own cells     30,000    53,475           13,952  1,795         69,222        67,677 (Tr13)
+block, with six slices     318,000   220,701          43,934  11,713        276,348       277,671 (Tr13)
 =========================  ========  ===============  ======  ============  ============  ============
 
 The slice has 9,396 flops after synthesis where the estimate assumed about 20,000, because only the 288 bits of a
@@ -757,8 +757,8 @@ column is what placement added to the same synthesized netlists before every por
 slice (32,868 placed, run record Slice placement) and in run Tr9 for the top (67,427 placed, run record Top
 closing). The port buffers are given under Port buffers and repair.
 
-The runs placed 2.0% more than the plan in the slice and 0.6% less at the top, 1.4% more over the whole block,
-because repair follows the timing of each placement. The floorplan check holds the whole block's placed count to
+The closing run placed 1.4% more than the plan in the slice and 2.2% less at the top, 0.5% more over the whole
+block, because repair follows the timing of each placement (G5 had placed 280,118, 1.4% more). The floorplan check holds the whole block's placed count to
 the plan within 5%. That leaves room for the spread of repair and still fails on a missing slice (12.6% of the
 block) or on a lane count of 1, which removes about a third. The check prints the requirements' estimate beside
 the count and does not judge it.

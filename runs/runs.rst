@@ -44,6 +44,20 @@ Tr11   mda_top     ECO, final          +8.7 ps     0             -5.2 ps     0  
 G3     mda_slice   sign-off, PASS      +42.7 ps    0             +4.5 ps     -         0           42,396, 68.2%      `Whole sign-off runs`_
 G4     mda_top     sign-off, FAIL      +8.7 ps     0             -5.2 ps     -         197         95,332, 70.6%      `Whole sign-off runs`_
 G5     mda_top     sign-off, OPEN      +8.7 ps     0             -5.2 ps     -         197         95,332, 70.6%      `Whole sign-off runs`_
+S32    mda_slice   global route        not run     not run       not run     failed    -           -                  `Slice pin access`_
+S34    mda_slice   ECO                 not read    not read      not read    0         0           41,518, 68.1%      `Slice pin access`_
+G6     mda_slice   sign-off, FAIL      +22.1 ps    0             +2.7 ps     -         0           41,518, 68.1%      `Whole sign-off runs`_
+Tr12a  mda_top     ECO, final          not read    not read      not read    0         875         -                  `Slice pin access`_
+Tr12b  mda_top     detailed route      not read    not read      -           0         1,390       -                  `Slice pin access`_
+Tr12c  mda_top     ECO, final          not read    not read      not read    0         1,531       -                  `Slice pin access`_
+Tr12d  mda_top     detailed route      not read    not read      -           0         777         -                  `Slice pin access`_
+Tr12   mda_top     ECO, final          +18.7 ps    0             +3.3 ps     0         0, then 20  89,396, 70.4%      `Slice pin access`_
+Tr12e  mda_top     ECO on Tr12         not read    not read      not read    -         10          -                  `Slice pin access`_
+G7     mda_top     sign-off, FAIL      +18.7 ps    0             +3.3 ps     -         20          89,396, 70.4%      `Whole sign-off runs`_
+S35    mda_slice   ECO, final          +22.1 ps    0             +2.7 ps     0         0           41,518, 68.1%      `Whole sign-off runs`_
+Tr13   mda_top     ECO, final          +5.0 ps     0             +2.1 ps     0         0, then 0   94,610, 70.6%      `Whole sign-off runs`_
+G8     mda_slice   sign-off, PASS      +22.1 ps    0             +2.7 ps     -         0           41,518, 68.1%      `Whole sign-off runs`_
+G9     mda_top     sign-off, PASS      +5.0 ps     0             +2.1 ps     -         0           94,610, 70.6%      `Whole sign-off runs`_
 =====  ==========  ==================  ==========  ============  ==========  ========  ==========  =================  ==============================
 
 S21's WNS and hold are read with the functional constraints by the flow gate. The earlier figures are from the
@@ -52,7 +66,11 @@ functional constraints, and the figures of S25 and S31 are sign-off's. The top i
 constraints from T9 on, and its routed runs on extracted parasitics. Tr2 and Tr4 were stopped before the detailed
 route ended, and Tr6's hold was read at SS only. Tr9.1 to Tr9.3 are the ECO passes on the route of Tr9, and the
 hold of Tr9.2 and Tr9.3 is the worst of SS shift and FF. The WNS, hold and DRC of Tr10 and Tr11 are sign-off's
-slack checks and the router's last ECO report.
+slack checks and the router's last ECO report. S32 reserved the 16 M6 tracks of the slice's core margins too, and its
+global route failed (2,415 nets across 2,351 tracks). S34 is the slice with its pins on every second track, and G6
+its whole sign-off, which failed only ``record`` on the moved wire length. Tr12's DRC is its first detailed
+route, then the ECO's last report; its WNS and hold are G7's slack check. S35 and Tr13 are the layouts of the first
+closing ``make signoff``, and G8 and G9 their whole sign-off, whose WNS and hold the rows of S35 and Tr13 give.
 
 .. _Whole sign-off runs: signoff_runs.rst
 .. _Slice placement: slice_placement.rst
@@ -63,6 +81,7 @@ slack checks and the router's last ECO report.
 .. _Top routing: top_routing.rst
 .. _Top closing: top_closing.rst
 .. _Top sign-off items: top_signoff_items.rst
+.. _Slice pin access: pin_access.rst
 
 Other records: `Trial synthesis and the lane count <trial_synthesis.rst>`_, `Testbench, coverage and mutants
 <bench_mutants.rst>`_.

@@ -1,28 +1,28 @@
 name,figure,value
-mda_slice,cell_area_um2,6159.23
+mda_slice,cell_area_um2,6136.52
 mda_slice,core_area_um2,21179.3
 mda_slice,die_area_um2,21497.6
 mda_slice,excepted_endpoints,64
 mda_slice,exceptions,4
-mda_slice,hold_slack_ns,0.004463
+mda_slice,hold_slack_ns,0.002675
 mda_slice,period_ns,0.86955
-mda_slice,power_mw,271.858
-mda_slice,setup_slack_ns,0.042696
+mda_slice,power_mw,271.682
+mda_slice,setup_slack_ns,0.022056
 mda_slice,synth_cells,27871
 mda_slice,timed_endpoints,44546
-mda_slice,wire_length_um,520845
+mda_slice,wire_length_um,503693
 mda_top,bench_latency_cycles,16
 mda_top,bench_updates_per_kcycle,4000
-mda_top,cell_area_um2,13558.6
+mda_top,cell_area_um2,13563.2
 mda_top,core_area_um2,202214
 mda_top,die_area_um2,202214
 mda_top,excepted_endpoints,740
 mda_top,exceptions,16
-mda_top,hold_slack_ns,-0.005226
+mda_top,hold_slack_ns,0.002066
 mda_top,max_delays_ns,0.86955
 mda_top,period_ns,0.86955
-mda_top,power_mw,1663.47
-mda_top,setup_slack_ns,0.008712
-mda_top,synth_cells,53475
+mda_top,power_mw,1662.18
+mda_top,setup_slack_ns,0.005018
+mda_top,synth_cells,52694
 mda_top,timed_endpoints,79632
-mda_top,wire_length_um,2.00284e+06
+mda_top,wire_length_um,1.98138e+06

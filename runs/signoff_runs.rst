@@ -103,3 +103,70 @@ verdict lines are in ``runs/signoff/mda_top.txt``::
 The open items are the router's 197 markers at the slices' pin edges, the deck's 27 markers and the 19 shorts
 among them, 68 scan-enable pins at up to 0.403 ns slew and one port without its buffer, and one scan path 5.2 ps
 short of hold at FF. Each is a row of ``signoff/pending`` with its figure.
+
+Runs on the new pin plan
+------------------------
+
+The slice with its pins on every second track (S34) went through a whole run (G6) after the locked limits were
+copied in. Every check passed except ``record``, since the layout had moved its figures::
+
+    fail wire_length_um: 5.0369e+05, recorded as 5.2084e+05 (within 1.04e+04)
+    figures: ... cell_area_um2=6136.5 wire_length_um=5.0369e+05 power_mw=271.68 period_ns=0.86955
+        setup_slack_ns=0.022056 hold_slack_ns=0.002675 ...
+    SIGNOFF FAIL mda_slice (not signed off): 28 passed; failed: record
+
+The top of run Tr12 on it (G7) passed ``slack`` at both corners (setup +18.7 ps, hold +3.3 ps) and failed the
+pending row of that check, which was then removed. ``levels`` failed on G6's verdict and ``record`` on the moved
+cell area. Its open items were the ECO's 20 router markers at the spine's north end, read as 7 shorts, 4 M5.S.2
+and 1 V4.S.1-2-3 markers of the deck, and 90 scan-enable pins up to 0.357 ns at SS::
+
+    OPEN  electrical   11 of 13 items passed, 300 s
+    FAIL  slack        36 of 37 items passed, 302 s
+            fail pending/*: nothing fails under the pending row mda_top:slack: remove the row
+    OPEN  lvs          6 of 7 items passed, 592 s
+    OPEN  routing      4 of 15 items passed, 2075 s
+    OPEN  drc          3 of 5 items passed, 2896 s
+    SIGNOFF FAIL mda_top (not signed off): 23 passed; failed: slack, levels, record; open: routing, drc, lvs, electrical
+
+The port buffer check passed: no port met logic without its buffer.
+
+Closing runs
+------------
+
+The first closing ``make signoff`` ran in a clean clone of commit ``41d776b`` with an empty build folder, in 90
+minutes. Before its sign-off and checks began, two later commits were pulled into the clone: ``0da38ee`` (the flow
+gate one corner a session) and ``08918f0`` (the pending list emptied, once the top's ECO route had ended with no
+violation). Neither touches a file that the layout reads. Both levels were built again from synthesis (S35 and
+Tr13), with the same cell counts as the development runs on the same scripts.
+
+The top's first detailed route and the ECO's last route both ended with no violation::
+
+    [INFO DRT-0199]   Number of violations = 0.
+
+The slice's whole run (G8) and the top's (G9) both ended in SIGNOFF PASS, with the figures written to
+``runs/signoff.csv``. Their verdict lines and excerpts of the reports are in ``runs/signoff/``::
+
+    figures: synth_cells=27871 die_area_um2=21498 ... setup_slack_ns=0.022056 hold_slack_ns=0.002675 ...
+    SIGNOFF PASS mda_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  drc          3 of 3 items passed, 2876 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... cell_area_um2=13563 wire_length_um=1.9814e+06 power_mw=1662.2 period_ns=0.86955
+        setup_slack_ns=0.005018 hold_slack_ns=0.002066 ...
+    SIGNOFF PASS mda_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``record`` is not applicable in a run that records. The project's own checks of the same run passed::
+
+    flat timing PASS: setup wns 0.0 tns 0.0, hold wns 0.0 tns 0.0 ps; across the boundary setup 80.8 hold 128.8 ps
+    scan shift mda_top PASS: 216 chains, 74205 flops, length 293 to 770, 22 flops outside scan, every chain shifted
+    netlist 5_eco: reset x check: 2432 samples, no unknown control output, 1890 updates in, 642 lines out PASS
+    equivalence mda_top PASS: mda_top_5_eco.v against the RTL in 68 s ... Verdict: EQUIVALENT (exit 0)
+    ir budget VDD: mda_slice 0.4606% (share 0.5%) + mda_top 1.0989% (share 2%) = 1.5595% (budget 2.5%): PASS
+    ir budget VSS: mda_slice 0.4411% (share 0.5%) + mda_top 1.2909% (share 2%) = 1.7320% (budget 2.5%): PASS
+    floorplan check of mda_top: PASS
+    gate mda_top    setup          WNS 8.5 ps at SS                         PASS
+    gate mda_top    hold           WNS 4.0 ps at FF                         PASS
+
+The top's setup margin is thin (+5.0 ps at SS). The ECO's hold repair at 7 ps added about 2,200 buffers at the
+ingress, and the setup repairs after it recovered the slack that they took (-5.9 ps after the first route, +9.4 ps
+estimated after the second setup round, +5.0 ps at sign-off). The flow gate, on the flow's extraction, reads
++8.5 ps.
