@@ -9,9 +9,11 @@ with RVT and LVT cells only. These notes give what the chip must provide to the 
 it. The ports and their behaviour are specified in the interface specification, and the derivation of the
 budgets, sizes and reset lengths in the specification.
 
-Each figure names the run that measured it, as listed in the table of runs. A figure that rests on the slice's
-abstract or timing views, or on the typical-only SRAM views, is marked as an estimate. The top is not signed off
-(see Open items).
+The figures are those of the closing run, which built both levels from a clean checkout and signed them off.
+Each figure names its run, as listed in the table of runs. The slice's layout is S35 and its whole sign-off G8,
+and the top's layout is Tr13 and its whole sign-off G9. The project's own checks on these layouts are named as
+``make checks`` of the closing run. A figure that rests on the slice's abstract or timing views, or on the
+typical-only SRAM views, is marked as an estimate. Both levels are signed off (see Sign-off).
 
 Clocks
 ======
@@ -100,14 +102,14 @@ but does not contain it. A chip flow without it must give each port delay an equ
 plus the block's mean insertion delay at the corner being timed.
 
 Inside the block the port budgets of the slices are split at the boundary, 350 ps on the top's side and the rest
-of the period on the slice's. Flat timing across that boundary gave setup +75.6 ps and hold +114.6 ps (``make
-checks`` on Tr11).
+of the period on the slice's. Flat timing across that boundary, on the ECO databases of S35 and Tr13, gave
+setup +80.8 ps and hold +128.8 ps (``make checks`` of the closing run).
 
 Pins
 ====
 
 =====  ===============================================  =====================================================
-Edge   Pins                                             Place (Tr11)
+Edge   Pins                                             Place (Tr13)
 =====  ===============================================  =====================================================
 north  ``feed0_*`` to ``feed3_*``, ``core_clk`` and      on M5, x 114.88 to 221.05 um, centred on the spine,
        ``core_rst_n`` between feeds 1 and 2              with the clock at x 168.01 um
@@ -119,16 +121,22 @@ west   ``scan_en``, ``scan_in``, ``scan_out``           on M4, y 571.07 to 592.0
 =====  ===============================================  =====================================================
 
 The tables ``doc/pins_mda_top.txt`` and ``doc/pins_mda_slice.txt`` give every signal pin of each level with its
-direction, edge, layer and position. ``scripts/pin_order.py`` writes them from the final DEF of each level (Tr11
-and S31), and ``make handoff`` writes them again from the databases that it hands over. The slice's table is in
-the slice's own frame. All 1,655 of its signal pins stand on its east edge, on M4 and M6 from 50.41 to
-117.18 um. The east slices are mirrored, so in the top their pins face west onto the spine.
+direction, edge, layer and position. ``scripts/pin_order.py`` writes them from the final DEF of each level (Tr13
+and S35), and ``make handoff`` writes them again from the databases that it hands over. The slice's table is in
+the slice's own frame. All 1,655 of its signal pins stand on its east edge, from 25.21 to 141.20 um above its
+south edge: 1,209 on M4 at every second track (96 nm) and 446 on M6 at every second track (128 nm), outside
+the reserved bands and the supply straps. The east slices are mirrored, so in the top their pins face west onto
+the spine.
+
+The top reaches every slice pin on the pin's own layer from the spine. It blocks M1 to M7 over each slice except
+a strip 0.1 um wide along the pin edge on M4 and M6, and in the final DEF of Tr13 each of the 7,254 M4 and 2,676
+M6 slice pins is met by a wire in that strip, with no other wire or via of the top over a slice.
 
 Supply
 ======
 
 The block has one supply pair, VDD and VSS, and no power domains. It is fed only through bumps on M9 over its
-whole area, which the final DEF of Tr11 gives as follows.
+whole area, which the final DEF of Tr13 gives as follows.
 
 =====================  ===========================================================================
 Item                   Value
@@ -143,33 +151,35 @@ M7                     straps 0.544 um wide every 10.8 um, onto the slices' M6 s
 
 The bump plan is made by the top's power grid script (``flow/mda_top/pdn.tcl``), and ``make bumps`` copies its
 feed points (four along each strap under each pad, 960 on each rail) into ``signoff/mda_top.bumps.toml``, where
-the top's drop analysis reads them. The pitch is set by the SRAM rows
-in the slices, which draw more than twice the block's average power density. The block uses M1 to M9 over its
-whole area, so the chip must route nothing over it.
+the top's drop analysis reads them. The pitch is set by the SRAM rows in the slices, which draw more than twice
+the block's average power density. The block uses M1 to M9 over its whole area, so the chip must route nothing
+over it.
 
 The static drop limit of 2.5% on each rail is shared between the levels, 0.5% in the slice and 2.0% in the top,
 because the drops add. It is measured from the bump pads, so the drop in the package and in the chip's bump
 connection must be budgeted outside it.
 
-=============  ==========  ======================================  ===============
+=============  ==========  ======================================  ==========================
 Level          Share       Drop                                    Run
-=============  ==========  ======================================  ===============
-``mda_slice``  0.5%        0.46% on the worse rail                 G3, estimate
-``mda_top``    2.0%        1.10% on VDD, 1.29% on VSS              G5, estimate
-sum            2.5%        1.75% at most (0.46% plus 1.29%)        estimate
-=============  ==========  ======================================  ===============
+=============  ==========  ======================================  ==========================
+``mda_slice``  0.5%        0.46% on VDD, 0.44% on VSS              G8, estimate
+``mda_top``    2.0%        1.10% on VDD, 1.29% on VSS              G9, estimate
+sum            2.5%        1.56% on VDD, 1.73% on VSS              ``make checks`` of the
+                                                                   closing run, estimate
+=============  ==========  ======================================  ==========================
 
-Power is taken from the power check of sign-off on the sustained workload of the top bench (run ``workload``, four
-feeds at full rate, 4,000 updates per 1,000 core cycles), with the activity of that run on the final netlist, in
-``func`` at TT.
+Power is taken from the power check of sign-off, in ``func`` at TT, with the activity of a bench run on the
+final netlist. The top's run is the sustained workload of its bench (run ``workload``, four feeds at full rate,
+4,000 updates per 1,000 core cycles). The slice's own sign-off takes the activity of its bench's ``forward``
+run.
 
 ==============================  ============  ============================================================
 Item                            Power         Run
 ==============================  ============  ============================================================
-``mda_slice``, one              271.9 mW      G3, estimate
-``mda_top`` in all              1,663.5 mW    G5, estimate (4.8 us of the workload)
-six slices within it            1,631.1 mW    each at its own run's 271.9 mW, estimate
-top's own cells                 32.3 mW       G5, estimate
+``mda_slice``, one              271.7 mW      G8, estimate (0.59 us of the ``forward`` run)
+``mda_top`` in all              1,662.2 mW    G9, estimate (4.8 us of the workload)
+six slices within it            1,630.1 mW    G9, each at G8's 271.7 mW, estimate
+top's own cells                 32.1 mW       G9, estimate
 ==============================  ============  ============================================================
 
 The SRAMs count at their typical Liberty power and at the specification's 1.8 mW per ``fakeregfile_128x64`` and
@@ -192,19 +202,23 @@ top          ``core_clk``          22          769 or 770          [214:193]
 top          ``tod_clk``           1           326                 [215]
 ===========  ====================  ==========  ==================  ========================================
 
-The lengths are those of ``make checks`` on Tr11, whose scan shift simulation passed through all 216 chains.
-A full load takes 770 shift cycles (3.85 us at 200 MHz). Some chains deliver their data inverted at
+The lengths are those of ``make checks`` of the closing run, whose scan shift simulation passed through all 216
+chains. A full load takes 770 shift cycles (3.85 us at 200 MHz). Some chains deliver their data inverted at
 ``scan_out``, and the scan shift check's chain report gives the polarity of each chain.
+
+Inside the top, ``scan_en`` drives 17,900 enable pins through a buffer tree that is built in placement and then
+held, as the 2,016 port buffers are. Its 1,221 leaf buffers each drive at most 16 of them within a 15 um square
+(placement of Tr13).
 
 Floorplan
 =========
 
-The floorplan below is that of the final DEF of Tr11.
+The floorplan below is that of the final DEF of Tr13, with the slice's outline from that of S35.
 
 ===================================  =======================================================================
 Item                                 Value
 ===================================  =======================================================================
-outline of ``mda_top``               336.15 x 601.56 um, 1.79 times as tall as wide
+outline of ``mda_top``               336.150 x 601.560 um, 1.79 times as tall as wide
 outline of ``mda_slice``             128.628 x 167.130 um
 west column, north to south          ``u_slice0``, ``u_slice2``, ``u_slice4``, at x 0, orientation N (R0)
 east column, north to south          ``u_slice1``, ``u_slice3``, ``u_slice5``, at x 207.522 um, mirrored
@@ -212,39 +226,46 @@ east column, north to south          ``u_slice1``, ``u_slice3``, ``u_slice5``, a
 slice origins, y                     394.176 um (row 0), 217.152 um (row 1), 39.936 um (row 2)
 spine                                78.894 um wide, x 128.628 to 207.522 um
 north and south strips               40.254 um and 39.936 um tall
-channels between stacked slices      10.086 um, no cell rows
+channels between stacked slices      9.894 um between rows 0 and 1, 10.086 um between rows 1 and 2, no
+                                     cell rows
 ===================================  =======================================================================
 
 =================  =================  ========================  =============================================
-Level              Signal routing     Clock routing             Supply
+Level              Signal wires       Clock wires               Supply
 =================  =================  ========================  =============================================
-``mda_slice``      M2 to M6           M4 to M6                  M1 and M2 rails, M5 and M6 straps, M6 pins
-``mda_top``        M2 to M7           M4 to M7                  M1, M2, M5 and M6 in its own rows, M7 over the
+``mda_slice``      M2 to M6           M2 to M6                  M1 and M2 rails, M5 and M6 straps, M6 pins
+``mda_top``        M2 to M7           M2 to M7                  M1, M2, M5 and M6 in its own rows, M7 over the
                                                                 whole die, M8 and M9 mesh
 =================  =================  ========================  =============================================
 
-The top keeps its wires off M1 to M6 over the slices, except in a 3 um strip along each slice's pin edge, and
-routes nothing on M8 and M9 but power.
+The layers are those that carry wire in the final DEFs of S35 and Tr13. The clock nets are given M4 to M6 in
+the slice and M4 to M7 in the top for global routing, and the detailed route also takes M2 and M3 for them,
+which carry 43% of the slice's clock wire and 33% of the top's. Over the slices the top routes only in the pin
+strips (see Pins), and it routes nothing on M8 and M9 but power.
 
 M6 tracks
 ---------
 
 The slice leaves a third of its M6 tracks to the top, in 15 bands of 3.712 um (58 tracks) every 10.8 um, one
-in every second gap between its M6 supply strap pairs.
+in every second gap between its M6 supply strap pairs. Each band runs from edge to edge of the slice, and the
+slice's abstract opens exactly these bands on M6, so the top sees the same tracks free as the slice leaves.
 
-==============================================================  ===========  ==========================
-Item                                                            Value        Run
-==============================================================  ===========  ==========================
-M6 tracks over the slice that the slice leaves free             33.5%        floorplan check, S25
-M6 tracks over the slice that its abstract opens to the top     28.8%        floorplan check, S31 views
-M6 signal wire of the top                                       234,188 um   final DEF of Tr11
-of it over the slices, within the 3 um pin-edge strips          473.8 um     final DEF of Tr11
-of it over the slices elsewhere                                 none         final DEF of Tr11
-==============================================================  ===========  ==========================
+==============================================================  =====================  ======================
+Item                                                            Value                  Run
+==============================================================  =====================  ======================
+M6 tracks over the slice that the slice leaves free             870 of 2,595 (33.5%)   floorplan check, S35
+M6 tracks over the slice that its abstract opens to the top     870 of 2,611 (33.3%)   floorplan check, S35
+                                                                                       abstract
+M6 signal wire of the top                                       215,893 um             final DEF of Tr13
+of it over the slices, within the 0.1 um pin strips             88.3 um                final DEF of Tr13
+of it over the slices elsewhere                                 none                   final DEF of Tr13
+==============================================================  =====================  ======================
 
-The abstract opens less than the slice keeps free, because its pin-edge strip and the keep-outs of the supply
-straps close the rest. The top routes its buses in the spine and leaves the reserved bands empty, so nothing
-depends on the difference. It is an open item of the sign-off.
+The slice's own check counts the tracks across its core, and the top's check counts those of the abstract across
+the slice's full height, where 870 is a third of the tracks to the nearest whole track. The wire within the pin
+strips is the last few tens of nm of the top's wire into each of the 2,676 M6 slice pins. The top's clock nets add
+10,785 um on M6, none of it over the slices. The top's own blockages keep M6 off the slices elsewhere, so its
+buses run in the spine and the reserved bands are empty in this layout.
 
 Threshold voltages
 ==================
@@ -256,8 +277,8 @@ suffix.
 ===============  ==========  ==========  ==========  ==========  =========================
 Level            RVT cells   LVT cells   LVT share   SLVT cells  Netlist
 ===============  ==========  ==========  ==========  ==========  =========================
-``mda_slice``    38,121      4,275       10.1%       0           final, S31 (signed off G3)
-``mda_top``      89,277      6,055       6.4%        0           final, Tr11 (G5)
+``mda_slice``    36,283      5,235       12.6%       0           final, S35 (G8)
+``mda_top``      86,960      7,650       8.1%        0           final, Tr13 (G9)
 ===============  ==========  ==========  ==========  ==========  =========================
 
 The top's counts are of its own cells and leave the six slices out. Fill, decap and tap cells, which the counts
@@ -288,12 +309,17 @@ Macro                   Instances    Views                                 What 
 
 The kit ships no layout for the memories, so the block's GDS holds ``fakeregfile_128x64`` and
 ``fakeregfile_64x64`` as empty cells, 96 instances of each in the GDS of ``mda_top`` and 16 of each in that of
-``mda_slice`` (the GDS files of G5 and G3). The chip's GDS must fill these two cells by name with the
-memories' layout before DRC and LVS. The slice's sign-off traced its LVS to the memories' LEF pins and judged no
-DRC inside them.
+``mda_slice`` (the GDS files of Tr13 and S35, which G9 and G8 read). The chip's GDS must fill these two cells by
+name with the memories' layout before DRC and LVS. The slice's sign-off (G8) traced its LVS to the memories' LEF
+pins and judged no DRC inside them, and the top's (G9) traced its LVS to the slices' pins and left their inside
+to the slice's own sign-off.
 
-The slice's abstract gives each M6 supply strap in pieces 1.35 um long, one M5 strap pitch, so that a drop
-analysis of the top draws the slice's current along its straps. The metal is unchanged.
+The slice's abstract gives the slice's own wires as merged obstructions. On M6 they cover the slice except the
+reserved bands, and within 1 um of the pin edge they follow the slice's own wires. It keeps every signal pin clear
+of obstructions on the pin's own layer by 0.024 um on M4 and by 0.072 um on M6, the wide-metal spacing, because
+the merged obstructions count as wide metal (abstract of S35). It also gives each M6 supply strap in pieces
+1.35 um long, one M5 strap pitch, so that a drop analysis of the top draws the slice's current along its straps.
+The metal is unchanged.
 
 Hand-off views
 ==============
@@ -316,23 +342,29 @@ Folder                        Files
 
 The kit has one extraction rule set (``rcx_patterns.rules``), so the RC is the same at every corner, and only the
 cells' corner differs where the files are used. Each corner is written in a session of its own with that corner's
-libraries, and the three files of a level differ only in a few hundred values in their last digits. The slice's
-SPEF holds coupling capacitance. The top's gives all of it to ground, because the extraction keeps parasitics of a
-layout with shorts only in that form. Its net names follow the top's final netlist.
+libraries. In the hand-off of the closing run every net has the same total capacitance in the three files of its
+level. The top's TT and FF files differ from its SS file only in the last digits of 34 and 38 values, and the
+slice's files also number the internal nodes of some nets differently. The slice's SPEF holds coupling
+capacitance, and the top's gives all of it to ground. The top's net names follow its final netlist.
 
-Open items
-==========
+Sign-off
+========
 
-The partition passes the whole sign-off (G3). The whole sign-off of the top (G5) ends open on the items below,
-and the chip must not take the top's layout as clean until they are closed.
+Both levels pass the whole sign-off of the closing run, and the list of open items in ``signoff/pending`` is
+empty.
 
-=========================================================  ==================================================
-Item                                                       Figure (G5)
-=========================================================  ==================================================
-router markers within 0.1 um of the slices' pin edges      197
-DRC deck markers there (M5.S.2 and V4.S.1-2-3)             27
-shorts among the nets of those markers                     19
-scan-enable pins over the 0.32 ns slew limit at SS         68, up to 0.403 ns
-input port without its buffer                              ``feed1_valid``
-hold at FF on one scan path of 38,971 endpoints            -5.2 ps (setup +8.7 ps at SS), estimate
-=========================================================  ==================================================
+=============  ========  ==============  ==================  ============  ======
+Level          Verdict   Checks passed   Setup at SS         Hold at FF    Run
+=============  ========  ==============  ==================  ============  ======
+``mda_slice``  PASS      28              +22.1 ps            +2.7 ps       G8
+``mda_top``    PASS      29              +5.0 ps, estimate   +2.1 ps,      G9
+                                                             estimate
+=============  ========  ==============  ==================  ============  ======
+
+At both levels the checks frozen, antenna, rebuilt, faults and record do not apply, and at the slice also
+levels. The DRC deck ran on a sample of windows, 45 of the slice's 221 and 415 of the top's 2,074, and found no
+marker outside the rules that stock blocks also break. The chip's own DRC must therefore cover the whole block.
+
+``make checks`` of the closing run passed flat timing, the scan shift simulation of every chain, the reset x check
+on the RTL and on the top's ECO netlist, equivalence of both levels with their RTL and the IR budget. The
+floorplan check and the flow gate passed at both levels.
