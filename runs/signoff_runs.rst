@@ -170,3 +170,21 @@ The top's setup margin is thin (+5.0 ps at SS). The ECO's hold repair at 7 ps ad
 ingress, and the setup repairs after it recovered the slack that they took (-5.9 ps after the first route, +9.4 ps
 estimated after the second setup round, +5.0 ps at sign-off). The flow gate, on the flow's extraction, reads
 +8.5 ps.
+
+A second ``make signoff``, of commit ``08918f0`` in a clean clone with an empty build folder and in one go, took
+89 minutes and ended with exit 0 (runs G10 and G11). Its figures equal those of G8 and G9 in every digit, its
+``runs/signoff.csv`` equals theirs, and the GDS of each level is the same file (``dade0e94`` for the top and
+``ffcb7adf`` for the slice, the first bytes of their MD5). Its verdict lines and the lines of its own checks are in
+``runs/signoff/closing_one_go.txt``::
+
+    SIGNOFF PASS mda_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mda_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    handoff manifest: 26 files in build/handoff, commit 08918f076199, 1 files changed or new in the working tree
+
+The changed file is ``runs/signoff.csv``, which the run records.
+
+The release bars were then run on the databases of the first closing run. The slice's (R1) passed 29 checks,
+``record`` among them, against the figures that G8 had written::
+
+    PASS  record       14 of 14 items passed, 0 s
+    SIGNOFF PASS mda_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
