@@ -59,6 +59,7 @@ Tr13   mda_top     ECO, final          +5.0 ps     0             +2.1 ps     0  
 G8     mda_slice   sign-off, PASS      +22.1 ps    0             +2.7 ps     -         0           41,518, 68.1%      `Whole sign-off runs`_
 G9     mda_top     sign-off, PASS      +5.0 ps     0             +2.1 ps     -         0           94,610, 70.6%      `Whole sign-off runs`_
 R1     mda_slice   release, PASS       +22.1 ps    0             +2.7 ps     -         0           41,518, 68.1%      `Whole sign-off runs`_
+R2     mda_top     release, PASS       +5.0 ps     0             +2.1 ps     -         0           94,610, 70.6%      `Whole sign-off runs`_
 G10    mda_slice   sign-off, PASS      +22.1 ps    0             +2.7 ps     -         0           41,518, 68.1%      `Whole sign-off runs`_
 G11    mda_top     sign-off, PASS      +5.0 ps     0             +2.1 ps     -         0           94,610, 70.6%      `Whole sign-off runs`_
 =====  ==========  ==================  ==========  ============  ==========  ========  ==========  =================  ==============================
@@ -74,7 +75,7 @@ global route failed (2,415 nets across 2,351 tracks). S34 is the slice with its 
 its whole sign-off, which failed only ``record`` on the moved wire length. Tr12's DRC is its first detailed
 route, then the ECO's last report; its WNS and hold are G7's slack check. S35 and Tr13 are the layouts of the first
 closing ``make signoff``, and G8 and G9 their whole sign-off, whose WNS and hold the rows of S35 and Tr13 give.
-R1 is the release run of the slice on G8's databases. G10 and G11 are the whole sign-off of the one-go ``make
+R1 and R2 are the release runs on G8's and G9's databases. G10 and G11 are the whole sign-off of the one-go ``make
 signoff`` of commit ``08918f0``, whose layouts equal S35 and Tr13 bit for bit.
 
 .. _Whole sign-off runs: signoff_runs.rst

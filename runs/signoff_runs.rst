@@ -188,3 +188,8 @@ The release bars were then run on the databases of the first closing run. The sl
 
     PASS  record       14 of 14 items passed, 0 s
     SIGNOFF PASS mda_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run (R2) passed 30 checks, ``record`` among them::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mda_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
