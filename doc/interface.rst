@@ -101,8 +101,12 @@ Address    Name               Access  Reset    Contents
 0x0C       ``BASE3``          RW      0        host line address base of slice 3
 0x10       ``BASE4``          RW      0        host line address base of slice 4
 0x14       ``BASE5``          RW      0        host line address base of slice 5
+0x18       ``FEED0_ACCEPTED`` RO      0        transfers accepted on feed 0 (from release 1.1)
+0x1C       ``FEED1_ACCEPTED`` RO      0        transfers accepted on feed 1 (from release 1.1)
 0x20       ``ENABLE``         RW      0        [3:0] feed enables, [13:8] slice enables, other bits read 0
 0x24       ``STATUS``         RO      note     [5:0] slice drained, [8] core-domain time valid, other bits 0
+0x28       ``FEED2_ACCEPTED`` RO      0        transfers accepted on feed 2 (from release 1.1)
+0x2C       ``FEED3_ACCEPTED`` RO      0        transfers accepted on feed 3 (from release 1.1)
 0x30       ``DROP_INVALID``   RO      0        updates dropped at the ingress with side 3 or slice 6 or 7
 0x34       ``DROP_DISABLED``  RO      0        updates dropped at the ingress because their slice is disabled
 0x38       ``DROP_LINES``     RO      0        lines dropped by the link arbiter because their slice is disabled
@@ -110,10 +114,16 @@ Address    Name               Access  Reset    Contents
 =========  =================  ======  =======  ===================================================================
 
 ``BASE`` and ``ENABLE`` are cleared by the AXI reset. ``STATUS`` reads 0 while the core reset is asserted. Its
-drained bits then follow the drain rule below and its time valid bit the time-of-day rule. The four counters are
+drained bits then follow the drain rule below and its time valid bit the time-of-day rule. The counters are
 cleared by the core reset, count on ``core_clk`` and wrap at 2\ :sup:`32`. ``DROP_INVALID`` and ``DROP_DISABLED``
 count up to four updates per cycle. An update that is invalid and addressed to a disabled slice is counted once,
 in ``DROP_INVALID``.
+
+``FEEDN_ACCEPTED`` counts every transfer on feed N, one at each ``core_clk`` edge at which ``feedN_valid`` and
+``feedN_ready`` are both sampled high, whether the update is then merged or dropped. Each counter therefore adds
+at most one a cycle, and the four together up to four. Over any interval without a core reset, the four counts
+added together equal the updates merged plus those counted in ``DROP_INVALID`` and ``DROP_DISABLED``. The
+registers are present from release 1.1. In release 1.0 the four addresses are unmapped and read 0.
 
 Reads of unmapped addresses return 0. Writes to read-only or unmapped addresses are ignored. Every response is
 OKAY. Byte enables apply to the base registers byte by byte. In ``ENABLE``, ``s_axi_wstrb[0]`` writes the feed
@@ -199,6 +209,7 @@ Register                       Contents
 =============================  ===============================================================================
 ``DROP_INVALID``,              every update dropped by a feed transfer at edge C − 4 or earlier, none from
 ``DROP_DISABLED``              C − 3 on
+``FEEDN_ACCEPTED``             every transfer on feed N at edge C − 4 or earlier, none from C − 3 on
 ``DROP_LINES``                 every line dropped at edge C − 4 or earlier, none from C − 3 on
 ``LINK_SEQ``                   every line loaded into the output register at edge C − 3 or earlier, none from
                                C − 2 on
@@ -209,7 +220,8 @@ Register                       Contents
 These figures hold where the ``axi_clk`` edge meets the hold check against the coinciding ``core_clk`` edge, as
 the constraints require. In a zero-delay simulation in which ``axi_clk`` rises after ``core_clk``, a copy on
 ``axi_clk`` takes the value after the coinciding ``core_clk`` edge instead, so each edge in the read table moves one
-edge later (C − 3, C − 2 and C − 2). The write table is the same in both.
+edge later (C − 3 for the drop, line and feed counters, C − 2 for ``LINK_SEQ`` and ``STATUS``). The write table
+is the same in both.
 
 Where requests meet
 ===================
@@ -303,6 +315,30 @@ Reset                  Seen at the ports
                        dropped and counted. Counters and tags go on.
 ``tod_rst_n``          ``STATUS[8]`` and every ``feedN_ready`` are low during the reset and until the time valid bit
                        is set again. Updates already accepted are published normally.
+=====================  ===============================================================================================
+
+Feed counters across resets
+---------------------------
+
+From release 1.1 the ``FEEDN_ACCEPTED`` counters follow the core reset alone. A transfer that completes at one of
+the first three edges of a core reset is counted and then cleared with the rest. With C the edge at which a read is
+accepted, as in the read table:
+
+=====================  ===============================================================================================
+Reset                  ``FEEDN_ACCEPTED``
+=====================  ===============================================================================================
+``core_rst_n`` alone   Reads 0 when C is the seventh ``core_clk`` edge after the port falls or later (the eighth where
+                       the synchronizer resolves late), until the
+                       first transfer after the release. No feed is ready until the time valid bit is set again, so
+                       a read accepted in the first cycle after the port rises, and every read until then, returns
+                       0. The AXI port keeps working throughout.
+``axi_rst_n`` alone    The counters go on. The feed enables fall with the reset, so each count stops at the
+                       transfers made before its feed's ready fell, by the write table's timing for the feed
+                       enable. The first read after the release returns that count, unchanged while the feed stays
+                       disabled.
+``tod_rst_n`` alone    The counters go on and keep their value while the feeds are not ready.
+``core_rst_n`` and     Read 0 after both end, as for the core reset alone. The feed enables are 0 and must be
+``axi_rst_n``          written again before any count can rise.
 =====================  ===============================================================================================
 
 Time of day

@@ -997,3 +997,99 @@ Slice (``mda_slice``)       128.628 x 167.130 um
 Die (``mda_top``)           336.150 x 601.560 um
 Die area                    202,214 um2
 ==========================  ===============================
+
+Release 1.1: feed counters
+==========================
+
+Release 1.1 adds the four ``FEEDN_ACCEPTED`` registers of the interface specification, a count of the transfers
+on each feed port, so that the host's driver can reconcile a feed against the drop counters and the link
+sequence. The change reaches the top as a functional ECO on the routed database of release 1.0. The slice is not
+touched, and its netlist, abstract, timing views and GDS stay those of release 1.0. Release 1.0 still builds as it
+was: its RTL, testbench, constraints and flow scripts are unchanged, and the change stands as patches in ``eco/``
+that make applies to a copy of the sources.
+
+Logic
+-----
+
+Each feed gets an ``mda_event_counter`` with one input, placed beside the drop counters in ``mda_top``. Its event
+is the transfer itself (``feedN_valid`` and ``feedN_ready``), registered first as in the drop counters, so the
+32-bit sum is one flop away from the feed port. The register file takes the four counts as it takes the drop
+counters: a copy on ``axi_clk`` on its read side, and four more entries in its read multiplexer at words 6, 7, 10
+and 11, which read 0 in release 1.0. The address decode keeps its fields. The read rule is that of the drop
+counters, and the counts follow the core reset alone.
+
+==========================================  ==========  =======================================================
+Item                                        Flops       Clock
+==========================================  ==========  =======================================================
+event registers, one for each feed          4           ``core_clk``
+counts, 32 bits for each feed               128         ``core_clk``
+copies on the register file's read side     128         ``axi_clk``
+==========================================  ==========  =======================================================
+
+Method
+------
+
+The logic change is found from the patched RTL. The patched sources are synthesized whole with the release's
+synthesis script and settings, which gives the new netlist. Every register of the new netlist is compared by name
+with the release's synthesized netlist. A register is new when the release has no register of its name, and
+changed when the registers and ports at the edge of its next-state cone differ from those of the release's
+register. For each new or changed register the ECO copies its next-state cone from the new netlist into the
+released database under new names, and joins the cone's inputs to the nets of the same-named registers, to the
+ports behind their held port buffers and to the slice pins. Where repair has buffered such a net, the cone is joined
+to the copy nearest to it. The changed registers' old next-state nets are cut from their D pins, and every gate
+left without a load is removed, repeatedly, so that no dead logic stays. A register whose function changed while its
+cone's edge did not would be missed by this comparison, so the result is proved against the patched RTL by the
+equivalence check and the sign-off's rtl and equiv checks, which fail on any such register.
+
+With this patch the method finds the 260 new registers and the 32 read data registers of the register file as
+changed, whose cone is the read multiplexer. Its old gates are the cells that the ECO removes.
+
+Placement, scan and clock
+-------------------------
+
+The new cells are placed at the centre of the pins that they connect to, and legalized by the detailed placer
+with every start cell locked, so no start cell moves. The new flops become scan flops as in the release flow. Each
+joins a chain of its own clock domain next to its nearest chain member, in the place of the link from that member
+to the next. The top's 22 ``core_clk`` chains hold 769 or 770 flops and its ``axi_clk`` chain 566, so the
+132 new ``core_clk`` flops need at least five chains with room and the 128 ``axi_clk`` flops raise that chain to
+694. No chain exceeds 800 flops. Each new flop's clock pin is joined to the leaf net of the existing clock tree of
+its own clock that is nearest to it, among those with fewer than the tree's leaf fan-out, so the tree's buffers and
+wires stay as they are.
+
+Timing and routing
+------------------
+
+The event registers load each feed's valid net once more. Setup at the feed ports is the top's tightest, +5.0 ps
+at the slow corner in the release's closing run, so the event gate is placed next to the port buffer and only new
+cells may be sized or buffered by repair. The paths from the counters to their copies cross from the north strip to
+the register file on one ``core_clk`` period, and the read path has the ``axi_clk`` period. After placement the
+changed nets are routed by the incremental global route and the detailed router, then hold is repaired at the fast
+corner in both modes and setup at the slow corner, and the changed nets are routed again, as in the release's ECO.
+The ECO's extraction includes coupling capacitance, since the release's routed database has no short.
+
+Frozen items and targets
+------------------------
+
+The ECO's sign-off configuration, ``signoff/mda_top_eco.toml``, includes the top's locked limits and freezes
+ports, pins, pin order, outline and the placement of every start cell against the release's final DEF. The
+removed read multiplexer gates are excepted from the placement freeze by name, in a list that the ECO writes and
+that is committed beside the configuration.
+
+The targets follow from the patch's size. The 260 new flops, about 55 gates for each 32-bit increment and about
+15 gates a bit for the wider read multiplexer give about 1,000 cells, and hold buffers on the feed valid paths and
+on the core to AXI paths add up to one for each new flop. The goals allow 50% over that.
+
+=====================  ===========  ==============================================================================
+Figure                 Goal         Derivation
+=====================  ===========  ==============================================================================
+``cells_added``        at most      1,000 cells of logic and flops and up to 260 repair buffers, with 50% margin
+                       1,900
+``cells_removed``      at most 800  the old read multiplexer, about 12 gates a bit for 32 bits, and the repair
+                                    buffers on the nets that it drove, with 100% margin
+``cells_moved``        0            no start cell moves
+=====================  ===========  ==============================================================================
+
+Every target of the specification is judged again on the ECO's layout, with the slice's release 1.0 views:
+setup and hold at both corners in both modes, port budgets, the Vt rule, latency and throughput, the IR drop of
+both levels together, DRC and LVS, the scan shift through every chain, flat timing across the slice boundary,
+the four-state reset simulation, and equivalence of the ECO's netlist with the patched RTL.
