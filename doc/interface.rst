@@ -121,9 +121,13 @@ in ``DROP_INVALID``.
 
 ``FEEDN_ACCEPTED`` counts every transfer on feed N, one at each ``core_clk`` edge at which ``feedN_valid`` and
 ``feedN_ready`` are both sampled high, whether the update is then merged or dropped. Each counter therefore adds
-at most one a cycle, and the four together up to four. Over any interval without a core reset, the four counts
-added together equal the updates merged plus those counted in ``DROP_INVALID`` and ``DROP_DISABLED``. The
-registers are present from release 1.1. In release 1.0 the four addresses are unmapped and read 0.
+at most one a cycle, and the four together up to four. An update is counted at its accept edge and merged about
+nine edges later, and under back-pressure it can wait in the block for as long as ``req_ready`` stays low. The
+counts are therefore reconciled between idle points. At an idle point no update is held in the feed port
+registers, relays, lane port registers or slices. Between two idle points without a core reset, with each counter
+read at least four edges after the idle point, the increase of the four counts added together equals the updates
+merged plus the increase of ``DROP_INVALID`` and ``DROP_DISABLED``. The registers are present from release 1.1.
+In release 1.0 the four addresses are unmapped and read 0.
 
 Reads of unmapped addresses return 0. Writes to read-only or unmapped addresses are ignored. Every response is
 OKAY. Byte enables apply to the base registers byte by byte. In ``ENABLE``, ``s_axi_wstrb[0]`` writes the feed

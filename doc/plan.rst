@@ -566,7 +566,7 @@ lengths below are those that the placement stage of the current run stitched.
 Level       Chains  Flops per chain                             Scan port bits
 ==========  ======  ==========================================  ======================
 slice       32      293 or 294                                  ``scan_in[31:0]``
-top         24      566 (``axi_clk``), 766 or 767 on each of    ``scan_in[215:192]``
+top         24      566 (``axi_clk``), 769 or 770 on each of    ``scan_in[215:192]``
                     22 (``core_clk``), 326 (``tod_clk``)
 ==========  ======  ==========================================  ======================
 
@@ -1036,56 +1036,81 @@ changed when the registers and ports at the edge of its next-state cone differ f
 register. For each new or changed register the ECO copies its next-state cone from the new netlist into the
 released database under new names, and joins the cone's inputs to the nets of the same-named registers, to the
 ports behind their held port buffers and to the slice pins. Where repair has buffered such a net, the cone is joined
-to the copy nearest to it. The changed registers' old next-state nets are cut from their D pins, and every gate
-left without a load is removed, repeatedly, so that no dead logic stays. A register whose function changed while its
+to the buffered copy nearest to it once the new cells are placed. Only then are the changed registers' old
+next-state nets cut from their D pins, and every gate left without a load is removed, repeatedly, so that no dead
+logic stays and the select trees that the new cone reads survive. A register whose function changed while its
 cone's edge did not would be missed by this comparison, so the result is proved against the patched RTL by the
 equivalence check and the sign-off's rtl and equiv checks, which fail on any such register.
 
 With this patch the method finds the 260 new registers and the 32 read data registers of the register file as
-changed, whose cone is the read multiplexer. Its old gates are the cells that the ECO removes.
+changed, whose cone is the read multiplexer.
 
 Placement, scan and clock
 -------------------------
 
-The new cells are placed at the centre of the pins that they connect to, and legalized by the detailed placer
-with every start cell locked, so no start cell moves. The new flops become scan flops as in the release flow. Each
-joins a chain of its own clock domain next to its nearest chain member, in the place of the link from that member
-to the next. The top's 22 ``core_clk`` chains hold 769 or 770 flops and its ``axi_clk`` chain 566, so the
-132 new ``core_clk`` flops need at least five chains with room and the 128 ``axi_clk`` flops raise that chain to
-694. No chain exceeds 800 flops. Each new flop's clock pin is joined to the leaf net of the existing clock tree of
-its own clock that is nearest to it, among those with fewer than the tree's leaf fan-out, so the tree's buffers and
-wires stay as they are.
+The new cells are placed at the mean of the nets that they connect to, where a start net counts at its driver.
+The event gate of each feed reads the feed's valid net, whose setup slack is the top's smallest, so it is placed
+beside that port's buffer instead. The detailed placer then legalizes the new cells with every start cell
+locked, so no start cell moves.
+
+The new flops become scan flops as in the release flow. Each joins the chain of its own clock domain whose member
+is nearest to it among the chains with fewer than 800 flops, in the place of the link from that member to the
+next. The top's 22 ``core_clk`` chains hold 769 or 770 flops and its ``axi_clk`` chain 566, so the 132 new
+``core_clk`` flops spread over at least five chains and the 128 ``axi_clk`` flops raise that chain to 694.
+
+The new flops get leaf buffers of their own, so that no start register's clock changes. The ungated leaves of
+``axi_clk`` have room for only 40 more flops, some of them in the south strip, and filling the ingress leaves of
+``core_clk`` to the tree's 24 loads would move the clock of start registers there by up to about 30 ps. The new
+flops of each clock are grouped in squares of 30 um, at most 24 to a group, and each group gets a buffer at its
+centre of the same cell as the nearest ungated leaf buffer of that clock, driven from the same net. That puts the
+new leaf at the level of the existing leaves, and adds one buffer input to the net above them.
 
 Timing and routing
 ------------------
 
-The event registers load each feed's valid net once more. Setup at the feed ports is the top's tightest, +5.0 ps
-at the slow corner in the release's closing run, so the event gate is placed next to the port buffer and only new
-cells may be sized or buffered by repair. The paths from the counters to their copies cross from the north strip to
-the register file on one ``core_clk`` period, and the read path has the ``axi_clk`` period. After placement the
-changed nets are routed by the incremental global route and the detailed router, then hold is repaired at the fast
-corner in both modes and setup at the slow corner, and the changed nets are routed again, as in the release's ECO.
-The ECO's extraction includes coupling capacitance, since the release's routed database has no short.
+The event registers load each feed's valid net once more, which costs about 2.4 ps with the gate beside the port
+buffer and about 9 ps at the mean of its nets. The paths from the counters to their copies cross from the north
+strip to the register file on one ``core_clk`` period, and the read path has the ``axi_clk`` period. Start cells
+are held through every repair, and a repair acts only on paths that fail, so that passing start paths keep their
+cells. After placement the changed nets are routed by the incremental global route and the detailed router, then
+hold is repaired at the fast corner in both modes with the release's margin of 7 ps and setup at the slow corner,
+and the changed nets are routed again, as in the release's ECO. The ECO's extraction includes coupling
+capacitance, since the release's routed database has no short.
 
 Frozen items and targets
 ------------------------
 
 The ECO's sign-off configuration, ``signoff/mda_top_eco.toml``, includes the top's locked limits and freezes
-ports, pins, pin order, outline and the placement of every start cell against the release's final DEF. The
-removed read multiplexer gates are excepted from the placement freeze by name, in a list that the ECO writes and
-that is committed beside the configuration.
+ports, pins, pin order, outline and the placement of every start cell against the release's final DEF. The start
+cells that the patch removes are excepted from the placement freeze by name, in a list that the patch step writes
+and that is committed beside the configuration. Make fails when the two differ.
 
-The targets follow from the patch's size. The 260 new flops, about 55 gates for each 32-bit increment and about
-15 gates a bit for the wider read multiplexer give about 1,000 cells, and hold buffers on the feed valid paths and
-on the core to AXI paths add up to one for each new flop. The goals allow 50% over that.
+The targets follow from the patch's size, measured on the released layout. There a 32-bit counter is about 131
+cells with its repair buffers, the 64 bits of the drop counters' copies carry 628 hold buffers, and the 12-word
+read multiplexer is 232 gates.
+
+=========================================  =======  ==============================================================
+Item                                       Cells    Source
+=========================================  =======  ==============================================================
+new flops                                  260      the patch
+four one-input counters                    524      4 x 131, as the link arbiter's line counter
+event gates and their hold buffers         18       the drop counters' event flops
+read multiplexer of 16 words               310      232 gates for 12 words
+hold buffers on the 128 copy bits          1,256    the drop counters' copies, 6 to 12 a bit
+hold buffers on about 520 new scan hops    150      0.3 a hop, as in the release
+new clock leaf buffers                     12       24 flops a leaf
+total added                                2,530
+removed                                    about    the released read multiplexer's gates and the buffers that
+                                           500      only it uses, less the select trees that the new one reads
+=========================================  =======  ==============================================================
 
 =====================  ===========  ==============================================================================
 Figure                 Goal         Derivation
 =====================  ===========  ==============================================================================
-``cells_added``        at most      1,000 cells of logic and flops and up to 260 repair buffers, with 50% margin
-                       1,900
-``cells_removed``      at most 800  the old read multiplexer, about 12 gates a bit for 32 bits, and the repair
-                                    buffers on the nets that it drove, with 100% margin
+``cells_added``        at most      2,530 with 20% margin
+                       3,000
+``cells_removed``      at most 800  a sweep of the released netlist with all select trees removed gives 702, the
+                                    most that the patch can take
 ``cells_moved``        0            no start cell moves
 =====================  ===========  ==============================================================================
 
@@ -1093,3 +1118,13 @@ Every target of the specification is judged again on the ECO's layout, with the 
 setup and hold at both corners in both modes, port budgets, the Vt rule, latency and throughput, the IR drop of
 both levels together, DRC and LVS, the scan shift through every chain, flat timing across the slice boundary,
 the four-state reset simulation, and equivalence of the ECO's netlist with the patched RTL.
+
+Testbench cases
+---------------
+
+The testbench patch adds three runs. ``feed_counters`` drives all four feeds at full rate under back-pressure,
+with feeds and slices disabled in turn, checks every read of the four registers against transfers at C − 4 and
+earlier, and checks the reconciliation at idle points. ``feed_counters_reset`` applies each reset alone and the
+core and AXI resets together in mid-traffic, with a read in the first cycle after each ends. ``feed_counters_wrap``
+loads a count near 2\ :sup:`32` in the simulation and counts across the wrap, since the wrap takes 3.7 s of
+traffic.
