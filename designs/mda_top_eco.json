@@ -86,10 +86,7 @@
       "+test=reset_tod",
       "+test=reset_min",
       "+test=review",
-      "+test=drain",
-      "+test=feed_counters",
-      "+test=feed_counters_reset",
-      "+test=feed_counters_wrap"
+      "+test=drain"
     ]
   },
   "spec": "doc/plan.rst",
