@@ -14,6 +14,10 @@ LAYOUT_HOOKS = $(wildcard tools/hooks/*.tcl)
 # every layout step's extraction gets this option through FLOW_EXTRACT_OPTIONS.
 LAYOUT_EXTRACT_OPTIONS = -for_timing
 
+# The option stays in the functional ECO too. Without it, the extraction refuses the layout between a repair and
+# its route (RCX-0577), and on the released top it read hold at SS as -95.6 ps (TNS -27.7 ns) and setup as +44.5 ps,
+# where sign-off reads +22.5 and +5.0 ps and the option gives +17.4 and +9.1 ps (runs/eco_extraction.rst).
+
 # simulation and equivalence
 SIM_RUN = poppy sim
 
