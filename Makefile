@@ -8,6 +8,7 @@ LEVELS := mda_slice mda_top
 include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
+include mk/eco.mk
 include mk/model.mk
 include mk/checks.mk
 include mk/handoff.mk
@@ -18,23 +19,32 @@ SLICE_LAST_DRC ?= 6_eco_drc.rpt
 TOP_LAST ?= 5_eco
 TOP_LAST_DRC ?= 5_eco_drc.rpt
 
-.PHONY: help bumps ci test flow-all bench-check early gate gate-slice gate-top gate-bad signoff handoff clean
+.PHONY: help bumps ci test flow-all bench-check early gate gate-slice gate-top gate-eco gate-bad signoff signoff-release-top \
+	checks-eco equiv-eco early-eco handoff clean
 
 help:
-	@echo "make ci        what CI runs: bench, coverage and mutants; both levels through routing;"
-	@echo "               early constraint checks, the flow gate, the floorplan and scan targets, equivalence"
-	@echo "make signoff   every level from a clean checkout to GDS, then the whole sign-off and the own checks"
-	@echo "make model     protocol models (outside CI)"
+	@echo "make ci                   what CI runs: bench, coverage and mutants; both levels and the ECO through routing;"
+	@echo "                          early constraint checks, the flow gate, the floorplan and scan targets, equivalence"
+	@echo "make signoff              release 1.1 from a clean checkout: release 1.0 of both levels, the ECO on the top,"
+	@echo "                          the whole sign-off of the slice and the ECO's top, the own checks and the hand-off"
+	@echo "make signoff-release-top  the whole sign-off of release 1.0's top"
+	@echo "make model                protocol models (outside CI)"
 
 # bench, coverage and mutants on the sources
-bench-check:
+# (the top's are release 1.1's, on the patched sources)
+bench-check: eco-src
 	signoff run signoff/mda_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_mda_slice
-	signoff run signoff/mda_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_mda_top
+	signoff run signoff/mda_top_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_mda_top_eco
 
 # constraints and taps on each placed level
 early: place-slice place-top
 	signoff run signoff/mda_slice.toml --early $(SLICE)/3_place.def --out $(BUILD)/signoff/early_mda_slice
 	signoff run signoff/mda_top.toml --early $(TOP)/3_place.def --out $(BUILD)/signoff/early_mda_top
+	$(MAKE) early-eco
+
+# the ECO's constraints on its placed patch
+early-eco: $(ECO)/7_patch.done
+	signoff run signoff/mda_top_eco.toml --early $(ECO)/7_patch.def --out $(BUILD)/signoff/early_mda_top_eco
 
 # unconstrained ends, illegal macros, open supplies, unrouted nets, router faults and negative slack,
 # unless signoff/pending lists them
@@ -76,32 +86,55 @@ gate-bad: $(SLICE)/3_place.odb $(SLICE)/2_floorplan.odb
 	@grep -q 'ports .* FAIL' $(BUILD)/gate_bad/gate_ports.log || { echo "gate-bad: unbuffered ports not found"; exit 1; }
 	@echo "gate-bad: the gate fails as it should"
 
-gate: gate-slice gate-top gate-bad
+gate-eco: $(ECO)/7_eco.done
+	$(call gate_run,$(ECO_ENV),7_eco,7_eco_drc.rpt,constraints/mda_top_func.sdc,$(ECO))
+
+gate: gate-slice gate-top gate-eco gate-bad
 
 # both levels at full size through their last stage; the top reads the slice's views
 flow-all:
 	$(MAKE) eco-slice views-slice
 	$(MAKE) eco-top
+	$(MAKE) eco-patch
+	$(MAKE) $(ECO)/7_eco.done
 
-# every check runs, and the run fails if any of them fails
+# every check runs, and the run fails if any of them fails; the checks of one level start as soon as it is built
 ci:
 	$(MAKE) -j2 bench-check flow-all
-	$(MAKE) -k early gate check-floorplan check-floorplan-bad equiv-slice equiv-top \
-		abstract-bad ir-budget-bad handoff-bad SLICE_CHECK_STAGE=$(SLICE_LAST) TOP_CHECK_STAGE=$(TOP_LAST)
+	$(MAKE) -k -j4 early gate check-floorplan check-floorplan-bad equiv-slice equiv-eco eco-wrap eco-wrap-bad \
+		eco-removed-check abstract-bad ir-budget-bad handoff-bad SLICE_CHECK_STAGE=$(SLICE_LAST) TOP_CHECK_STAGE=$(TOP_LAST)
 
 test: ci
 
-# every level to GDS, then the whole sign-off, slice first, and the own checks
-# (the runs' figures are recorded in runs/signoff.csv, which the next run's record check compares with)
+# the own checks on the ECO's layout and the patched sources, beside the slice's
+ECO_CHECKS = CHECK_TOP=$(ECO) TOP_CHECK_STAGE=7_eco TOP_RTL_LIST=$(ECO_TOP_LIST) CHECKS=$(BUILD)/checks_eco \
+	SLICE_CHECK_STAGE=$(SLICE_LAST) IR_REPORTS="$(BUILD)/signoff/mda_slice/report.json $(BUILD)/signoff/mda_top_eco/report.json"
+
+equiv-eco: $(ECO)/7_eco.done
+	$(MAKE) equiv-top $(ECO_CHECKS)
+
+checks-eco: $(ECO)/7_eco.done
+	$(MAKE) -k checks $(ECO_CHECKS)
+
+# release 1.1 to GDS from a clean checkout, then the whole sign-off of the slice and of the ECO's top, and the own
+# checks (the runs' figures are recorded in runs/signoff.csv, which the next run's record check compares with)
 SIGNOFF_CORES ?= 8
 
 signoff:
 	$(MAKE) final-slice views-slice
 	$(MAKE) eco-top final-top
+	$(MAKE) eco-final
 	signoff run signoff/mda_slice.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/mda_slice
-	signoff run signoff/mda_top.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/mda_top
-	$(MAKE) checks check-floorplan gate abstract-bad handoff-bad SLICE_CHECK_STAGE=$(SLICE_LAST) TOP_CHECK_STAGE=$(TOP_LAST)
+	signoff run signoff/mda_top_eco.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/mda_top_eco
+	$(MAKE) checks-eco check-floorplan gate-slice gate-eco gate-bad abstract-bad handoff-bad eco-wrap eco-wrap-bad \
+		eco-removed-check SLICE_CHECK_STAGE=$(SLICE_LAST) TOP_CHECK_STAGE=$(TOP_LAST)
 	$(MAKE) handoff
+
+# the released top's own sign-off
+signoff-release-top:
+	$(MAKE) final-slice views-slice
+	$(MAKE) eco-top final-top
+	signoff run signoff/mda_top.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/mda_top
 
 # the bump plan as the sign-off configuration's feed points
 bumps: $(TOP)/2_floorplan.odb

@@ -6,6 +6,8 @@ CHECK_THREADS := 4
 LEVEL_NETLISTS := $(CHECKS)/levels
 SLICE_NETLIST := $(LEVEL_NETLISTS)/mda_slice_$(SLICE_CHECK_STAGE).v
 TOP_NETLIST := $(LEVEL_NETLISTS)/mda_top_$(TOP_CHECK_STAGE).v
+# the top's layout and synthesis that the checks read: the release's, or the ECO's
+CHECK_TOP ?= $(TOP)
 
 .PHONY: checks flat-timing scan-shift scan-shift-slice scan-shift-top scan-shift-bad \
 	reset-xcheck reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-bad equiv-slice equiv-top equiv-bad \
@@ -22,7 +24,7 @@ $(SLICE_NETLIST): $(SLICE)/$(SLICE_CHECK_STAGE).odb scripts/flat_timing.tcl
 		FLAT_STAGE=$(SLICE_CHECK_STAGE) FLAT_DB=$< FLAT_SDC=constraints/mda_slice_func.sdc \
 		$(LAYOUT_RUN) scripts/flat_timing.tcl > $(@:.v=.log) 2>&1 || { tail -20 $(@:.v=.log); exit 1; }
 
-$(TOP_NETLIST): $(TOP)/$(TOP_CHECK_STAGE).odb $(SLICE_VIEWS_DIR)/mda_slice_SS.lib scripts/flat_timing.tcl
+$(TOP_NETLIST): $(CHECK_TOP)/$(TOP_CHECK_STAGE).odb $(SLICE_VIEWS_DIR)/mda_slice_SS.lib scripts/flat_timing.tcl
 	@mkdir -p $(@D)
 	env FLAT_STEP=export TECH_DIR=$(TECH) FLAT_DIR=$(@D) FLAT_THREADS=$(CHECK_THREADS) FLAT_LEVEL=mda_top \
 		FLAT_STAGE=$(TOP_CHECK_STAGE) FLAT_DB=$< FLAT_SDC=constraints/mda_top_func.sdc \
@@ -124,9 +126,9 @@ equiv-slice: $(SLICE_NETLIST) $(SLICE)/synth/mda_slice.v
 	env EQUIV_RUN="$(EQUIV_RUN)" tools/equiv/equiv.sh mda_slice $(CHECKS)/equiv_slice $< $(SLICE)/synth/stages \
 		$(TECH) $(SLICE_RTL_LIST) -- core_clk
 
-equiv-top: $(TOP_NETLIST) $(TOP)/synth/mda_top.v
+equiv-top: $(TOP_NETLIST) $(CHECK_TOP)/synth/mda_top.v
 	env EQUIV_RUN="$(EQUIV_RUN)" EQUIV_BLACKBOXES=mda_slice tools/equiv/equiv.sh mda_top $(CHECKS)/equiv_top $< \
-		$(TOP)/synth/stages $(TECH) $(SLICE_RTL_LIST) $(TOP_RTL_LIST) -- core_clk axi_clk tod_clk
+		$(CHECK_TOP)/synth/stages $(TECH) $(SLICE_RTL_LIST) $(TOP_RTL_LIST) -- core_clk axi_clk tod_clk
 
 # the check must fail on a netlist with one gate changed
 equiv-bad: $(SLICE_NETLIST) $(SLICE)/synth/mda_slice.v

@@ -15,6 +15,11 @@ handoff: $(HANDOFF)/manifest.txt
 $(SLICE_FINAL)/mda_slice.v $(SLICE_FINAL)/mda_slice.odb: $(SLICE_FINAL)/mda_slice.def ;
 $(TOP_FINAL)/mda_top.v: $(TOP_FINAL)/mda_top.def ;
 
+# the top's views are release 1.1's, from the ECO on the released top
+HANDOFF_TOP_FINAL ?= $(ECO_FINAL)
+HANDOFF_TOP_ODB ?= $(ECO)/7_eco.odb
+HANDOFF_TOP_STAGE ?= 7_eco
+
 SLICE_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(SLICE)/$(SLICE_VIEW_SOURCE)_$(corner).spef)
 $(SLICE_SPEFS): $(SLICE)/$(SLICE_VIEW_SOURCE)_%.spef: $(SLICE)/views/mda_slice_%.lib ;
 
@@ -36,9 +41,9 @@ HANDOFF_COPIES := \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/mda_slice_$(corner).lib:$(SLICE)/views/mda_slice_$(corner).lib) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/mda_slice_$(corner).spef:$(SLICE)/$(SLICE_VIEW_SOURCE)_$(corner).spef) \
 	$(foreach name,mda_slice mda_slice_func mda_slice_shift,$(HANDOFF_SLICE)/$(name).sdc:constraints/$(name).sdc) \
-	$(HANDOFF_TOP)/mda_top.gds:$(TOP_FINAL)/mda_top.gds \
-	$(HANDOFF_TOP)/mda_top.v:$(TOP_FINAL)/mda_top.v \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/mda_top_$(corner).spef:$(TOP_FINAL)/mda_top_$(corner).spef) \
+	$(HANDOFF_TOP)/mda_top.gds:$(HANDOFF_TOP_FINAL)/mda_top.gds \
+	$(HANDOFF_TOP)/mda_top.v:$(HANDOFF_TOP_FINAL)/mda_top.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/mda_top_$(corner).spef:$(HANDOFF_TOP_FINAL)/mda_top_$(corner).spef) \
 	$(foreach name,mda_top mda_top_func mda_top_shift,$(HANDOFF_TOP)/$(name).sdc:constraints/$(name).sdc) \
 	$(HANDOFF_SHARED)/integration_setup.tcl:constraints/integration_setup.tcl \
 	$(HANDOFF_SHARED)/integration.rst:doc/integration.rst
@@ -58,13 +63,13 @@ $(foreach pair,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(call handoff_targe
 # pin order and threshold voltages of each level
 
 $(HANDOFF_SLICE)/mda_slice_pins.txt: $(SLICE_FINAL)/mda_slice.def scripts/pin_order.py
-$(HANDOFF_TOP)/mda_top_pins.txt: $(TOP_FINAL)/mda_top.def scripts/pin_order.py
+$(HANDOFF_TOP)/mda_top_pins.txt: $(HANDOFF_TOP_FINAL)/mda_top.def scripts/pin_order.py
 $(HANDOFF_SLICE)/mda_slice_pins.txt $(HANDOFF_TOP)/mda_top_pins.txt:
 	@mkdir -p $(@D)
 	python3 scripts/pin_order.py $< $@
 
 $(HANDOFF_SLICE)/mda_slice_vt.txt: $(SLICE_FINAL)/mda_slice.v scripts/vt_mix.py
-$(HANDOFF_TOP)/mda_top_vt.txt: $(TOP_FINAL)/mda_top.v scripts/vt_mix.py
+$(HANDOFF_TOP)/mda_top_vt.txt: $(HANDOFF_TOP_FINAL)/mda_top.v scripts/vt_mix.py
 $(HANDOFF_SLICE)/mda_slice_vt.txt $(HANDOFF_TOP)/mda_top_vt.txt:
 	@mkdir -p $(@D)
 	python3 scripts/vt_mix.py $< > $@.partial || { rm -f $@.partial; exit 1; }
@@ -78,9 +83,9 @@ HANDOFF_FILES := $(foreach pair,$(HANDOFF_COPIES),$(call handoff_target,$(pair))
 # every input present and not empty, checked again before the manifest
 
 HANDOFF_SOURCES := mda_slice=$(SLICE_FINAL)/mda_slice.odb=$(SLICE_FINAL_SOURCE) \
-	mda_top=$(TOP)/$(TOP_FINAL_SOURCE).odb=$(TOP_FINAL_SOURCE)
+	mda_top=$(HANDOFF_TOP_ODB)=$(HANDOFF_TOP_STAGE)
 HANDOFF_INPUTS := $(foreach pair,$(HANDOFF_COPIES),$(call handoff_source,$(pair))) \
-	$(SLICE_FINAL)/mda_slice.def $(TOP_FINAL)/mda_top.def $(SLICE_FINAL)/mda_slice.odb $(TOP)/$(TOP_FINAL_SOURCE).odb
+	$(SLICE_FINAL)/mda_slice.def $(HANDOFF_TOP_FINAL)/mda_top.def $(SLICE_FINAL)/mda_slice.odb $(HANDOFF_TOP_ODB)
 
 define handoff_check_inputs
 	@missing=0; for file in $(HANDOFF_INPUTS); do \

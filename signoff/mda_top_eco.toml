@@ -24,6 +24,14 @@ max = 800
 figure = "cells_moved"
 max = 0
 
+# the feed counter runs of release 1.1 stand beside the release's twelve, which fill the bench; the wrap run reads
+# inside the design to load a count near 2^32 and is an own check (make eco-wrap)
+[[extra_bench]]
+top = "mda_tb"
+files = ["build/mda_top_eco/src/model/ref/mda_ref_pkg.sv", "build/mda_top_eco/src/tb/mda_tb.sv"]
+inc = ["build/mda_top_eco/src/rtl"]
+plusargs = ["+test=feed_counters", "+test=feed_counters_reset"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mda_top_func.sdc"]
