@@ -162,10 +162,10 @@ proc m6_free_share {tech taken reserved x1 y1 x2 y2} {
     return [list $free $total]
 }
 
-# a share of whole tracks: a third of 2,611 tracks is met by 870
+# at least the share of the tracks: a third of 2,611 tracks is 870.33, so 871 meet it and 870 do not
 proc tracks_meet {counts share} {
     lassign $counts free total
-    return [expr {$total > 0 && $free >= round($total * $share)}]
+    return [expr {$total > 0 && $free >= $total * $share - 1e-9}]
 }
 
 # where a clock pin's net comes from, through buffers, inverters and clock gates
@@ -604,7 +604,7 @@ item m6_reservation {
     }
     lassign $worst free total
     report m6_reservation [format "%d of %d M6 tracks free over the slice, %.2f%% (at least %d, a share of %.4f)" \
-        $free $total [expr {$total ? 100.0 * $free / $total : 0}] [expr {round($total * [target m6_free_min])}] \
+        $free $total [expr {$total ? 100.0 * $free / $total : 0}] [expr {int(ceil($total * [target m6_free_min] - 1e-9))}] \
         [target m6_free_min]] $met
 }
 
