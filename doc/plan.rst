@@ -1036,7 +1036,9 @@ changed when the registers and ports at the edge of its next-state cone differ f
 register. For each new or changed register the ECO copies its next-state cone from the new netlist into the
 released database under new names, and joins the cone's inputs to the nets of the same-named registers, to the
 ports behind their held port buffers and to the slice pins. Where repair has buffered such a net, the cone is joined
-to the buffered copy nearest to it once the new cells are placed. Only then are the changed registers' old
+to the buffered copy nearest to it once the new cells are placed. Buffers that synthesis put on the new cones' nets
+are not copied, since their places in the new netlist mean nothing in the layout, and the repair buffers those nets
+for their places. Only then are the changed registers' old
 next-state nets cut from their D pins, and every gate left without a load is removed, repeatedly, so that no dead
 logic stays and the select trees that the new cone reads survive. A register whose function changed while its
 cone's edge did not would be missed by this comparison, so the result is proved against the patched RTL by the
@@ -1048,34 +1050,48 @@ changed, whose cone is the read multiplexer.
 Placement, scan and clock
 -------------------------
 
-The new cells are placed at the mean of the nets that they connect to, where a start net counts at its driver.
-The event gate of each feed reads the feed's valid net, whose setup slack is the top's smallest, so it is placed
-beside that port's buffer instead. The detailed placer then legalizes the new cells with every start cell
-locked, so no start cell moves.
+The new registers of the register file join its placement region, as the release places its registers by
+hierarchy, and so do the counts, so that only the four event flops' outputs cross from the ingress to the register
+file instead of 128 count bits under the feed buses. A gate joins the region of all its loads. The new cells are
+placed at the mean of the nets that they connect to, where a start net counts at its driver and start nets with
+buffered copies or more than 16 loads do not count, and each cell starts where its nearest placed neighbour along
+the new nets starts. The event gate of each feed reads the feed's valid net, whose setup slack is the top's
+smallest, so it is placed beside that port's buffer instead. The detailed placer then legalizes the new cells with
+every start cell locked, so no start cell moves.
 
-The new flops become scan flops as in the release flow. Each joins the chain of its own clock domain whose member
-is nearest to it among the chains with fewer than 800 flops, in the place of the link from that member to the
-next. The top's 22 ``core_clk`` chains hold 769 or 770 flops and its ``axi_clk`` chain 566, so the 132 new
-``core_clk`` flops spread over at least five chains and the 128 ``axi_clk`` flops raise that chain to 694.
+The new flops become scan flops as in the release flow, and join the chains of their own clock in runs. The new
+flops of one clock are ordered by place as the release orders a chain, and cut into runs that fill the chains
+nearest to them first, none beyond 800 flops. Each run goes in as a whole in the place of the link after the chain
+member nearest to its first flop, so that two links a run leave the new cells and not two a flop. Joined one by
+one, 132 flops took 264 links across the corner of the spine and the north strip, and the router left 102
+violations there. The top's 22 ``core_clk`` chains hold 769 or 770 flops and its ``axi_clk`` chain 566, so the 132
+new ``core_clk`` flops fill the five northern chains (``scan_in[214:210]``) and the 128 ``axi_clk`` flops raise
+that chain to 694.
 
-The new flops get leaf buffers of their own, so that no start register's clock changes. The ungated leaves of
+The new flops get a clock branch of their own, so that no start register's clock changes. The ungated leaves of
 ``axi_clk`` have room for only 40 more flops, some of them in the south strip, and filling the ingress leaves of
-``core_clk`` to the tree's 24 loads would move the clock of start registers there by up to about 30 ps. The new
-flops of each clock are grouped in squares of 30 um, at most 24 to a group, and each group gets a buffer at its
-centre of the same cell as the nearest ungated leaf buffer of that clock, driven from the same net. That puts the
-new leaf at the level of the existing leaves, and adds one buffer input to the net above them.
+``core_clk`` to the tree's 24 loads would move the clock of start registers there by up to about 30 ps. Joining new
+leaf buffers to the nets above the leaves was tried first, but the route of those nets again moved the clock of a
+feed port's clock gate 24 ps earlier, which cost that path its setup slack. For each clock, a branch buffer now
+stands beside the ungated leaf buffer nearest to the new flops and is driven from its leaf net, which is the only
+start clock net that changes. Below the branch the new flops are grouped in squares of 30 um, at most 24 to a
+group, and each group gets a leaf buffer at its centre of the same cell.
 
 Timing and routing
 ------------------
 
 The event registers load each feed's valid net once more, which costs about 2.4 ps with the gate beside the port
-buffer and about 9 ps at the mean of its nets. The paths from the counters to their copies cross from the north
-strip to the register file on one ``core_clk`` period, and the read path has the ``axi_clk`` period. Start cells
-are held through every repair, and a repair acts only on paths that fail, so that passing start paths keep their
-cells. After placement the changed nets are routed by the incremental global route and the detailed router, then
-hold is repaired at the fast corner in both modes with the release's margin of 7 ps and setup at the slow corner,
-and the changed nets are routed again, as in the release's ECO. The ECO's extraction includes coupling
-capacitance, since the release's routed database has no short.
+buffer and about 9 ps at the mean of its nets. The counts and their copies stand together in the register file's
+region, and the read path has the ``axi_clk`` period. The counters come from synthesis as increments of about 20
+gates, which miss the core period by about 190 ps once placed, so the new cones are repaired on the placement's
+estimate before any routing. Start cells, and start nets that no new cell touches, are held through every repair,
+and a repair acts only on paths that fail, so that passing start paths keep their cells. The setup repair runs
+without hold checks, since it takes back every step that costs hold at the slow corner on estimated wires, and hold
+is repaired at the fast corner once routed. The changed nets are then routed by the incremental global route and
+the detailed router, hold is repaired at the fast corner in both modes with the release's margin of 7 ps and setup
+at the slow corner, and the changed nets are routed again, as in the release's ECO. The ECO's steps keep the
+release's extraction for timing only, for the reasons in the record of run E0, and the hand-off SPEF is extracted
+with coupling as sign-off extracts.
 
 Frozen items and targets
 ------------------------

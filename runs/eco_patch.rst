@@ -1,0 +1,77 @@
+ECO of release 1.1: patch, placement and route
+==============================================
+
+The feed counters of release 1.1 reach the released top (the ``5_eco.odb`` of run G10's build, equal to G8's) as
+a functional ECO in ``flow/mda_top_eco/eco.tcl``. The logic change, found by ``scripts/eco_cones.py`` from the
+patched RTL, is 260 new registers, the 32 read data registers of the register file as changed registers, and 754
+gates in their cones. The runs below decided how the patch is placed, clocked, stitched and repaired. Each starts
+from the same released database and the same cones, with the flow at six threads.
+
+=====  ========================================  ==========================  ============================  ==========
+Run    Change                                    Placement                   Route                         Setup (SS)
+=====  ========================================  ==========================  ============================  ==========
+E1     first patch, cells start at the core's    980 cells moved over 12     1,688 nets rerouted, overflow  not timed
+       centre                                    rows, up to 95.9 um         8,278; 33,056 markers after
+                                                                             the first iteration, stopped
+E2     cells start at their start nets' drivers  1,008 cells moved, up to    12,625 markers, 7 left after   -631.8 ps
+       (nets with buffered copies or over 16     55 um                       two rounds
+       loads do not pull)
+E3     leaf buffers joined to the nets above     as E2                       as E2                          -11.3 ps at
+       the leaves                                                                                          feed 3
+E4     regions, clock branch, gates beside the   400 cells moved, up to      not routed                     -79.9 ps
+       tight ports only, no synthesis buffers    40 um                                                     (placed)
+E5     setup repair without hold checks          as E4                       0 after the patch route; 102   +20.3 ps
+                                                                             and then 12 to 20 after the    (placed)
+                                                                             repairs' routes
+E6     new flops joined to chains in runs        as E4                       0 after the patch route; 20    -20.9 ps
+                                                                             and 12 after the repairs'      (routed)
+                                                                             routes
+E7     counters and event flops in the register  424 cells moved, up to      see below                      +20.3 ps
+       file's region, four route rounds          11.8 um                                                   (placed)
+=====  ========================================  ==========================  ============================  ==========
+
+E1. Every new cell started at the centre of the core and moved toward the mean of its nets. The cones are chains
+of new cells with few anchors, so after 30 rounds most of the 1,015 cells still stood in the middle of the die and
+the legalizer spread them over 96 um. The incremental global route rerouted 1,688 nets with an overflow of 8,278
+and dropped the double-spacing rule of three clock nets to make room. The detailed route began at 33,056 markers
+and was stopped.
+
+E2. Each new cell now starts at the mean of its own start nets, counted at their drivers, or where the nearest such
+cell along the new nets starts. A start net that repair has buffered, or that has over 16 loads, does not pull,
+because the patch joins each new load to its nearest buffered copy later. The first such run placed the counters
+in the middle of the die, pulled there by the core reset register; with the rule the cells stood in the north
+strip. The route converged (12,625 markers to 7 in two rounds), but setup at SS was -631.8 ps: a 32-bit increment
+of about 20 gates from synthesis, strung over up to 55 um, took 1,300 ps. The ECO's setup step made it -1,272 ps.
+Its repair took back every step, and the address decode of the read multiplexer, placed beside the ``s_axi_araddr``
+port buffers by the rule meant for the feed ports, drove a chain of 17 long-wire buffers.
+
+The legalizer's moves had a cause beside the density: the release places the ingress and the register file in
+regions, and a region keeps other cells out. The new cells were squeezed into the 8 um between the two regions and
+below them.
+
+E3. The new flops' leaf buffers were first joined to the nets above the existing leaves. The route of those nets
+again moved the clock of feed 3's skid clock gate from 383.4 to 358.9 ps, and setup on ``feed3_valid`` in the
+flow's extraction fell from +9.1 to -11.3 ps, a start path that the ECO may not repair. From then on each clock's
+new flops hang on a branch buffer beside the nearest ungated leaf buffer, driven from its leaf net, and the only
+start clock net that changes is that leaf net.
+
+E4. The new registers of the register file and the counts joined the register file's region, and gates the region
+of their loads. Only ``feed*_valid`` gates stand beside their port buffers. Synthesis buffers are no longer copied,
+and a fault in the patch was found and fixed here: a new buffer on a start signal counted its own output among the
+signal's buffered copies and was joined to it, a loop. The setup repair on the placement's estimate then reached
++23.4 ps and was taken back as a whole, because it cost hold slack at the slow corner, leaving -79.9 ps.
+
+E5. Hold is repaired at the fast corner once routed, so the setup repair runs without hold checks
+(``set_false_path -hold`` in that session only). It closed the placed patch at +20.3 ps. The routes after the hold
+and setup repairs left 102 markers, then 12 to 20, at the corner of the spine and the north strip (x 200 to 207 um,
+y 559 to 563 um) and at the region's west edge. Each new flop had been joined to the chain member nearest to it,
+so the 132 ``core_clk`` flops made 264 links, many from the ingress's chain members across that corner.
+
+E6. The new flops join the chains in runs, ordered by place and cut to fill the nearest chains first, two links a
+run. The patch's own route ended with 0 markers, but the repairs' routes still left 20 and 12, now at hold buffers
+of the feed ports' event flops, which stood in the same corner. Setup in the routed patch was -20.9 ps on counter 1
+before the setup step.
+
+E7. The counters and their event flops join the register file's region too, so that only the four event gates stay
+at the feed ports, and one wire a feed runs to the region. The longest move of the legalizer fell to 11.8 um. The
+route after a repair takes up to four rounds on the router's markers.
