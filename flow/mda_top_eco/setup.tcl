@@ -463,6 +463,22 @@ proc is_port_buffer {inst} {
 
 # the detailed placer with every start cell locked, so that only cells of the patch and its repairs move
 proc legalize_new_cells {} {
+    # the hold repair moves neighbours aside to make room for its cells: the start cells go back first
+    set places [start_places]
+    set restored 0
+    foreach inst [[block] getInsts] {
+        if {![dict exists $places [$inst getName]]} {
+            continue
+        }
+        lassign [dict get $places [$inst getName]] master x y
+        if {[list $x $y] ne [$inst getLocation]} {
+            $inst setLocation $x $y
+            incr restored
+        }
+    }
+    if {$restored > 0} {
+        puts "eco: $restored start cells put back in their places"
+    }
     set locked {}
     foreach inst [[block] getInsts] {
         if {[is_start_cell $inst] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -505,6 +521,17 @@ proc buffered_copies {net} {
     return $found
 }
 
+# a net whose loads are all buffers is a link of a repeater chain, often at its slew limit, and takes no new load
+proc repeater_link {net} {
+    set loads [net_loads $net]
+    foreach load $loads {
+        if {![string match *dbITerm* $load] || ![regexp {^BUF} [[[$load getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return [expr {[llength $loads] > 0}]
+}
+
 proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
@@ -527,7 +554,7 @@ proc join_nearest_copies {insts} {
             set best_distance 1e18
             foreach copy $copies($net) {
                 set driver [net_driver $copy]
-                if {$driver eq "NULL"} {
+                if {$driver eq "NULL" || ($copy ne $net && [repeater_link $copy])} {
                     continue
                 }
                 set gap [distance $here [pin_place $driver]]
@@ -813,11 +840,11 @@ proc insert_run {run chain} {
     attach $end $previous
 }
 
-# repairs leave the start cells as they are
+# repairs leave the start cells as they are, and the gates on the tight ports' nets at their smallest load
 proc hold_start_cells {places} {
     set held {}
     foreach inst [[block] getInsts] {
-        if {[dict exists $places [$inst getName]] && ![$inst isDoNotTouch]} {
+        if {([dict exists $places [$inst getName]] || [is_tight_port_gate $inst]) && ![$inst isDoNotTouch]} {
             $inst setDoNotTouch 1
             lappend held $inst
         }
