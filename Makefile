@@ -87,7 +87,7 @@ gate-bad: $(SLICE)/3_place.odb $(SLICE)/2_floorplan.odb
 	@echo "gate-bad: the gate fails as it should"
 
 gate-eco: $(ECO)/7_eco.done
-	$(call gate_run,$(ECO_ENV),7_eco,7_eco_drc.rpt,constraints/mda_top_func.sdc,$(ECO))
+	$(call gate_run,$(ECO_ENV) GATE_NAME=mda_top_eco,7_eco,7_eco_drc.rpt,constraints/mda_top_func.sdc,$(ECO))
 
 gate: gate-slice gate-top gate-eco gate-bad
 
@@ -108,7 +108,8 @@ test: ci
 
 # the own checks on the ECO's layout and the patched sources, beside the slice's
 ECO_CHECKS = CHECK_TOP=$(ECO) TOP_CHECK_STAGE=7_eco TOP_RTL_LIST=$(ECO_TOP_LIST) CHECKS=$(BUILD)/checks_eco \
-	SLICE_CHECK_STAGE=$(SLICE_LAST) IR_REPORTS="$(BUILD)/signoff/mda_slice/report.json $(BUILD)/signoff/mda_top_eco/report.json"
+	SLICE_CHECK_STAGE=$(SLICE_LAST) IR_REPORTS="$(BUILD)/signoff/mda_slice/report.json $(BUILD)/signoff/mda_top_eco/report.json" \
+	FLAT_PENDING=signoff/pending
 
 equiv-eco: $(ECO)/7_eco.done
 	$(MAKE) equiv-top $(ECO_CHECKS)

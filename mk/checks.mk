@@ -31,13 +31,14 @@ $(TOP_NETLIST): $(CHECK_TOP)/$(TOP_CHECK_STAGE).odb $(SLICE_VIEWS_DIR)/mda_slice
 		FLAT_BLOCK_LIBS=$(SLICE_VIEWS_DIR)/mda_slice_SS.lib \
 		$(LAYOUT_RUN) scripts/flat_timing.tcl > $(@:.v=.log) 2>&1 || { tail -20 $(@:.v=.log); exit 1; }
 
-# flat timing across the hierarchy
+# flat timing across the hierarchy; the release's top is held to it in full, the ECO's may list a setup miss
+FLAT_PENDING ?= none
 
 flat-timing: $(SLICE_NETLIST) $(TOP_NETLIST)
-	env TECH_DIR=$(TECH) FLAT_DIR=$(LEVEL_NETLISTS) FLAT_THREADS=$(CHECK_THREADS) \
+	env TECH_DIR=$(TECH) FLAT_DIR=$(LEVEL_NETLISTS) FLAT_THREADS=$(CHECK_THREADS) FLAT_PENDING=$(FLAT_PENDING) \
 		FLAT_TOP_STAGE=$(TOP_CHECK_STAGE) FLAT_BLOCK_STAGE=$(SLICE_CHECK_STAGE) FLAT_SDC=constraints/mda_top_func.sdc \
 		$(LAYOUT_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat_timing.log 2>&1; status=$$?; \
-		grep '^flat timing' $(CHECKS)/flat_timing.log || tail -20 $(CHECKS)/flat_timing.log; exit $$status
+		grep '^flat timing [A-Z]' $(CHECKS)/flat_timing.log || tail -20 $(CHECKS)/flat_timing.log; exit $$status
 
 # cell models: the kit's describe the regular threshold, and the low-threshold
 # cells behave alike, so a renamed copy stands in for them

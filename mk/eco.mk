@@ -64,7 +64,9 @@ $(ECO)/cones.tcl: $(ECO)/synth/mda_top.v $(TOP)/synth/mda_top.v scripts/eco_cone
 	@mv $@.partial $@
 
 # the patch on the released routed database, then its route, the hold repair at the fast corner in each mode and
-# the setup repair at the slow one, each followed by a route as in the release's ECO
+# the setup repair at the slow one, each followed by a route as in the release's ECO; the setup repairs run without
+# hold checks, so the hold repair comes once more after the second setup round (its route had left a copy of a
+# count 17.1 ps short at FF)
 
 eco-patch: $(ECO)/7_patch.done
 eco-top: $(ECO)/7_eco.done
@@ -86,6 +88,9 @@ $(ECO)/7_eco.done: $(ECO)/7_patch.done
 	$(call eco_step,route,func,route)
 	$(call eco_step,setup,func,setup_again)
 	$(call eco_step,route,func,route_again)
+	$(call eco_step,hold,func,hold_func_again)
+	$(call eco_step,hold,shift,hold_shift_again)
+	$(call eco_step,route,func,route_last)
 	@cat $(ECO)/summary.txt
 	@touch $@
 

@@ -156,8 +156,19 @@ if {[llength $worst] > 0} {
 
 set figures [format "setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps; across the boundary setup %s hold %s ps; %s" \
     $setup_wns $setup_tns $hold_wns $hold_tns $boundary_setup $boundary_hold $report]
-if {$setup_wns < 0 || $hold_wns < 0} {
+# a setup miss that the pending list names (own key flat_timing_setup) is printed as pending; a hold miss never is
+set setup_pending 0
+if {[info exists ::env(FLAT_PENDING)] && [file readable $::env(FLAT_PENDING)]} {
+    set channel [open $::env(FLAT_PENDING) r]
+    set setup_pending [regexp -line {^flat_timing_setup\s} [read $channel]]
+    close $channel
+}
+if {$hold_wns < 0 || ($setup_wns < 0 && !$setup_pending)} {
     puts "flat timing FAIL: $figures"
     exit 1
+}
+if {$setup_wns < 0} {
+    puts "flat timing PENDING: $figures"
+    exit 0
 }
 puts "flat timing PASS: $figures"

@@ -23,11 +23,16 @@ if {[file exists $pending_file]} {
     close $channel
 }
 
-proc listed {check} {
-    global design pending_keys
+# rows name the sign-off configuration, which is the design's unless GATE_NAME gives another (the ECO's)
+set pending_name [expr {[info exists ::env(GATE_NAME)] ? $::env(GATE_NAME) : $design}]
+
+# a row with an item (setup/func/SS) covers only the gate items that it starts with
+proc listed {check {item ""}} {
+    global pending_name pending_keys
     foreach key $pending_keys {
         set parts [split $key :]
-        if {[string match [lindex $parts 0] $design] && [lindex $parts 1] eq $check} {
+        if {[string match [lindex $parts 0] $pending_name] && [lindex $parts 1] eq $check
+            && ([llength $parts] < 3 || $item eq "" || [string match "$item*" [lindex $parts 2]])} {
             return 1
         }
     }
@@ -38,7 +43,7 @@ proc verdict {item check figure bad} {
     global failures
     if {!$bad} {
         set word PASS
-    } elseif {[listed $check]} {
+    } elseif {[listed $check $item]} {
         set word PENDING
     } else {
         set word FAIL
