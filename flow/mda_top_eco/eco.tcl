@@ -146,7 +146,11 @@ if {$step eq "patch"} {
     set start [start_places]
     set start_cells [hold_start_cells $start]
     global_route -start_incremental
-    if {$step eq "setup"} {
+    if {$step eq "close"} {
+        # the last setup repair keeps the hold checks, so that it closes what the last hold repair cost without
+        # undoing it
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
+    } elseif {$step eq "setup"} {
         # a start net over a limit is repaired only where the patch gave it new pins: the flow's extraction reads
         # some long start nets over their slew limit that sign-off passes, and their new buffers down the spine
         # left router markers at its north end
