@@ -75,3 +75,52 @@ before the setup step.
 E7. The counters and their event flops join the register file's region too, so that only the four event gates stay
 at the feed ports, and one wire a feed runs to the region. The longest move of the legalizer fell to 11.8 um. The
 route after a repair takes up to four rounds on the router's markers.
+
+Sign-off's slack check on E7 (``signoff run --only slack,electrical,frozen`` on its final DEF) found three misses,
+each the start of a fix in E8:
+
+- ``frozen`` placement: 37 start cells had moved by up to 0.5 um. The hold repair moves neighbours aside to make
+  room for its buffers, even held ones. E8 puts every start cell back in its place before each legalization, so
+  that the new cells move around them.
+- ``electrical`` slew: 0.326 ns at ``load_slew21763/A`` against 0.32 ns. A new multiplexer gate had joined the
+  nearest buffered copy of a base register, which was a link of a repeater chain already near its limit. E8 joins
+  no new load to a net whose loads are all buffers.
+- ``slack`` setup at SS: -3.4 ps from ``feed3_valid`` to feed 3's skid clock gate, where release 1.0 had +5.0 ps.
+
+The setup miss has two parts, read from the two sign-off reports of the path:
+
+==========================================  ===========  ===========  ========
+Item                                        G11          E7           Change
+==========================================  ===========  ===========  ========
+mean-arrival reference of the port budget   621.5 ps     625.0 ps     +3.5 ps
+port buffer ``input18894`` (load)           36.3 ps      39.7 ps      +3.4 ps
+                                            (1.16 fF)    (2.57 fF)
+rest of the path and the clock gate's clock unchanged    unchanged    0
+slack                                       +5.0 ps      -3.4 ps      -8.4 ps
+==========================================  ===========  ===========  ========
+
+The port buffer is held, as every port buffer is, and the start cells on the path may not change. The event gate
+stands 4.3 um from the buffer, the nearest free site, at its smallest size (``AND2x2``). The reference is the
+register nearest the mean clock arrival at every corner, and the 260 new flops, one branch level deeper than the
+release's leaves, moved that choice to a register 3.5 ps later. Three placements of the gate were tried: at the
+mean of its nets (E2 and E3, where the flow read -11.3 ps), beside the port buffer (E7), and beside it with its
+size held through every repair (E8). None removes either part, so the miss stands on the pending list. A fix needs
+a change to the method: the event gate could read the start's own accept gate (``feed3_valid`` and the ready
+flop), whose output drives an ``AND2x4``, so that the port buffer keeps its load.
+
+E8 (commit ``5281ae6``) put the start cells back before each legalization, kept new loads off repeater chains and
+held the event gates' size. Sign-off's checks on it passed ``frozen`` and ``electrical``, and found three things:
+
+- hold at FF: the flow gate read -17.1 ps from ``feed_count[0].u_accepted.total[4]`` to its ``axi_clk`` copy. The
+  second setup round's repair runs without hold checks and had taken back hold cells there, and no hold repair
+  came after it. E9 repairs hold once more after that round, and routes again.
+- setup at SS after that hold repair: -19.8 ps from ``feed3_valid`` to feed 3's event flop, the only endpoint
+  that missed (the clock gate path passed in this layout). E9 ends with a setup repair that keeps the hold checks
+  (``close``), which closed it in the flow with two cells resized, and a last route.
+- ``clocks`` port skew at SS: the four event flops are port registers, and their clock, two buffer levels below a
+  start leaf on the ECO's own branch, arrives 62.8 ps after the mean of the port registers (582.4 ps), against a
+  window of 43.5 ps. E9 keeps the branch, so this miss stands on the pending list: a fix would hang the four event
+  flops on a start leaf near the register file's region, which moves that leaf's start registers by a few ps.
+
+The CI run of commit ``6ba89ab`` (E8's layout with the earlier gate) failed only ``gate-eco`` on these two slack
+items, in 4,631 s.
