@@ -9,6 +9,30 @@ with RVT and LVT cells only. These notes give what the chip must provide to the 
 it. The ports and their behaviour are specified in the interface specification, and the derivation of the
 budgets, sizes and reset lengths in the specification.
 
+Release 1.1 adds the four ``FEEDN_ACCEPTED`` registers at 0x18, 0x1C, 0x28 and 0x2C, which read 0 in release
+1.0. It changes the top only, by a functional ECO on the released top's routed database, and keeps the top's pins,
+pin order, outline and the place of every release 1.0 cell. The slice's views are release 1.0's. What changed for
+the chip is given below, and every other figure of these notes is release 1.0's, which the ECO leaves as it was.
+
+==================================  =================================  ====================================  ======
+Item                                Release 1.0 (G11)                  Release 1.1 (G12)                     Run
+==================================  =================================  ====================================  ======
+register map                        0x18, 0x1C, 0x28, 0x2C read 0      ``FEED0_ACCEPTED`` to                 G12
+                                                                       ``FEED3_ACCEPTED``
+cells of the top                    94,610                             96,144 (1,807 added, 273 removed,     G12
+                                                                       none moved)
+setup at SS, hold                   +5.0 ps, +2.1 ps                   ⟨SLACK⟩                               G12
+``scan_in[192]`` (``axi_clk``)      566 flops                          694 flops                             E9
+``scan_in[214:210]``                769 or 770 flops                   800, 800, 800, 800 and 782 flops      E9
+top's hand-off SPEF                 capacitance to ground only         with coupling capacitance             E9
+port skew of the event flops        -                                  62.8 ps after the mean (open)         E8
+==================================  =================================  ====================================  ======
+
+The four event flops of the counters are port registers on ``feedN_valid``. Their clock arrives 62.8 ps after the
+mean of the port registers, outside the window of 5% of the period that the feed ports' budgets assume, and the
+sign-off's clock check fails on it. Their paths from the feed ports meet timing at both corners. The item is open
+(see the README). The slice, pins, supply, bumps and reset lengths are unchanged.
+
 The figures are those of the closing run, which built both levels from a clean checkout and signed them off.
 Each figure names its run, as listed in the table of runs. The slice's layout is S35 and its whole sign-off G8,
 and the top's layout is Tr13 and its whole sign-off G9. The project's own checks on these layouts are named as

@@ -124,3 +124,19 @@ held the event gates' size. Sign-off's checks on it passed ``frozen`` and ``elec
 
 The CI run of commit ``6ba89ab`` (E8's layout with the earlier gate) failed only ``gate-eco`` on these two slack
 items, in 4,631 s.
+
+E9 (commit ``6429854``) is the ECO of release 1.1. After the second setup round and its route, hold was repaired
+again at FF in both modes (from -17.2 to +7.2 ps in ``func`` and from -7.1 to +7.6 ps in ``shift``, in the flow),
+and the route after it ended with no marker. The last setup repair, with the hold checks kept, read -25.7 ps and
+closed it by resizing two cells, and the last route ended clean. Sign-off's slack check on E9 passed every item:
+setup +1.0 ps at SS and hold +3.0 ps, and the whole sign-off of E9 is run G12 (``runs/signoff_runs.rst``).
+
+=======================  =====================  =========
+Step                     Flow's setup (SS)      Markers
+=======================  =====================  =========
+patch route              -                      0, round 6
+first repairs' route     -120.6 ps              0
+second setup, route      -0.3 ps                0
+hold again, route        -25.7 ps               0
+last setup, route        +0.1 ps                0
+=======================  =====================  =========

@@ -62,6 +62,16 @@ R1     mda_slice   release, PASS       +22.1 ps    0             +2.7 ps     -  
 R2     mda_top     release, PASS       +5.0 ps     0             +2.1 ps     -         0           94,610, 70.6%      `Whole sign-off runs`_
 G10    mda_slice   sign-off, PASS      +22.1 ps    0             +2.7 ps     -         0           41,518, 68.1%      `Whole sign-off runs`_
 G11    mda_top     sign-off, PASS      +5.0 ps     0             +2.1 ps     -         0           94,610, 70.6%      `Whole sign-off runs`_
+E1     mda_top     ECO patch, stopped  not timed   not timed     not timed   8,278     33,056      1,015 new          `ECO patch`_
+E2     mda_top     ECO patch route     -631.8 ps   -26,546.6 ps  -31.0 ps    1,502     7           95,369, 70.7%      `ECO patch`_
+E3     mda_top     ECO setup step      -1,272 ps   -54,675 ps    -49.8 ps    2,652     -           -                  `ECO patch`_
+E4     mda_top     ECO placed          -79.9 ps    -399.6 ps     not timed   -         -           1,033 new          `ECO patch`_
+E5     mda_top     ECO, second route   0           0             0           -         102         96,174, 70.7%      `ECO patch`_
+E6     mda_top     ECO, second route   -20.9 ps    -26.0 ps      -49.4 ps    -         20, 12      95,476, 70.7%      `ECO patch`_
+E7     mda_top     ECO, sign-off part  -3.4 ps     -3.4 ps       -           -         0           95,949, 70.7%      `ECO patch`_
+E8     mda_top     ECO, sign-off part  -19.8 ps    -19.8 ps      -17.1 ps    -         0           96,042, 70.7%      `ECO patch`_
+E9     mda_top     ECO, final          +1.0 ps     0             +3.0 ps     -         0           96,144, 70.7%      `ECO patch`_
+G12    mda_top     ECO sign-off        +1.0 ps     0             +3.0 ps     -         0           96,144, 70.7%      `Whole sign-off runs`_
 =====  ==========  ==================  ==========  ============  ==========  ========  ==========  =================  ==============================
 
 S21's WNS and hold are read with the functional constraints by the flow gate. The earlier figures are from the
@@ -76,7 +86,11 @@ its whole sign-off, which failed only ``record`` on the moved wire length. Tr12'
 route, then the ECO's last report; its WNS and hold are G7's slack check. S35 and Tr13 are the layouts of the first
 closing ``make signoff``, and G8 and G9 their whole sign-off, whose WNS and hold the rows of S35 and Tr13 give.
 R1 and R2 are the release runs on G8's and G9's databases. G10 and G11 are the whole sign-off of the one-go ``make
-signoff`` of commit ``08918f0``, whose layouts equal S35 and Tr13 bit for bit.
+signoff`` of commit ``08918f0``, whose layouts equal S35 and Tr13 bit for bit. E1 to E7 are the functional ECO
+of release 1.1 on that top: their WNS, TNS and hold are the flow's at SS, E4's on the placement's estimate, and
+E7's to E9's setup and hold are sign-off's slack checks (E8's hold the flow gate's at FF), and G12 is E9's whole
+sign-off. Overflow is the incremental global route's, and E2's and E3's are the first
+and the last that it reported.
 
 .. _Whole sign-off runs: signoff_runs.rst
 .. _Slice placement: slice_placement.rst
@@ -88,6 +102,7 @@ signoff`` of commit ``08918f0``, whose layouts equal S35 and Tr13 bit for bit.
 .. _Top closing: top_closing.rst
 .. _Top sign-off items: top_signoff_items.rst
 .. _Slice pin access: pin_access.rst
+.. _ECO patch: eco_patch.rst
 
 Other records: `Trial synthesis and the lane count <trial_synthesis.rst>`_, `Testbench, coverage and mutants
 <bench_mutants.rst>`_.
