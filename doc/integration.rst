@@ -25,10 +25,10 @@ setup at SS, hold                   +5.0 ps, +2.1 ps                   ‚ü®SLACK‚
 ``scan_in[192]`` (``axi_clk``)      566 flops                          694 flops                             E9
 ``scan_in[214:210]``                769 or 770 flops                   800, 800, 800, 800 and 782 flops      E9
 top's hand-off SPEF                 capacitance to ground only         with coupling capacitance             E9
-port skew of the event flops        -                                  62.8 ps after the mean (open)         E8
+port skew of the event flops        -                                  62.9 ps after the mean (open)         E8
 ==================================  =================================  ====================================  ======
 
-The four event flops of the counters are port registers on ``feedN_valid``. Their clock arrives 62.8 ps after the
+The four event flops of the counters are port registers on ``feedN_valid``. Their clock arrives 62.9 ps after the
 mean of the port registers, outside the window of 5% of the period that the feed ports' budgets assume, and the
 sign-off's clock check fails on it. Their paths from the feed ports meet timing at both corners. The item is open
 (see the README). The slice, pins, supply, bumps and reset lengths are unchanged.

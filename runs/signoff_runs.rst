@@ -193,3 +193,13 @@ The top's release run (R2) passed 30 checks, ``record`` among them::
 
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS mda_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.1
+-----------
+
+The ECO's top of release 1.1 (layout E9, commit ``6429854``) went through a whole run of its own configuration,
+``signoff/mda_top_eco.toml`` (run G12), in the development build. That build's release 1.0 databases are those of
+the one-go run G10 and G11 (commit ``08918f0``, the same inputs), and its ECO, final views and own checks were made
+by the final commit's make targets. The slice of release 1.1 is release 1.0's, signed off in G10. A one-go
+``make signoff`` of commit ``6ba89ab`` was stopped at its ECO, since that commit's ECO left the misses that E9
+mends (``runs/eco_patch.rst``).

@@ -31,7 +31,7 @@ in G10 (the one-go run of commit `08918f0`). G12 is the whole sign-off of the EC
 |---|---|---|---|---|
 | core clock | 1.15 GHz (at most 869.565 ps; the SDC has 869.55 ps) | setup +22.1 ps, hold +2.7 ps | setup +1.0 ps, hold +3.0 ps | setup +5.0 ps, hold +2.1 ps |
 | uncertainty, setup and hold | 26 ps and 8 ps | in the SDC, `sdc` passes | in the SDC, `sdc` passes | in the SDC, `sdc` passes |
-| port budgets | feeds 390 ps in, request 350 ps out, AXI4-Lite 870 ps, time of day 1.3 ns | - | in the SDC; port skew open for the four event flops (62.8 ps, window 43.5 ps) | in the SDC, `clocks` passes |
+| port budgets | feeds 390 ps in, request 350 ps out, AXI4-Lite 870 ps, time of day 1.3 ns | - | in the SDC; port skew open for the four event flops (62.9 ps, window 43.5 ps) | in the SDC, `clocks` passes |
 | SLVT instances | none | 0 | 0 | 0 |
 | latency without contention | at most 16 core cycles | - | 16 cycles, bench `latency` | 16 cycles |
 | throughput | each lane one update per cycle | - | 4000 updates per 1000 cycles, bench `workload` | 4000 |
@@ -81,7 +81,7 @@ figures derived in the specification (cells added at most 3,000, removed at most
 ## Open items and known weaknesses
 
 - Port skew of the four event flops (pending row `mda_top_eco:clocks:port_skew*`): they are port registers on
-  the feed valid ports, and their clock on the ECO's own branch arrives 62.8 ps after the port registers' mean
+  the feed valid ports, and their clock on the ECO's own branch arrives 62.9 ps after the port registers' mean
   against a window of 43.5 ps (E8, the same branch in E9). Hanging them on a start leaf near the register file's
   region would close it, at the cost of a few ps on that leaf's start registers. This is the one sign-off miss of
   release 1.1, so release 1.1 is not signed off, and `signoff run --release` on the ECO's configuration cannot pass
