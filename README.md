@@ -18,7 +18,14 @@ multiplexer.
 
 ![north strip of the ECO's top: the new cells in red](doc/images/mda_top_eco_north.png)
 
-**Status of release 1.1:** ⟨STATUS⟩
+**Status of release 1.1:** not signed off. The ECO's whole sign-off (run G12, commit `6429854`) ended ⟨VERDICT⟩, with one item of
+the pending list failing: the port skew of the four new event flops (below). Every other check of G12 passed,
+among them setup (+1.0 ps at SS) and hold (+3.0 ps), routing, LVS, IR drop, power, gate-level simulation,
+equivalence, mutants and the frozen start. The own checks on the ECO's layout pass or stand on the pending list:
+scan shift through all 216 chains, the reset simulation on the patched RTL and the ECO's netlist, equivalence of the
+ECO's netlist with the patched RTL, and flat timing, which reads one output 2.4 ps short (pending). `make handoff`
+writes release 1.1's views. Release 1.0 (G10, G11, R1, R2) stays signed off, and `make signoff-release-top`
+runs its top's sign-off again.
 
 ## Targets and results
 
@@ -35,7 +42,7 @@ in G10 (the one-go run of commit `08918f0`). G12 is the whole sign-off of the EC
 | SLVT instances | none | 0 | 0 | 0 |
 | latency without contention | at most 16 core cycles | - | 16 cycles, bench `latency` | 16 cycles |
 | throughput | each lane one update per cycle | - | 4000 updates per 1000 cycles, bench `workload` | 4000 |
-| static IR drop | 2.5% per rail, summed over the levels | 0.46% on VDD, 0.44% on VSS (share 0.5%) | ⟨IR⟩ | 1.10% and 1.29% (share 2.0%) |
+| static IR drop | 2.5% per rail, summed over the levels | 0.46% on VDD, 0.44% on VSS (share 0.5%) | 1.10% on VDD, 1.29% on VSS (share 2.0%); ⟨IRSUM⟩ | 1.10% and 1.29% (share 2.0%) |
 | router DRC | none | 0 | 0 after the last route | 0 |
 | DRC, LVS | clean | pass | ⟨DECKS⟩ | pass |
 | frozen start (release 1.0's top) | pins, pin order, outline, every start cell in place | - | ⟨FROZEN⟩ | - |
