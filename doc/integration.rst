@@ -21,11 +21,11 @@ register map                        0x18, 0x1C, 0x28, 0x2C read 0      ``FEED0_A
                                                                        ``FEED3_ACCEPTED``
 cells of the top                    94,610                             96,144 (1,807 added, 273 removed,     G12
                                                                        none moved)
-setup at SS, hold                   +5.0 ps, +2.1 ps                   ⟨SLACK⟩                               G12
+setup at SS, hold                   +5.0 ps, +2.1 ps                   +1.0 ps, +3.0 ps                      G12
 ``scan_in[192]`` (``axi_clk``)      566 flops                          694 flops                             E9
 ``scan_in[214:210]``                769 or 770 flops                   800, 800, 800, 800 and 782 flops      E9
 top's hand-off SPEF                 capacitance to ground only         with coupling capacitance             E9
-port skew of the event flops        -                                  62.9 ps after the mean (open)         E8
+port skew of the event flops        -                                  62.9 ps after the mean (open)         G12
 ==================================  =================================  ====================================  ======
 
 The four event flops of the counters are port registers on ``feedN_valid``. Their clock arrives 62.9 ps after the

@@ -203,3 +203,20 @@ the one-go run G10 and G11 (commit ``08918f0``, the same inputs), and its ECO, f
 by the final commit's make targets. The slice of release 1.1 is release 1.0's, signed off in G10. A one-go
 ``make signoff`` of commit ``6ba89ab`` was stopped at its ECO, since that commit's ECO left the misses that E9
 mends (``runs/eco_patch.rst``).
+
+G12 ended in SIGNOFF OPEN after 64 minutes at six jobs: 29 checks passed and ``clocks`` failed only its pending
+item, the port skew of the four event flops. Its verdict lines and report excerpts are in
+``runs/signoff/mda_top_eco.txt``::
+
+    OPEN  clocks       21 of 22 items passed, 2208 s
+            fail port_skew/func/SS/core_clk: 0.062937 ns (at most 0.043478), feed_count[3].u_accepted.event_q$_SDFF_PP0_/CLK at 0.6454, mean 0.5824; 4 of 2299 port registers over
+    PASS  frozen       6 of 6 items passed, 310 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF OPEN mda_top_eco (not signed off): 29 passed; open: clocks; not applicable: antenna, rebuilt, faults, record
+
+The frozen start is kept (0 changes to ports, pins, pin order, outline and placement, with the 273 removed cells
+excepted), and the goals are met: 1,807 cells added against at most 3,000, 273 removed against at most 800, none
+moved. Setup is +1.0 ps at SS and hold +3.0 ps, DRC and LVS pass, and the drop is 1.10% on VDD and 1.29% on VSS,
+1.56% and 1.73% summed with the slice's G10. The own checks of ``make checks-eco`` on E9 passed or stand on the
+pending list (flat timing, 2.4 ps short at ``feed2_ready``). ``signoff run --release`` was not run, since an open
+item fails it.

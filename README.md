@@ -18,7 +18,7 @@ multiplexer.
 
 ![north strip of the ECO's top: the new cells in red](doc/images/mda_top_eco_north.png)
 
-**Status of release 1.1:** not signed off. The ECO's whole sign-off (run G12, commit `6429854`) ended ⟨VERDICT⟩, with one item of
+**Status of release 1.1:** not signed off. The ECO's whole sign-off (run G12, commit `6429854`) ended SIGNOFF OPEN (29 checks passed, `clocks` open), with one item of
 the pending list failing: the port skew of the four new event flops (below). Every other check of G12 passed,
 among them setup (+1.0 ps at SS) and hold (+3.0 ps), routing, LVS, IR drop, power, gate-level simulation,
 equivalence, mutants and the frozen start. The own checks on the ECO's layout pass or stand on the pending list:
@@ -42,10 +42,10 @@ in G10 (the one-go run of commit `08918f0`). G12 is the whole sign-off of the EC
 | SLVT instances | none | 0 | 0 | 0 |
 | latency without contention | at most 16 core cycles | - | 16 cycles, bench `latency` | 16 cycles |
 | throughput | each lane one update per cycle | - | 4000 updates per 1000 cycles, bench `workload` | 4000 |
-| static IR drop | 2.5% per rail, summed over the levels | 0.46% on VDD, 0.44% on VSS (share 0.5%) | 1.10% on VDD, 1.29% on VSS (share 2.0%); ⟨IRSUM⟩ | 1.10% and 1.29% (share 2.0%) |
+| static IR drop | 2.5% per rail, summed over the levels | 0.46% on VDD, 0.44% on VSS (share 0.5%) | 1.10% on VDD, 1.29% on VSS (share 2.0%); 1.56% and 1.73% summed with the slice (`make ir-budget`) | 1.10% and 1.29% (share 2.0%) |
 | router DRC | none | 0 | 0 after the last route | 0 |
-| DRC, LVS | clean | pass | ⟨DECKS⟩ | pass |
-| frozen start (release 1.0's top) | pins, pin order, outline, every start cell in place | - | ⟨FROZEN⟩ | - |
+| DRC, LVS | clean | pass | pass | pass |
+| frozen start (release 1.0's top) | pins, pin order, outline, every start cell in place | - | ports, pins, pin order, outline and placement unchanged; 1,807 cells added (goal 3,000), 273 removed (goal 800), 0 moved | - |
 | cells | about 318,000 placed (corrected plan 276,348) | 41,518 each, final | 96,144 final (94,610 + 1,807 − 273) | 94,610 final |
 | SRAMs | 192 | 32 each | 192 in all | 192 in all |
 | M6 reserved for the top | at least a third of the tracks over the slices | 870 of 2,611 in the abstract, a third is 870.33 (pending) | as the slice | as the slice |
