@@ -254,7 +254,8 @@ proc join_regions {insts} {
     for {set pass 0} {$pass < $::eco_region_passes} {incr pass} {
         set moves {}
         foreach inst $insts {
-            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isSequential] || [is_tight_port_gate $inst]} {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isSequential] || [is_tight_port_gate $inst]
+                || [output_path_input $inst] ne "NULL"} {
                 continue
             }
             set groups {}
@@ -350,17 +351,21 @@ proc place_at_neighbours {insts rounds} {
     # a gate on a port's buffered net stands beside the port buffer, since the buffer is held and the port's path
     # has the least slack at the feed ports
     foreach inst $insts {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || ![$iterm isInputSignal]} {
-                continue
-            }
-            set driver [net_driver $net]
-            if {$driver ne "NULL" && [is_port_buffer [$driver getInst]] && [matches_any [port_of_buffer [$driver getInst]] $::eco_tight_ports]} {
-                set place($inst) [inst_centre [$driver getInst]]
-                set fixed($inst) 1
-                lappend ::eco_port_gates [$inst getName]
-            }
+        set buffer [tight_port_buffer $inst]
+        if {$buffer ne "NULL"} {
+            set place($inst) [inst_centre $buffer]
+            set fixed($inst) 1
+            lappend ::eco_port_gates [$inst getName]
+        }
+    }
+    # a cell on a start net of an output port's path stands beside the net's driver, so that the path gains a pin
+    # and no wire
+    foreach inst $insts {
+        set net [output_path_input $inst]
+        if {![info exists fixed($inst)] && $net ne "NULL"} {
+            set place($inst) [inst_centre [[net_driver $net] getInst]]
+            set fixed($inst) 1
+            lappend ::eco_path_cells [$inst getName]
         }
     }
 
@@ -426,8 +431,8 @@ proc mean_point {points} {
     return [list [expr {round($sum_x / [llength $points])}] [expr {round($sum_y / [llength $points])}]]
 }
 
-# a gate on the buffered net of a port whose paths have the least slack
-proc is_tight_port_gate {inst} {
+# the port buffer of a port whose paths have the least slack, where the gate loads its buffered net, else NULL
+proc tight_port_buffer {inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![$iterm isInputSignal]} {
@@ -435,6 +440,88 @@ proc is_tight_port_gate {inst} {
         }
         set driver [net_driver $net]
         if {$driver ne "NULL" && [is_port_buffer [$driver getInst]] && [matches_any [port_of_buffer [$driver getInst]] $::eco_tight_ports]} {
+            return [$driver getInst]
+        }
+    }
+    return NULL
+}
+
+# a gate on the buffered net of a port whose paths have the least slack
+proc is_tight_port_gate {inst} {
+    return [expr {[tight_port_buffer $inst] ne "NULL"}]
+}
+
+# The nets that carry an output port's signal from its last gate or register to the port, through buffers and
+# inverters only. In E9 the patch's inverter of feed 2's ready stood beside its event gate, 24 um from the driver
+# of the ready path's net, and that net's new wire took 24 ps from the path to feed2_ready.
+proc output_path_nets {} {
+    if {[info exists ::eco_output_path_nets]} {
+        return $::eco_output_path_nets
+    }
+    set nets [dict create]
+    foreach bterm [[block] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} {
+            continue
+        }
+        set net [$bterm getNet]
+        for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+            dict set nets [$net getName] 1
+            set driver [net_driver $net]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set inst [$driver getInst]
+            set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}]
+            if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [llength $inputs] != 1} {
+                break
+            }
+            set net [[lindex $inputs 0] getNet]
+        }
+    }
+    set ::eco_output_path_nets $nets
+    return $nets
+}
+
+# the start net of an output port's path that a cell of the patch loads, else NULL
+proc output_path_input {inst} {
+    if {[is_start_cell $inst]} {
+        return NULL
+    }
+    set paths [output_path_nets]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isInputSignal] && [dict exists $paths [$net getName]]} {
+            return $net
+        }
+    }
+    return NULL
+}
+
+# a new flop whose data comes from a port's buffer or a tight port's gate through new gates only: a port register,
+# whose clock the sign-off holds to the port window about the port registers' mean arrival
+proc is_port_register {inst} {
+    set iterm [$inst findITerm D]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return 0
+    }
+    set driver [net_driver [$iterm getNet]]
+    return [expr {$driver ne "NULL" && [reaches_tight_port [$driver getInst] 3]}]
+}
+
+proc reaches_tight_port {inst depth} {
+    if {[is_port_buffer $inst] || [is_tight_port_gate $inst]} {
+        return 1
+    }
+    if {$depth == 0 || [is_start_cell $inst] || [[$inst getMaster] isSequential]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver ne "NULL" && [reaches_tight_port [$driver getInst] [expr {$depth - 1}]]} {
             return 1
         }
     }
@@ -576,7 +663,9 @@ proc join_nearest_copies {insts} {
 # net, which gains one buffer input beside its driver. For each clock, a branch buffer stands beside the ungated leaf
 # buffer nearest to the new flops and is driven from its leaf net. Below it the new flops are grouped in squares of
 # the given side, at most the given count to a group, and each group gets a buffer at its centre of the leaf
-# buffer's cell.
+# buffer's cell. New port registers hang on the ungated start leaf nearest to them instead: two buffer levels below
+# a start leaf, the event flops arrived 62.9 ps after the port registers' mean at SS, where the port window is
+# 43.5 ps (sign-off run G12).
 proc build_clock_leaves {pins side most} {
     set step [dbu $side]
     array set members {}
@@ -587,19 +676,33 @@ proc build_clock_leaves {pins side most} {
     foreach root [lsort [array names members]] {
         set leaves [ungated_leaf_buffers $root]
         puts "eco: $root has [llength $leaves] ungated leaf buffers"
-        set centre [mean_point [lmap iterm $members($root) {inst_centre [$iterm getInst]}]]
-        set nearest NULL
-        set nearest_distance 1e18
-        foreach buffer $leaves {
-            set gap [distance $centre [inst_centre $buffer]]
-            if {$gap < $nearest_distance} {
-                set nearest $buffer
-                set nearest_distance $gap
+        set port_registers {}
+        set others {}
+        foreach iterm $members($root) {
+            if {[is_port_register [$iterm getInst]]} {
+                lappend port_registers $iterm
+            } else {
+                lappend others $iterm
             }
         }
-        if {$nearest eq "NULL"} {
-            error "eco: no ungated leaf buffer of $root"
+        if {[llength $port_registers] > 0} {
+            set centre [mean_point [lmap iterm $port_registers {inst_centre [$iterm getInst]}]]
+            set leaf [nearest_inst $centre $leaves]
+            set leaf_net [[$leaf findITerm Y] getNet]
+            set before [llength [net_loads $leaf_net]]
+            foreach iterm $port_registers {
+                attach $iterm $leaf_net
+            }
+            puts [format "eco: %d port registers of %s on %s, %d loads before, %.1f um from their centre" \
+                [llength $port_registers] $root [$leaf_net getName] $before [microns [distance $centre [inst_centre $leaf]]]]
         }
+        set members($root) $others
+        if {[llength $others] == 0} {
+            continue
+        }
+        set centre [mean_point [lmap iterm $members($root) {inst_centre [$iterm getInst]}]]
+        set nearest [nearest_inst $centre $leaves]
+        set nearest_distance [distance $centre [inst_centre $nearest]]
         set leaf_net [[$nearest findITerm Y] getNet]
         set master [$nearest getMaster]
         set branch [odb::dbInst_create [block] $master eco_clock_branch_$root]
@@ -639,6 +742,22 @@ proc build_clock_leaves {pins side most} {
         }
     }
     return $created
+}
+
+proc nearest_inst {point insts} {
+    set nearest NULL
+    set nearest_distance 1e18
+    foreach inst $insts {
+        set gap [distance $point [inst_centre $inst]]
+        if {$gap < $nearest_distance} {
+            set nearest $inst
+            set nearest_distance $gap
+        }
+    }
+    if {$nearest eq "NULL"} {
+        error "eco: no cell to stand near"
+    }
+    return $nearest
 }
 
 # buffers that drive flops' clock pins straight from the clock port's tree, through buffers and inverters only
@@ -840,11 +959,13 @@ proc insert_run {run chain} {
     attach $end $previous
 }
 
-# repairs leave the start cells as they are, and the gates on the tight ports' nets at their smallest load
+# repairs leave the start cells as they are, and the gates on the tight ports' nets and the output ports' paths
+# at their smallest load
 proc hold_start_cells {places} {
     set held {}
     foreach inst [[block] getInsts] {
-        if {([dict exists $places [$inst getName]] || [is_tight_port_gate $inst]) && ![$inst isDoNotTouch]} {
+        if {([dict exists $places [$inst getName]] || [is_tight_port_gate $inst] || [output_path_input $inst] ne "NULL")
+            && ![$inst isDoNotTouch]} {
             $inst setDoNotTouch 1
             lappend held $inst
         }
@@ -960,6 +1081,20 @@ proc report_patch {} {
         set area [expr {$area + [inst_area $inst]}]
     }
     puts [format "eco: %d new cells, %d of them flops, %.1f um2" [llength $insts] $flops $area]
+    if {[info exists ::eco_path_cells]} {
+        foreach name $::eco_path_cells {
+            set inst [[block] findInst $name]
+            set net [output_path_input $inst]
+            if {$net eq "NULL"} {
+                # its input was moved to a nearer buffered copy of the signal, off the port's path
+                puts "eco: $name now reads a copy off the output ports' paths"
+                continue
+            }
+            puts [format "eco: %s %.1f um from %s, the driver of output path net %s" $name \
+                [microns [distance [inst_centre $inst] [inst_centre [[net_driver $net] getInst]]]] \
+                [[[net_driver $net] getInst] getName] [$net getName]]
+        }
+    }
     if {[info exists ::eco_port_gates]} {
         foreach name $::eco_port_gates {
             set inst [[block] findInst $name]
