@@ -1056,8 +1056,13 @@ file instead of 128 count bits under the feed buses. A gate joins the region of 
 placed at the mean of the nets that they connect to, where a start net counts at its driver and start nets with
 buffered copies or more than 16 loads do not count, and each cell starts where its nearest placed neighbour along
 the new nets starts. The event gate of each feed reads the feed's valid net, whose setup slack is the top's
-smallest, so it is placed beside that port's buffer instead. The detailed placer then legalizes the new cells with
-every start cell locked, so no start cell moves.
+smallest, so it is placed beside that port's buffer instead. A new cell that reads a start net on an output
+port's path, where that port's signal runs from its last gate or register through buffers and inverters only,
+stands beside that net's driver and is held at its size through the repairs, so that the port's path gains a pin
+and no wire: the inverter of each feed's ready is such a cell. In E9 the inverter of feed 2's ready, placed at the
+mean of its nets beside its event gate, stood 24 um from that net's driver, and the new wire took 24 ps from the
+path to ``feed2_ready``. The detailed placer then legalizes the new cells with every start cell locked, so no start
+cell moves.
 
 The new flops become scan flops as in the release flow, and join the chains of their own clock in runs. The new
 flops of one clock are ordered by place as the release orders a chain, and cut into runs that fill the chains
@@ -1076,6 +1081,13 @@ feed port's clock gate 24 ps earlier, which cost that path its setup slack. For 
 stands beside the ungated leaf buffer nearest to the new flops and is driven from its leaf net, which is the only
 start clock net that changes. Below the branch the new flops are grouped in squares of 30 um, at most 24 to a
 group, and each group gets a leaf buffer at its centre of the same cell.
+
+The four event flops are port registers: their data comes from the feed's valid port through the event gate, and
+sign-off holds their clock to the port window of 43.5 ps about the mean arrival of the port registers at SS. On the
+branch, two buffer levels below a start leaf, they arrived 62.9 ps after the mean (G12). A new flop whose data
+comes from a port buffer or a tight port's gate through new gates only therefore hangs on the ungated start leaf
+nearest to it, the only start leaf that gains loads: four flops on a leaf of 16 drop counter registers, whose clock
+came 1.5 ps later at FF in E10.
 
 Timing and routing
 ------------------
