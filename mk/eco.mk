@@ -67,7 +67,7 @@ $(ECO)/cones.tcl: $(ECO)/synth/mda_top.v $(TOP)/synth/mda_top.v scripts/eco_cone
 # the setup repair at the slow one, each followed by a route as in the release's ECO; the setup repairs run without
 # hold checks, so the hold repair comes once more after the second setup round (its route had left a copy of a
 # count 17.1 ps short at FF), and a last setup repair with the hold checks closes what that cost (-19.8 ps at the
-# feed 3 event flop)
+# feed 3 event flop); last, nets over their slew or capacitance limit are buffered and routed
 
 eco-patch: $(ECO)/7_patch.done
 eco-top: $(ECO)/7_eco.done
@@ -94,6 +94,8 @@ $(ECO)/7_eco.done: $(ECO)/7_patch.done
 	$(call eco_step,route,func,route_last)
 	$(call eco_step,close,func,close)
 	$(call eco_step,route,func,route_close)
+	$(call eco_step,slew,func,slew)
+	$(call eco_step,route,func,route_slew)
 	@cat $(ECO)/summary.txt
 	@touch $@
 

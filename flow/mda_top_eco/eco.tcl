@@ -150,6 +150,11 @@ if {$step eq "patch"} {
         # the last setup repair keeps the hold checks, so that it closes what the last hold repair cost without
         # undoing it
         repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
+    } elseif {$step eq "slew"} {
+        # After the last route, nets over their slew or capacitance limit are buffered, each alone with its driver
+        # held: the routes of E10 took a start flop's net from 64 to 92 um of wire round the register file's
+        # region, 363 ps of slew against 320 ps.
+        puts "eco: [repair_patched_nets [limit_violation_nets] $eco_slew_margin] nets over limits repaired"
     } elseif {$step eq "setup"} {
         # a start net over a limit is repaired only where the patch gave it new pins: the flow's extraction reads
         # some long start nets over their slew limit that sign-off passes, and their new buffers down the spine
