@@ -92,26 +92,26 @@ Register map
 The registers are 32 bits wide in the ``axi_clk`` domain, at the byte addresses below. Address bits [15:6] must be
 zero and bits [5:2] select the register. Bits [1:0] are ignored.
 
-=========  =================  ======  =======  ===================================================================
-Address    Name               Access  Reset    Contents
-=========  =================  ======  =======  ===================================================================
-0x00       ``BASE0``          RW      0        host line address base of slice 0
-0x04       ``BASE1``          RW      0        host line address base of slice 1
-0x08       ``BASE2``          RW      0        host line address base of slice 2
-0x0C       ``BASE3``          RW      0        host line address base of slice 3
-0x10       ``BASE4``          RW      0        host line address base of slice 4
-0x14       ``BASE5``          RW      0        host line address base of slice 5
-0x18       ``FEED0_ACCEPTED`` RO      0        transfers accepted on feed 0 (from release 1.1)
-0x1C       ``FEED1_ACCEPTED`` RO      0        transfers accepted on feed 1 (from release 1.1)
-0x20       ``ENABLE``         RW      0        [3:0] feed enables, [13:8] slice enables, other bits read 0
-0x24       ``STATUS``         RO      note     [5:0] slice drained, [8] core-domain time valid, other bits 0
-0x28       ``FEED2_ACCEPTED`` RO      0        transfers accepted on feed 2 (from release 1.1)
-0x2C       ``FEED3_ACCEPTED`` RO      0        transfers accepted on feed 3 (from release 1.1)
-0x30       ``DROP_INVALID``   RO      0        updates dropped at the ingress with side 3 or slice 6 or 7
-0x34       ``DROP_DISABLED``  RO      0        updates dropped at the ingress because their slice is disabled
-0x38       ``DROP_LINES``     RO      0        lines dropped by the link arbiter because their slice is disabled
-0x3C       ``LINK_SEQ``       RO      0        lines loaded into the output register since the core reset
-=========  =================  ======  =======  ===================================================================
+=========  ==================  ======  =======  ===================================================================
+Address    Name                Access  Reset    Contents
+=========  ==================  ======  =======  ===================================================================
+0x00       ``BASE0``           RW      0        host line address base of slice 0
+0x04       ``BASE1``           RW      0        host line address base of slice 1
+0x08       ``BASE2``           RW      0        host line address base of slice 2
+0x0C       ``BASE3``           RW      0        host line address base of slice 3
+0x10       ``BASE4``           RW      0        host line address base of slice 4
+0x14       ``BASE5``           RW      0        host line address base of slice 5
+0x18       ``FEED0_ACCEPTED``  RO      0        transfers accepted on feed 0 (from release 1.1)
+0x1C       ``FEED1_ACCEPTED``  RO      0        transfers accepted on feed 1 (from release 1.1)
+0x20       ``ENABLE``          RW      0        [3:0] feed enables, [13:8] slice enables, other bits read 0
+0x24       ``STATUS``          RO      note     [5:0] slice drained, [8] core-domain time valid, other bits 0
+0x28       ``FEED2_ACCEPTED``  RO      0        transfers accepted on feed 2 (from release 1.1)
+0x2C       ``FEED3_ACCEPTED``  RO      0        transfers accepted on feed 3 (from release 1.1)
+0x30       ``DROP_INVALID``    RO      0        updates dropped at the ingress with side 3 or slice 6 or 7
+0x34       ``DROP_DISABLED``   RO      0        updates dropped at the ingress because their slice is disabled
+0x38       ``DROP_LINES``      RO      0        lines dropped by the link arbiter because their slice is disabled
+0x3C       ``LINK_SEQ``        RO      0        lines loaded into the output register since the core reset
+=========  ==================  ======  =======  ===================================================================
 
 ``BASE`` and ``ENABLE`` are cleared by the AXI reset. ``STATUS`` reads 0 while the core reset is asserted. Its
 drained bits then follow the drain rule below and its time valid bit the time-of-day rule. The counters are
