@@ -10,23 +10,24 @@ from the same released database and the same cones, with the flow at six threads
 =====  ========================================  ==========================  ============================  ==========
 Run    Change                                    Placement                   Route                         Setup (SS)
 =====  ========================================  ==========================  ============================  ==========
-E1     first patch, cells start at the core's    980 cells moved over 12     1,688 nets rerouted, overflow  not timed
-       centre                                    rows, up to 95.9 um         8,278; 33,056 markers after
-                                                                             the first iteration, stopped
-E2     cells start at their start nets' drivers  1,008 cells moved, up to    12,625 markers, 7 left after   -631.8 ps
+E1     first patch, cells start at the core's    980 cells moved over 12     1,688 nets rerouted,          not timed
+       centre                                    rows, up to 95.9 um         overflow 8,278; 33,056
+                                                                             markers after the first
+                                                                             iteration, stopped
+E2     cells start at their start nets' drivers  1,008 cells moved, up to    12,625 markers, 7 left after  -631.8 ps
        (nets with buffered copies or over 16     55 um                       two rounds
        loads do not pull)
-E3     leaf buffers joined to the nets above     as E2                       as E2                          -11.3 ps at
+E3     leaf buffers joined to the nets above     as E2                       as E2                         -11.3 ps at
        the leaves                                                                                          feed 3
-E4     regions, clock branch, gates beside the   400 cells moved, up to      not routed                     -79.9 ps
+E4     regions, clock branch, gates beside the   400 cells moved, up to      not routed                    -79.9 ps
        tight ports only, no synthesis buffers    40 um                                                     (placed)
-E5     setup repair without hold checks          as E4                       0 after the patch route; 102   +20.3 ps
-                                                                             and then 12 to 20 after the    (placed)
+E5     setup repair without hold checks          as E4                       0 after the patch route; 102  +20.3 ps
+                                                                             and then 12 to 20 after the   (placed)
                                                                              repairs' routes
-E6     new flops joined to chains in runs        as E4                       0 after the patch route; 20    -20.9 ps
-                                                                             and 12 after the repairs'      (routed)
+E6     new flops joined to chains in runs        as E4                       0 after the patch route; 20   -20.9 ps
+                                                                             and 12 after the repairs'     (routed)
                                                                              routes
-E7     counters and event flops in the register  424 cells moved, up to      see below                      +20.3 ps
+E7     counters and event flops in the register  424 cells moved, up to      see below                     +20.3 ps
        file's region, four route rounds          11.8 um                                                   (placed)
 =====  ========================================  ==========================  ============================  ==========
 
@@ -95,7 +96,7 @@ Item                                        G11          E7           Change
 mean-arrival reference of the port budget   621.5 ps     625.0 ps     +3.5 ps
 port buffer ``input18894`` (load)           36.3 ps      39.7 ps      +3.4 ps
                                             (1.16 fF)    (2.57 fF)
-rest of the path and the clock gate's clock unchanged    unchanged    0
+rest of the path, the gate's clock          unchanged    unchanged    0
 slack                                       +5.0 ps      -3.4 ps      -8.4 ps
 ==========================================  ===========  ===========  ========
 
@@ -140,3 +141,103 @@ second setup, route      -0.3 ps                0
 hold again, route        -25.7 ps               0
 last setup, route        +0.1 ps                0
 =======================  =====================  =========
+
+Release 1.1, second round: port registers, output paths and the start paths at the feed ports
+----------------------------------------------------------------------------------------------
+
+G12 left the event flops' port skew open, and the CI run of commit ``74425a9`` failed ``gate-eco``: the flow gate
+read setup 0.3 ps short at ``feed2_ready``, the path that flat timing read 2.4 ps short. The runs below start
+from the same released database and cones as E1 to E9, with the flow at six threads; E11 and E12 to E12d are the
+attempts on the start paths that E10 left short, and E10 is the layout of release 1.1.
+
+======  ==========================================  =================================  ============  ===================
+Run     Change                                      Route                              Flow gate     Sign-off at SS
+======  ==========================================  =================================  ============  ===================
+E10     event flops on the nearest start leaf,      0 markers after every route,       setup +0.1,   setup -2.6 and
+        output-path cells beside their drivers      ECO in 20 minutes                  hold +6.4     -1.7 ps; hold and
+                                                                                                     port skew pass
+E11a    E10 with shared start gates, last setup     last route 4,816 markers after     not judged    not run
+        repair to 5 ps with start nets held         six rounds, stopped
+E11b    E10 with shared start gates                 last repair took the wires of      not judged    not run
+                                                    11,341 nets, stopped
+E12     E10, then a trim of 213 hold buffers on     0 markers                          setup +2.2,   setup -1.3 ps; hold
+        start paths and a route                                                        hold +6.4     -1.6 ps at FF
+E12b    E12, then a hold repair in both modes       0 markers after two rounds         setup -28.9   not run
+        (patch margin 12 ps) and a route
+E12c    E10, trim judged in both modes, then E12b   12 markers after six rounds        setup -29.0   setup -2.7 and
+                                                                                                     -2.0 ps; hold pass
+E12d    E12, then a hold repair in the functional   0 markers after two rounds         setup +1.3,   setup -3.9 and
+        mode (patch margin 12 ps) and a route                                          hold +6.9     -0.9 ps; hold pass
+E13     E10, then nets over their slew limit        0 markers after four rounds        setup -0.3    see G14
+        buffered and routed                                                            (pending),
+                                                                                       hold +6.4
+======  ==========================================  =================================  ============  ===================
+
+The flow gate's figures are its own extraction's, setup at SS and hold at FF; the sign-off figures are
+``signoff run --only clocks,slack`` on each layout's final views (setup and hold at SS, TT and FF in both modes,
+and the clocks group), whose runs are not kept.
+
+E10 (commit ``84ffa1e``). A new flop whose data comes from a port buffer or a tight port's gate through new gates
+only is a port register, and it hangs on the ungated start leaf nearest to it instead of the ECO's branch. The
+patch step found the four event flops and hung them on ``clknet_leaf_17_core_clk_tap_ingress``, 10.8 um from their
+centre, which had 16 loads, the upper bits of the feed-disabled drop counter. Those registers' clock came 1.5 ps
+later at FF (352.9 to 354.4 ps), and their hold slack stays 44 to 84 ps. Sign-off's port skew at SS went from
+62.9 ps to 24.9 ps (``feed[0].u_ingress.u_port.main_valid``), inside the window of 43.5 ps.
+
+A new cell that reads a start net on an output port's path, where that port's signal runs from its last gate or
+register through buffers and inverters only, now stands beside the net's driver and is held at its size. The
+inverter of feed 2's ready had stood at its event gate, 24 um from the driver of the ready path's net
+(``rebuffer43945``), and that net's load went from 3.3 to 9.3 fF, 24 ps on the path to ``feed2_ready``. It now
+stands 8.5 um from the driver, the nearest free site, and the flow gate reads that output +19.4 ps. Flat timing
+across the hierarchy passes (its worst setup path +5.3 ps), so its pending row goes.
+
+The ECO took 20 minutes, since every route ended clean in its first round (E9's patch route took 30 minutes in six
+rounds). The flow gate passes: setup +0.1 ps at SS, at ``u_drop_disabled.event_q[0]``, and hold +6.4 ps at FF.
+Sign-off's slack check found two start paths short at SS:
+
+- ``feed0_data[12]`` to ``u_drop_disabled.event_q[0]``, -2.6 ps. The ECO's hold repair put two buffers before the
+  register's D pin (``hold64396``, ``hold68172``) and one on the port buffer's net; the path had 75.0 ps of setup in
+  the released layout and its hold passes at FF by 31 ps without the two buffers. The repair that added them read
+  the layout between routes, and the state that it read was not kept.
+- ``feed3_valid`` to feed 3's ingress clock gate, -1.7 ps, +5.0 ps in G11 and +1.0 ps in G12. Its cells and nets
+  are the release's; the event gate's pin on the port buffer's net costs about 2.4 ps, and the register that
+  sign-off's port budgets count from arrived 624.8 ps at SS, 4.3 ps later than in G12 (620.5 ps).
+
+E11a and E11b. A new symmetric gate that computes what a start gate computes from the same signals, seen through
+buffers and inverters, gave its loads to the start gate's output; the four event gates then read the feeds' accept
+gates, and the valid nets lost their extra pin. Fourteen gates were shared in all. The event flops' hold repair
+(margin 7 ps) then put buffers on the shared start nets, and the drop counter's event register collected four hold
+buffers, -10.1 ps in the flow at the last setup repair. In E11a that repair, run to a margin of 5 ps with the start
+nets held, inserted 157 buffers without closing the two endpoints, and the last route stood at 4,816 markers after
+six rounds. In E11b the repair made no change but took the wires of 11,341 nets (the router's warning GRT-1347),
+and its route was at about a thousand markers after nine minutes. Both were stopped, and sharing was taken out.
+
+E12. The patch's hold buffers whose loads are D pins of start registers, or other such buffers, are removed where
+the hold slack through them at FF stays 7 ps once their delay is taken away. On E10 this removed 213 buffers, and
+the route of their input nets took one minute. Sign-off then passed the drop counter's event register, read
+``feed3_valid`` 1.3 ps short, and read hold 1.6 ps short at FF in both modes on a count's copy
+(``feed_count[0].u_accepted.total[25]`` to ``u_regfile.feed_accepted_q[25]``, ``core_clk`` to ``axi_clk``), which
+E10 passed and the flow read at its 7 ps margin.
+
+E12b to E12d. A last hold repair gave the patch's paths a margin of 12 ps. In the shift mode the flow read start
+paths up to 11.2 ps short after the trim, where sign-off's shift mode had found only the copy path, and its repair
+put the buffers back on the drop counter's event register (E12b, flow setup -28.9 ps). Judging the trim in both
+modes removed one buffer fewer (E12c), and its route after the repair in both modes left 12 markers. With the trim
+and the repair in the functional mode alone (E12d), hold passed at every corner, but the two start paths read
+-3.9 ps and -0.9 ps: each reroute moves the feed 3 clock gate's path by a few ps, and the port budgets' reference
+with it.
+
+None of the attempts closed both paths, so release 1.1 keeps E10, the smallest change to the start layout of those
+that close the port skew and every hold item, and the two paths stand on the pending list as
+``mda_top_eco:slack:setup/func/SS``.
+
+E13 (commit ``7a5ae12``). The whole sign-off of E10 (G13) was stopped once its electrical check had failed: three
+pins over the slew limit at SS, on one start net, the output of ``feed[3].u_ingress.u_port.main_data[219]``, whose
+scan successor and a gate at the ingress it drives. The flow reads it too (363 ps against 320 ps): E10's routes
+took its wire from 64 um (E9) to 92 um round the register file's region. A last step now buffers every net over its
+slew or capacitance limit in the flow, each alone with its driver held, and routes them. On E10 it put four
+buffers on two nets, the route ended with no marker in four rounds, and that pin's slew is 48 ps. The flow gate
+reads setup 0.3 ps short at SS, which the pending row covers, and hold +6.4 ps at FF. E13 is the layout of release
+1.1, and G14 its whole sign-off. The next step is the shared accept gates of E11 with the shared start nets
+held through every repair, so that the event flops' hold buffers go on new nets, and the trim of E12 ahead of the
+last setup repair.

@@ -38,7 +38,7 @@ Tr9.1  mda_top     ECO, dropped        -23.5 ps    -69.1 ps      -           -  
 Tr9.2  mda_top     ECO                 -23.3 ps    -57.0 ps      +3.3 ps     -         180         -                  `Top closing`_
 Tr9.3  mda_top     ECO, final          +10.4 ps    0             +3.3 ps     -         176         90,771, 70.4%      `Top closing`_
 G1     mda_slice   sign-off, PASS      +42.7 ps    0             +4.5 ps     -         0           42,396, 68.2%      `Whole sign-off runs`_
-G2     mda_top     sign-off, ended     -3.4 ps     -3.4 ps       met       -         176         90,771, 70.4%      `Whole sign-off runs`_
+G2     mda_top     sign-off, ended     -3.4 ps     -3.4 ps       met         -         176         90,771, 70.4%      `Whole sign-off runs`_
 Tr10   mda_top     ECO, final          +6.2 ps     0             met         0         193         87,636, 70.3%      `Top sign-off items`_
 Tr11   mda_top     ECO, final          +8.7 ps     0             -5.2 ps     0         197         95,332, 70.6%      `Top sign-off items`_
 G3     mda_slice   sign-off, PASS      +42.7 ps    0             +4.5 ps     -         0           42,396, 68.2%      `Whole sign-off runs`_
@@ -72,6 +72,16 @@ E7     mda_top     ECO, sign-off part  -3.4 ps     -3.4 ps       -           -  
 E8     mda_top     ECO, sign-off part  -19.8 ps    -19.8 ps      -17.1 ps    -         0           96,042, 70.7%      `ECO patch`_
 E9     mda_top     ECO, final          +1.0 ps     0             +3.0 ps     -         0           96,144, 70.7%      `ECO patch`_
 G12    mda_top     ECO sign-off        +1.0 ps     0             +3.0 ps     -         0           96,144, 70.7%      `Whole sign-off runs`_
+E10    mda_top     ECO, final          -2.6 ps     -4.3 ps       pass        -         0           96,105, 70.7%      `ECO patch`_
+E11a   mda_top     ECO, stopped        not timed   not timed     not timed   -         4,816       96,118, 70.7%      `ECO patch`_
+E11b   mda_top     ECO, stopped        -10.1 ps    -10.1 ps      +20.3 ps    -         1,050       95,961, 70.7%      `ECO patch`_
+E12    mda_top     ECO trim            -1.3 ps     -             -1.6 ps     -         0           95,892, 70.7%      `ECO patch`_
+E12b   mda_top     ECO hold margin     -28.9 ps    -             +6.3 ps     -         0           96,089, 70.7%      `ECO patch`_
+E12c   mda_top     ECO hold margin     -2.7 ps     -4.8 ps       pass        -         12          96,076, 70.7%      `ECO patch`_
+E12d   mda_top     ECO hold margin     -3.9 ps     -4.8 ps       pass        -         0           95,935, 70.7%      `ECO patch`_
+G13    mda_top     ECO sign-off, stop  -2.6 ps     -4.3 ps       pass        -         0           96,105, 70.7%      `Whole sign-off runs`_
+E13    mda_top     ECO, final          -3.0 ps     -5.4 ps       pass        -         0           96,109, 70.7%      `ECO patch`_
+G14    mda_top     ECO sign-off        -3.0 ps     -5.4 ps       pass        -         0           96,109, 70.7%      `Whole sign-off runs`_
 =====  ==========  ==================  ==========  ============  ==========  ========  ==========  =================  ==============================
 
 S21's WNS and hold are read with the functional constraints by the flow gate. The earlier figures are from the
@@ -90,7 +100,11 @@ signoff`` of commit ``08918f0``, whose layouts equal S35 and Tr13 bit for bit. E
 of release 1.1 on that top: their WNS, TNS and hold are the flow's at SS, E4's on the placement's estimate, and
 E7's to E9's setup and hold are sign-off's slack checks (E8's hold the flow gate's at FF), and G12 is E9's whole
 sign-off. Overflow is the incremental global route's, and E2's and E3's are the first
-and the last that it reported.
+and the last that it reported. E10 to E12d are the second round of the ECO: the setup and hold of E10, E12, E12c
+and E12d are sign-off's slack checks, E11b's the flow's at its last setup repair, E12b's the flow gate's, and E11b's
+DRC the router's count when it was stopped. G13 is the whole sign-off of E10, stopped once its electrical check had
+failed, and E13 is E10 with the last slew step; the setup and hold of G13, E13 and G14 are sign-off's, whose
+setup misses stand on the pending list.
 
 .. _Whole sign-off runs: signoff_runs.rst
 .. _Slice placement: slice_placement.rst

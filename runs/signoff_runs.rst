@@ -220,3 +220,38 @@ moved. Setup is +1.0 ps at SS and hold +3.0 ps, DRC and LVS pass, and the drop i
 1.56% and 1.73% summed with the slice's G10. The own checks of ``make checks-eco`` on E9 passed or stand on the
 pending list (flat timing, 2.4 ps short at ``feed2_ready``). ``signoff run --release`` was not run, since an open
 item fails it.
+
+Release 1.1, second round
+-------------------------
+
+G13 was the whole sign-off of layout E10 (commit ``401def5``) in the development build, run at six jobs. It was
+stopped after about 20 minutes, once its electrical check had failed on one start net over its slew limit (three
+pins, worst ``_089782_/A`` at 352.4 ps against 320 ps at SS), since a failing check that is not on the pending list
+fails the run. Its slack check had found the two start paths of the pending list, 2.6 ps and 1.7 ps short, and its
+clocks check had not yet run; the port skew of E10 was read by the slack and clocks run of the ECO's second round
+(24.9 ps).
+
+G14 is the whole sign-off of layout E13 (commit ``7a5ae12``), E10 with the last slew step, in the development build
+at six jobs, beside a CI run for most of its length. Its verdict lines and report excerpts are in
+``runs/signoff/mda_top_eco.txt``::
+
+    PASS  frozen       6 of 6 items passed, 340 s
+    PASS  electrical   13 of 13 items passed, 504 s
+    OPEN  slack        35 of 36 items passed, 508 s
+            fail setup/func/SS: -0.002978 ns (at least 0), feed0_data[12] to u_drop_disabled.event_q[0]$_SDFF_PP0_/D; 2 of 39502 endpoints miss, by 0.005418 ns in all [open: ...]
+    PASS  clocks       22 of 22 items passed, 2072 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF OPEN mda_top_eco (not signed off): 29 passed; open: slack; not applicable: antenna, rebuilt, faults, record
+
+G14 ended in SIGNOFF OPEN after 60 minutes: 29 checks passed and ``slack`` failed only its pending item, setup at
+SS on the two start paths at the feed ports (``feed0_data[12]`` to ``u_drop_disabled.event_q[0]``, 3.0 ps short,
+and ``feed3_valid`` to feed 3's ingress clock gate, 2.4 ps short, 5.4 ps in all). Setup passes at TT (+124.8 ps)
+and FF (+190.5 ps) and in the shift mode, and hold passes at every corner in both modes (worst +1.5 ps at FF, a
+count's copy). The port skew of the event flops, open in G12, passes: 24.9 ps for ``core_clk`` against 43.5 ps.
+The electrical check passes after the slew step (worst 307.5 ps against 320 ps at SS), and so do routing, DRC and
+LVS. The frozen start is kept (0 changes, with the 273 removed cells excepted), and the goals are met: 1,772 cells
+added against at most 3,000, 273 removed against at most 800, none moved. The drop is 1.10% on VDD and 1.29% on
+VSS, 1.56% and 1.73% summed with the slice's G10 (``make ir-budget``), and the power at TT on the workload is
+1,662.6 mW. The own checks of ``make checks-eco`` on E13 pass: flat timing, scan shift through all 216 chains, the
+reset simulation on the patched RTL and on the ECO's netlist, equivalence of both levels' netlists, the summed IR
+budget and every bad case. ``signoff run --release`` was not run, since an open item fails it.
