@@ -15,23 +15,25 @@ pin order, outline and the place of every release 1.0 cell. The slice's views ar
 the chip is given below, and every other figure of these notes is release 1.0's, which the ECO leaves as it was.
 
 ==================================  =================================  ====================================  ======
-Item                                Release 1.0 (G11)                  Release 1.1 (G12)                     Run
+Item                                Release 1.0 (G11)                  Release 1.1 (G14)                     Run
 ==================================  =================================  ====================================  ======
-register map                        0x18, 0x1C, 0x28, 0x2C read 0      ``FEED0_ACCEPTED`` to                 G12
+register map                        0x18, 0x1C, 0x28, 0x2C read 0      ``FEED0_ACCEPTED`` to                 G14
                                                                        ``FEED3_ACCEPTED``
-cells of the top                    94,610                             96,144 (1,807 added, 273 removed,     G12
+cells of the top                    94,610                             96,109 (1,772 added, 273 removed,     G14
                                                                        none moved)
-setup at SS, hold                   +5.0 ps, +2.1 ps                   +1.0 ps, +3.0 ps                      G12
-``scan_in[192]`` (``axi_clk``)      566 flops                          694 flops                             E9
-``scan_in[214:210]``                769 or 770 flops                   800, 800, 800, 800 and 782 flops      E9
-top's hand-off SPEF                 capacitance to ground only         with coupling capacitance             E9
-port skew of the event flops        -                                  62.9 ps after the mean (open)         G12
+setup at SS, hold                   +5.0 ps, +2.1 ps                   3.0 ps short on two start paths at    G14
+                                                                       the feed ports (open), hold +1.5 ps
+port skew, ``core_clk`` at SS       within 43.5 ps                     24.9 ps                               G14
+``scan_in[192]`` (``axi_clk``)      566 flops                          694 flops                             E13
+``scan_in[214:210]``                769 or 770 flops                   800, 800, 800, 800 and 782 flops      E13
+top's hand-off SPEF                 capacitance to ground only         with coupling capacitance             E13
 ==================================  =================================  ====================================  ======
 
-The four event flops of the counters are port registers on ``feedN_valid``. Their clock arrives 62.9 ps after the
-mean of the port registers, outside the window of 5% of the period that the feed ports' budgets assume, and the
-sign-off's clock check fails on it. Their paths from the feed ports meet timing at both corners. The item is open
-(see the README). The slice, pins, supply, bumps and reset lengths are unchanged.
+The four event flops of the counters are port registers on ``feedN_valid``, and they hang on a start leaf of the
+clock tree, so their clock arrives within the window that the feed ports' budgets assume. Two paths from the feed
+ports miss setup at SS by 3.0 ps and 2.4 ps in sign-off: ``feed0_data[12]`` to a drop counter's event register and
+``feed3_valid`` to feed 3's ingress clock gate. The item is open (see the README). Both paths meet timing at TT and
+FF, and the feed ports' budgets are unchanged. The slice, pins, supply, bumps and reset lengths are unchanged.
 
 The figures are those of the closing run, which built both levels from a clean checkout and signed them off.
 Each figure names its run, as listed in the table of runs. The slice's layout is S35 and its whole sign-off G8,

@@ -18,46 +18,46 @@ multiplexer.
 
 ![north strip of the ECO's top: the new cells in red](doc/images/mda_top_eco_north.png)
 
-**Status of release 1.1:** not signed off. The ECO's whole sign-off (run G12, commit `6429854`) ended SIGNOFF OPEN (29 checks passed, `clocks` open), with one item of
-the pending list failing: the port skew of the four new event flops (below). Every other check of G12 passed,
-among them setup (+1.0 ps at SS) and hold (+3.0 ps), routing, LVS, IR drop, power, gate-level simulation,
-equivalence, mutants and the frozen start. The own checks on the ECO's layout pass or stand on the pending list:
-scan shift through all 216 chains, the reset simulation on the patched RTL and the ECO's netlist, equivalence of the
-ECO's netlist with the patched RTL, and flat timing, which reads one output 2.4 ps short (pending). `make handoff`
-writes release 1.1's views. Release 1.0 (G10, G11, R1, R2) stays signed off, and `make signoff-release-top`
-runs its top's sign-off again.
+**Status of release 1.1:** not signed off. The ECO's whole sign-off (run G14, layout E13, commit `7a5ae12`) ended
+SIGNOFF OPEN (29 checks passed, `slack` open), with one item of the pending list failing: setup at SS on two start paths at the feed ports, 3.0 ps and
+2.4 ps short (below). The port skew of the event flops that G12 left open now passes (24.9 ps against 43.5 ps), and
+so do hold at every corner, electrical limits, routing, LVS, IR drop, power, gate-level simulation, equivalence,
+mutants and the frozen start. The own checks on the ECO's layout pass: scan shift through all 216 chains, the reset simulation on the patched RTL and the
+ECO's netlist, equivalence of the ECO's netlist with the patched RTL, flat timing and the summed IR budget. `make handoff` writes release 1.1's views.
+Release 1.0 (G10, G11, R1, R2) stays signed off, and `make signoff-release-top` runs its top's sign-off again.
 
 ## Targets and results
 
 Measured by sign-off at SS 0.63 V 100 C for setup and at SS and FF for hold, with 5% OCV and 10% on the
 typical-only SRAM views. Runs are named as in `runs/runs.rst`. The slice of release 1.1 is release 1.0's, signed off
-in G10 (the one-go run of commit `08918f0`). G12 is the whole sign-off of the ECO's top, layout E9 of commit
-`6429854`, and G11 that of release 1.0's top.
+in G10 (the one-go run of commit `08918f0`). G14 is the whole sign-off of the ECO's top, layout E13 of commit
+`7a5ae12`, and G11 that of release 1.0's top.
 
-| target | requirement | `mda_slice` (G10) | `mda_top`, release 1.1 (G12) | `mda_top`, release 1.0 (G11) |
+| target | requirement | `mda_slice` (G10) | `mda_top`, release 1.1 (G14) | `mda_top`, release 1.0 (G11) |
 |---|---|---|---|---|
-| core clock | 1.15 GHz (at most 869.565 ps; the SDC has 869.55 ps) | setup +22.1 ps, hold +2.7 ps | setup +1.0 ps, hold +3.0 ps | setup +5.0 ps, hold +2.1 ps |
+| core clock | 1.15 GHz (at most 869.565 ps; the SDC has 869.55 ps) | setup +22.1 ps, hold +2.7 ps | setup 3.0 ps short on two start paths at SS (pending), +124.8 ps at TT, +190.5 ps at FF; hold +1.5 ps | setup +5.0 ps, hold +2.1 ps |
 | uncertainty, setup and hold | 26 ps and 8 ps | in the SDC, `sdc` passes | in the SDC, `sdc` passes | in the SDC, `sdc` passes |
-| port budgets | feeds 390 ps in, request 350 ps out, AXI4-Lite 870 ps, time of day 1.3 ns | - | in the SDC; port skew open for the four event flops (62.9 ps, window 43.5 ps) | in the SDC, `clocks` passes |
+| port budgets | feeds 390 ps in, request 350 ps out, AXI4-Lite 870 ps, time of day 1.3 ns | - | in the SDC, `clocks` passes (port skew 24.9 ps against 43.5 ps) | in the SDC, `clocks` passes |
 | SLVT instances | none | 0 | 0 | 0 |
 | latency without contention | at most 16 core cycles | - | 16 cycles, bench `latency` | 16 cycles |
 | throughput | each lane one update per cycle | - | 4000 updates per 1000 cycles, bench `workload` | 4000 |
 | static IR drop | 2.5% per rail, summed over the levels | 0.46% on VDD, 0.44% on VSS (share 0.5%) | 1.10% on VDD, 1.29% on VSS (share 2.0%); 1.56% and 1.73% summed with the slice (`make ir-budget`) | 1.10% and 1.29% (share 2.0%) |
 | router DRC | none | 0 | 0 after the last route | 0 |
 | DRC, LVS | clean | pass | pass | pass |
-| frozen start (release 1.0's top) | pins, pin order, outline, every start cell in place | - | ports, pins, pin order, outline and placement unchanged; 1,807 cells added (goal 3,000), 273 removed (goal 800), 0 moved | - |
-| cells | about 318,000 placed (corrected plan 276,348) | 41,518 each, final | 96,144 final (94,610 + 1,807 − 273) | 94,610 final |
+| frozen start (release 1.0's top) | pins, pin order, outline, every start cell in place | - | ports, pins, pin order, outline and placement unchanged; 1,772 cells added (goal 3,000), 273 removed (goal 800), 0 moved | - |
+| cells | about 318,000 placed (corrected plan 276,348) | 41,518 each, final | 96,109 final (94,610 + 1,772 − 273) | 94,610 final |
 | SRAMs | 192 | 32 each | 192 in all | 192 in all |
 | M6 reserved for the top | at least a third of the tracks over the slices | 870 of 2,611 in the abstract, a third is 870.33 (pending) | as the slice | as the slice |
 | die area | at most 21,498 um2 and 202,215 um2 | 21,498 um2 | 202,214 um2 (unchanged) | 202,214 um2 |
-| flat timing through the slice boundary | met | - | across the boundary setup +80.8 ps, hold +128.8 ps; at the feed 2 ready output 2.4 ps short (pending) | met |
+| flat timing through the slice boundary | met | - | met; across the boundary setup +80.8 ps, hold +128.8 ps | met |
 | scan chains | at most 800 flops, one clock each | 32 chains of 293 or 294 | 24 own chains of up to 800, all 216 shifted | up to 770 |
 
 ## Release 1.1
 
 The change was specified first (the interface specification and the specification's section Release 1.1: feed
 counters) and reviewed before any patch was written. The review's nine findings, five of them serious, are rows E1
-to E9 of `doc/design_review.rst`, each with its fix and the run or test that covers it. The RTL patch adds four
+to E9 of `doc/design_review.rst`, each with its fix and the run or test that covers it; two faults found later by
+runs on the ECO's layout are rows E10 and E11. The RTL patch adds four
 one-input event counters and their `axi_clk` copies in the register file. The testbench patch, written from the
 specification by another author, adds the runs `feed_counters` and `feed_counters_reset` beside the release's
 twelve (an extra bench of the sign-off configuration, since the bench holds twelve runs at most) and checks every
@@ -74,12 +74,14 @@ The logic change is found by `scripts/eco_cones.py` from the patched RTL's synth
   multiplexer left without a load; `signoff/mda_top_eco.removed.toml` names them for the placement freeze, and
   `make eco-removed-check` fails if the patch removes any other;
 - places the new cells in the register file's region with every start cell locked, the feed ports' event gates
-  beside their port buffers;
-- gives the new flops a clock branch of their own, so that one start leaf net gains one buffer input;
+  beside their port buffers, and a new cell on a start net of an output port's path beside that net's driver;
+- gives the new flops a clock branch of their own, so that one start leaf net gains one buffer input, and hangs the
+  four event flops, which are port registers, on the start leaf nearest to them (E10);
 - joins the new flops to the chains in runs, 128 `axi_clk` flops into `scan_in[192]` (694 flops) and 132
   `core_clk` flops into `scan_in[214:210]` (800 flops at most);
 - repairs the new cones on the placement's estimate, routes, repairs hold at FF in both modes and setup at SS as
-  the release's ECO does, and routes again in up to six rounds.
+  the release's ECO does, and routes again in up to six rounds; last, it buffers the nets over their slew
+  limit and routes them (E13).
 
 Its sign-off configuration `signoff/mda_top_eco.toml` includes the locked limits and freezes ports, pins, pin
 order, outline and the placement of every start cell against the release's final DEF, with goals on the frozen
@@ -87,25 +89,29 @@ figures derived in the specification (cells added at most 3,000, removed at most
 
 ## Open items and known weaknesses
 
-- Port skew of the four event flops (pending row `mda_top_eco:clocks:port_skew*`): they are port registers on
-  the feed valid ports, and their clock on the ECO's own branch arrives 62.9 ps after the port registers' mean
-  against a window of 43.5 ps (E8, the same branch in E9). Hanging them on a start leaf near the register file's
-  region would close it, at the cost of a few ps on that leaf's start registers. This is the one sign-off miss of
-  release 1.1, so release 1.1 is not signed off, and `signoff run --release` on the ECO's configuration cannot pass
-  while the item is open.
-- Flat timing across the hierarchy (pending row `flat_timing_setup`) reads setup 2.4 ps short from feed 2's ready
-  flop to `feed2_ready`, a port budget counted from the mean clock arrival that the new flops moved. Sign-off's own
-  timing of the top passes that output.
-- The top's setup margin at SS is +1.0 ps (G12), on the feed 3 paths. The event gate adds load to the held port
-  buffer of `feed3_valid`, and the new flops moved the port budgets' mean-arrival reference (`runs/eco_patch.rst`,
-  E7 and E8). A cleaner fix would let the event gate read the start's own accept gate.
-- `make signoff` of the final commit did not run from a clean checkout in one go. A one-go run of commit `6ba89ab`
-  was stopped at its ECO, because that commit's ECO left the misses that E9 mends. G12 ran in the development
-  build, whose release 1.0 databases are the one-go run G10 and G11 of commit `08918f0` (the same inputs), and whose
-  ECO, final views and own checks were built by the final commit's make targets.
-- The router's detailed route of the ECO's changes converges slowly at the corner of the spine and the north strip
-  (x 200 to 208 um, y 559 to 563 um), oscillating between a few and several hundred markers; the route steps take up
-  to six rounds to reach zero.
+- Setup at SS on two start paths at the feed ports (pending row `mda_top_eco:slack:setup/func/SS`), 3.0 ps and 2.4 ps short in
+  G14.
+  The drop counter's event register `u_drop_disabled.event_q[0]` reads short through two hold buffers that the
+  ECO's hold repair put before its D pin, which the final layout does not need at FF; the path from `feed3_valid`
+  to feed 3's ingress clock gate (+5.0 ps in release 1.0) loses about 2.4 ps to the event gate's pin on the valid
+  net, and the register that sign-off's port budgets count from came 4.6 ps later than in G12. A trim of such hold
+  buffers (E12), a last hold repair at a larger margin (E12b to E12d) and event gates that share the start's accept
+  gates (E11) each closed one of the two paths or neither, and each reroute moved the clock gate's path by a few
+  ps (`runs/eco_patch.rst`). Release 1.1 is therefore not signed off, and `signoff run --release` on the ECO's
+  configuration cannot pass while the item is open. The next step is the shared accept gates with the shared start
+  nets held through every repair, and the trim ahead of the last setup repair.
+- `make signoff` of the final commit did not run from a clean checkout in one go. G14 ran in the development
+  build, whose release 1.0 databases are those of the one-go run G10 and G11 of commit `08918f0`, and whose ECO is
+  E10's database with the final commit's slew step run on it. A clean CI clone of commit `401def5` rebuilt the
+  released top's `5_eco.odb` and E10's `7_eco.def` bit for bit; the slew step and its route ran once, on E10's
+  database, and the whole chain of the final commit was not rebuilt from a clean checkout.
+- The flow's own hold repair in the shift mode read start input paths up to 11.2 ps short after the trim of E12,
+  where sign-off's shift mode passed them; the cause was not found, and it is why the trim is not in the flow
+  (`runs/eco_patch.rst`, E12b).
+- The router's detailed route of the ECO's changes can converge slowly at the corner of the spine and the north
+  strip (x 200 to 252 um, y 550 to 565 um): E9's routes took up to six rounds there, E10's ended in the first
+  round of each step but lengthened one start net from 64 to 92 um (fixed by the slew step), and E11a and E12c
+  ended with 4,816 and 12 markers.
 - The flow's repair steps of release 1.0 read the constraints before the extraction, so their port budgets count
   from a register up to 13 ps off the mean; the ECO's steps read them again after it.
 - Sign-off's DRC deck runs on a sample of windows, as the command does for a design of this size.
@@ -135,14 +141,17 @@ top, builds both levels and the ECO at full size through detailed routing, runs 
 the placed databases (the ECO's patch too), the flow gate on each level's last routed stage (unconstrained ends,
 illegal macros, ports without their buffer, open supplies, unrouted nets, router faults, setup at SS and hold at
 FF, unless `signoff/pending` lists them), the floorplan and scan target check, proves the last netlist of the slice
-and of the ECO equal to their RTL, and runs the wrap run and the bad cases of the own scripts. CI was measured on a clean clone of commit `6ba89ab`, the ECO of E8 with the earlier gate, by `.ci/run` with an
-empty HOME: 4,631 s (77 min), with a `make signoff` run and a development ECO sharing the machine for most of
-it. It failed only `gate-eco`, on the two slack items that the later commits mend (E9), and every other step passed.
-The chain of flows sets the time: the slice (about 10 minutes), the released top (about 17) and the ECO (about 35,
-most of it in the router's rounds at the spine's north end) run one after another, while the bench, coverage and
-mutant checks run beside them and the checks after them run four at a time. CI is therefore over the requirements'
-30 minutes by about the ECO's length, and no check was dropped to shorten it. The final commit was not measured
-again.
+and of the ECO equal to their RTL, and runs the wrap run and the bad cases of the own scripts. CI was last run on a clean clone of commit `401def5` (the ECO of E10, before the last slew step) by `.ci/run`
+with an empty HOME, while two whole sign-off runs shared the machine. It failed after 2,490 s: the kernel's
+out-of-memory handler ended the mutant run of the top's bench check (a 16 GB process) beside a sign-off run of
+about 20 GB, and make then stopped before the second line of checks. Every other step of its first line passed,
+and its flow chain built the slice, the released top and the ECO in about 40 minutes, with the ECO's
+`7_eco.def` equal bit for bit to the development build's E10 and the released top's `5_eco.odb` equal to G10's.
+The second line (early checks, flow gates, floorplan check, equivalence, wrap runs and the bad cases) then ran in
+the development build on E13 in 7.8 minutes and passed. The earlier measured run, of commit `6ba89ab`, took
+4,631 s (77 min) beside other runs. The final commit was not run whole: its ECO adds the slew step's route (about
+8 minutes) to the chain, so CI is estimated at about an hour on a quiet machine, over the requirements' 30
+minutes by about the ECO's length, and no check was dropped to shorten it.
 
 | command | what it does |
 |---|---|
