@@ -932,16 +932,7 @@ proc stitch_new_flops {insts scan_in max_length} {
 
 # a run of new flops ahead of the end of the link after the chain member nearest to its first flop
 proc insert_run {run chain} {
-    set here [inst_centre [lindex $run 0]]
-    set nearest ""
-    set nearest_distance 1e18
-    foreach flop $chain {
-        set gap [distance $here [inst_centre $flop]]
-        if {$gap < $nearest_distance} {
-            set nearest $flop
-            set nearest_distance $gap
-        }
-    }
+    set nearest [nearest_inst [inst_centre [lindex $run 0]] $chain]
     set ends [lmap end [link_end [[$nearest findITerm QN] getNet]] {expr {[string match *dbITerm* $end] ? $end : [continue]}}]
     if {[llength $ends] != 1} {
         error "eco: the link after [$nearest getName] has [llength $ends] ends"
@@ -1090,9 +1081,9 @@ proc report_patch {} {
                 puts "eco: $name now reads a copy off the output ports' paths"
                 continue
             }
+            set driver [[net_driver $net] getInst]
             puts [format "eco: %s %.1f um from %s, the driver of output path net %s" $name \
-                [microns [distance [inst_centre $inst] [inst_centre [[net_driver $net] getInst]]]] \
-                [[[net_driver $net] getInst] getName] [$net getName]]
+                [microns [distance [inst_centre $inst] [inst_centre $driver]]] [$driver getName] [$net getName]]
         }
     }
     if {[info exists ::eco_port_gates]} {
