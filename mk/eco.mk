@@ -66,8 +66,9 @@ $(ECO)/cones.tcl: $(ECO)/synth/mda_top.v $(TOP)/synth/mda_top.v scripts/eco_cone
 # the patch on the released routed database, then its route, the hold repair at the fast corner in each mode and
 # the setup repair at the slow one, each followed by a route as in the release's ECO; the setup repairs run without
 # hold checks, so the hold repair comes once more after the second setup round (its route had left a copy of a
-# count 17.1 ps short at FF), and a last setup repair with the hold checks closes what that cost (-19.8 ps at the
-# feed 3 event flop); last, nets over their slew or capacitance limit are buffered and routed
+# count 17.1 ps short at FF); the patch's hold buffers on start paths that hold at FF no longer needs are then taken
+# out and their nets routed, a last setup repair with the hold checks closes what the last hold repair cost (-19.8 ps
+# at the feed 3 event flop); last, nets over their slew or capacitance limit are buffered and routed
 
 eco-patch: $(ECO)/7_patch.done
 eco-top: $(ECO)/7_eco.done
@@ -92,6 +93,8 @@ $(ECO)/7_eco.done: $(ECO)/7_patch.done
 	$(call eco_step,hold,func,hold_func_again)
 	$(call eco_step,hold,shift,hold_shift_again)
 	$(call eco_step,route,func,route_last)
+	$(call eco_step,trim,func,trim)
+	$(call eco_step,route,func,route_trim)
 	$(call eco_step,close,func,close)
 	$(call eco_step,route,func,route_close)
 	$(call eco_step,slew,func,slew)

@@ -23,7 +23,7 @@ if {$step eq "patch"} {
     save_places $start_places_file
     file copy -force $start_places_file $last_places_file
     file delete $flow_dir/reports/7_eco_drc.rpt
-} elseif {$step eq "hold"} {
+} elseif {$step in {hold trim}} {
     load_stage 7_eco $hold_corner [set ${mode}_sdc]
 } else {
     load_stage 7_eco $setup_corner $func_sdc
@@ -95,6 +95,7 @@ if {$step eq "patch"} {
     lappend new_insts {*}[build_clock_leaves $clock_pins $clock_leaf_side $clock_leaf_loads]
     join_scan_enable $new_insts
     stitch_new_flops $new_insts $scan_in_port $scan_max_length
+    lappend new_insts {*}[add_port_repeaters $eco_tight_ports $eco_port_repeater]
     restore_held $start_held
     legalize_new_cells
 
@@ -146,7 +147,12 @@ if {$step eq "patch"} {
     set start [start_places]
     set start_cells [hold_start_cells $start]
     global_route -start_incremental
-    if {$step eq "close"} {
+    set joined {}
+    if {$step eq "trim"} {
+        # After the last hold repair, the patch's hold buffers that start paths do not need go: the drop counter's
+        # event register kept two (42 ps at SS) in E10, where hold at FF passes by 30 ps without them.
+        set joined [trim_hold_buffers $eco_trim_margin]
+    } elseif {$step eq "close"} {
         # the last setup repair keeps the hold checks, so that it closes what the last hold repair cost without
         # undoing it
         repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
@@ -172,7 +178,7 @@ if {$step eq "patch"} {
     release_start_cells $start_cells
     restore_held $held
     legalize_new_cells
-    set changed [changed_nets [last_places]]
+    set changed [concat [changed_nets [last_places]] $joined]
     puts "eco: [destroy_wires $changed] nets of changed cells to route again"
     global_route -end_incremental
 

@@ -18,6 +18,14 @@ set eco_region_passes 20
 # ports whose paths have the least setup slack (feed valid to the ingress clock gates, +5.0 ps in sign-off run G11);
 # a new gate on their buffered nets stands beside the port buffer
 set eco_tight_ports {feed*_valid}
+# The tight ports' pins stand on the north edge, 40 to 61 um from their port buffers at the ingress, and sign-off's
+# port driver drives that wire: 24.9 fF and 60 ps at SS for feed3_valid in G14, where the event gate's pin on the
+# buffered net had cost the path to feed 3's ingress clock gate about 2.4 ps. A repeater under each pin drives the
+# wire instead (E14).
+set eco_port_repeater BUFx6f_ASAP7_75t_L
+set eco_port_repeater_prefix eco_port_repeater_
+# the patch's hold buffers on start paths stay only where hold at FF would fall under this margin without them
+set eco_trim_margin 10
 set scan_enable_leaf_loads 18
 
 # only paths that fail are repaired, since the start layout meets its targets and every repair of a passing
@@ -529,23 +537,182 @@ proc reaches_tight_port {inst depth} {
 }
 
 proc port_of_buffer {inst} {
-    foreach bterm [[[$inst findITerm A] getNet] getBTerms] {
-        return [$bterm getName]
+    set net [port_input_net $inst]
+    if {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
     }
     return ""
 }
 
-proc is_port_buffer {inst} {
+proc is_port_repeater {inst} {
+    return [string match "${::eco_port_repeater_prefix}*" [$inst getName]]
+}
+
+proc inside_box {box x y} {
+    return [expr {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]}]
+}
+
+# the input port's net that a buffer reads, directly or through the port's repeater, else NULL
+proc port_input_net {inst} {
     set input [$inst findITerm A]
-    if {$input eq "NULL" || ![$inst isDoNotTouch] || [$input getNet] eq "NULL"} {
-        return 0
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        return NULL
     }
-    foreach bterm [[$input getNet] getBTerms] {
+    set net [$input getNet]
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && [is_port_repeater [$driver getInst]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "INPUT"} {
-            return 1
+            return $net
         }
     }
-    return 0
+    return NULL
+}
+
+proc is_port_buffer {inst} {
+    if {![$inst isDoNotTouch] || [is_port_repeater $inst]} {
+        return 0
+    }
+    return [expr {[port_input_net $inst] ne "NULL"}]
+}
+
+# A repeater under the pin of each input port that the patterns name, between the port and its port buffer. It
+# stands in the row under the pin and keeps its size, and its net is held.
+proc add_port_repeaters {patterns master} {
+    set added {}
+    set die [[block] getDieArea]
+    set cell [[ord::get_db] findMaster $master]
+    foreach bterm [[block] getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || ![matches_any [$bterm getName] $patterns]} {
+            continue
+        }
+        set buffer [port_buffer $bterm]
+        if {$buffer eq "NULL"} {
+            error "eco: port [$bterm getName] has no buffer of its own"
+        }
+        set name $::eco_port_repeater_prefix[$bterm getName]
+        set inst [odb::dbInst_create [block] $cell $name]
+        set out [odb::dbNet_create [block] ${name}_out]
+        set held [$buffer isDoNotTouch]
+        $buffer setDoNotTouch 0
+        attach [$buffer findITerm A] $out
+        $buffer setDoNotTouch $held
+        attach [$inst findITerm A] [$bterm getNet]
+        [$inst findITerm Y] connect $out
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax] - [$cell getWidth]) / 2}]
+        set y [expr {min(max([$pin yMin] - [$cell getHeight] / 2, [$die yMin]), [$die yMax] - [$cell getHeight])}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        # the legalizer keeps cells out of a region that they are not members of: the repeater joins the region
+        # that holds its place, as the port buffers of the release stand below the ingress region
+        foreach group [[block] getGroups] {
+            set region [$group getRegion]
+            if {$region ne "NULL" && [inside_box [lindex [$region getBoundaries] 0] $x $y]} {
+                $group addInst $inst
+                break
+            }
+        }
+        $inst setDoNotTouch 1
+        $out setDoNotTouch 1
+        set group [$inst getGroup]
+        puts [format "eco: %s at %.2f %.2f in region %s, %.1f um from port buffer %s" $name [microns $x] [microns $y] \
+            [expr {$group eq "NULL" ? "none" : [$group getName]}] \
+            [microns [distance [inst_centre $inst] [inst_centre $buffer]]] [$buffer getName]]
+        lappend added $inst
+    }
+    return $added
+}
+
+# The patch's hold buffers on start paths: buffers that are not start cells and whose loads are D pins of start
+# registers or other such buffers. The ones that the final layout does not need go, one at a time, while the hold
+# slack at FF through each stays at the margin once its delay is taken away. Returns the nets that took their pins.
+proc trim_hold_buffers {margin} {
+    set places [start_places]
+    set candidates [dict create]
+    set grown 1
+    while {$grown} {
+        set grown 0
+        foreach inst [[block] getInsts] {
+            set name [$inst getName]
+            if {[dict exists $candidates $name] || [dict exists $places $name] || [$inst isDoNotTouch]
+                || ![string match hold* $name] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            set loads [net_loads $net]
+            if {[llength $loads] == 0 || [llength [$net getBTerms]]} {
+                continue
+            }
+            set ok 1
+            foreach iterm $loads {
+                set load [$iterm getInst]
+                set start_d [expr {[dict exists $places [$load getName]] && [[$load getMaster] isSequential]
+                    && [[$iterm getMTerm] getName] eq "D"}]
+                if {!$start_d && ![dict exists $candidates [$load getName]]} {
+                    set ok 0
+                    break
+                }
+            }
+            if {$ok} {
+                dict set candidates $name 1
+                set grown 1
+            }
+        }
+    }
+    puts "eco: [dict size $candidates] hold buffers of the patch on start paths"
+    set joined {}
+    while {1} {
+        set best ""
+        set best_left 0.0
+        foreach name [dict keys $candidates] {
+            set pin [get_pins $name/Y]
+            set edge [get_timing_edges -from [get_pins $name/A] -to $pin]
+            set delay [tcl::mathfunc::max [get_property $edge delay_min_rise] [get_property $edge delay_min_fall]]
+            set slack [get_property $pin slack_min]
+            if {$slack eq "" || $slack eq "INF"} {
+                continue
+            }
+            set left [expr {$slack - $delay}]
+            if {$left >= $margin && ($best eq "" || $left > $best_left)} {
+                set best $name
+                set best_left $left
+            }
+        }
+        if {$best eq ""} {
+            break
+        }
+        set inst [[block] findInst $best]
+        set driver [net_driver [[$inst findITerm A] getNet]]
+        if {$driver eq "NULL"} {
+            error "eco: hold buffer $best has no driver"
+        }
+        # the buffer's loads go to its input net, and the buffer and its output net go (the resizer's own removal
+        # refuses buffers between held start cells)
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [net_loads $output] {
+            set load [$iterm getInst]
+            set held [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            attach $iterm $input
+            $load setDoNotTouch $held
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        dict unset candidates $best
+        lappend joined [$input getName]
+        puts [format "eco: hold buffer %s removed, %.1f ps of hold left at FF without it" $best $best_left]
+    }
+    # a buffer's input net may have gone with a buffer before it
+    return [lmap name [lsort -unique $joined] {expr {[[block] findNet $name] eq "NULL" ? [continue] : [[block] findNet $name]}}]
 }
 
 # the detailed placer with every start cell locked, so that only cells of the patch and its repairs move
