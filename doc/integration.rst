@@ -15,25 +15,27 @@ pin order, outline and the place of every release 1.0 cell. The slice's views ar
 the chip is given below, and every other figure of these notes is release 1.0's, which the ECO leaves as it was.
 
 ==================================  =================================  ====================================  ======
-Item                                Release 1.0 (G11)                  Release 1.1 (G14)                     Run
+Item                                Release 1.0 (G11)                  Release 1.1 (G15)                     Run
 ==================================  =================================  ====================================  ======
-register map                        0x18, 0x1C, 0x28, 0x2C read 0      ``FEED0_ACCEPTED`` to                 G14
+register map                        0x18, 0x1C, 0x28, 0x2C read 0      ``FEED0_ACCEPTED`` to                 G15
                                                                        ``FEED3_ACCEPTED``
-cells of the top                    94,610                             96,109 (1,772 added, 273 removed,     G14
+cells of the top                    94,610                             95,951 (1,614 added, 273 removed,     G15
                                                                        none moved)
-setup at SS, hold                   +5.0 ps, +2.1 ps                   3.0 ps short on two start paths at    G14
-                                                                       the feed ports (open), hold +1.5 ps
-port skew, ``core_clk`` at SS       within 43.5 ps                     24.9 ps                               G14
-``scan_in[192]`` (``axi_clk``)      566 flops                          694 flops                             E13
-``scan_in[214:210]``                769 or 770 flops                   800, 800, 800, 800 and 782 flops      E13
-top's hand-off SPEF                 capacitance to ground only         with coupling capacitance             E13
+setup at SS, hold                   +5.0 ps, +2.1 ps                   +10.3 ps, +3.0 ps                     G15
+port skew, ``core_clk`` at SS       within 43.5 ps                     24.9 ps                               G15
+feed valid ports                    port buffer 39 to 61 um from the   a repeater under each pin drives the  E14
+                                    pin                                wire to the port buffer
+``scan_in[192]`` (``axi_clk``)      566 flops                          694 flops                             E14
+``scan_in[214:210]``                769 or 770 flops                   800, 800, 800, 800 and 782 flops      E14
+top's hand-off SPEF                 capacitance to ground only         with coupling capacitance             E14
 ==================================  =================================  ====================================  ======
 
 The four event flops of the counters are port registers on ``feedN_valid``, and they hang on a start leaf of the
-clock tree, so their clock arrives within the window that the feed ports' budgets assume. Two paths from the feed
-ports miss setup at SS by 3.0 ps and 2.4 ps in sign-off: ``feed0_data[12]`` to a drop counter's event register and
-``feed3_valid`` to feed 3's ingress clock gate. The item is open (see the README). Both paths meet timing at TT and
-FF, and the feed ports' budgets are unchanged. The slice, pins, supply, bumps and reset lengths are unchanged.
+clock tree, so their clock arrives within the window that the feed ports' budgets assume. Each ``feedN_valid`` pin
+now drives one repeater cell under the pin, in place of the port buffer's wire, so the load that the pin presents
+to the feed decoder falls: for ``feed3_valid`` from 24.9 fF in sign-off's G14 to 1.2 fF in the flow's extraction
+of E14. The feed ports' budgets are unchanged, and so are the slice, pins, supply, bumps and
+reset lengths.
 
 The figures are those of the closing run, which built both levels from a clean checkout and signed them off.
 Each figure names its run, as listed in the table of runs. The slice's layout is S35 and its whole sign-off G8,
@@ -385,6 +387,8 @@ Level          Verdict   Checks passed   Setup at SS         Hold at FF    Run
 ``mda_slice``  PASS      28              +22.1 ps            +2.7 ps       G8
 ``mda_top``    PASS      29              +5.0 ps, estimate   +2.1 ps,      G9
                                                              estimate
+``mda_top``,   PASS      30              +10.3 ps, estimate  +3.0 ps,      G15
+release 1.1                                                  estimate
 =============  ========  ==============  ==================  ============  ======
 
 At both levels the checks frozen, antenna, rebuilt, faults and record do not apply, and at the slice also

@@ -1089,6 +1089,13 @@ comes from a port buffer or a tight port's gate through new gates only therefore
 nearest to it, the only start leaf that gains loads: four flops on a leaf of 16 drop counter registers, whose clock
 came 1.5 ps later at FF in E10.
 
+The pins of the four feed valid ports stand on the north edge, 39 to 61 um from their port buffers, which stand
+below the ingress region, so the port driver that sign-off assumes drives that wire: for ``feed3_valid`` 24.9 fF and
+60 ps at SS in G14, with 110 ps of slew into the port buffer. A repeater (``BUFx6f``) under each of these pins
+drives the wire instead, held at its size with its net (E14). It joins the ingress region that holds its pin, since
+the detailed placer keeps a cell out of a region that it is not a member of: left out of it, feed 3's repeater was
+legalized 47 um east of its pin.
+
 Timing and routing
 ------------------
 
@@ -1101,7 +1108,12 @@ and a repair acts only on paths that fail, so that passing start paths keep thei
 without hold checks, since it takes back every step that costs hold at the slow corner on estimated wires, and hold
 is repaired at the fast corner once routed. The changed nets are then routed by the incremental global route and
 the detailed router, hold is repaired at the fast corner in both modes with the release's margin of 7 ps and setup
-at the slow corner, and the changed nets are routed again, as in the release's ECO. The ECO's steps keep the
+at the slow corner, and the changed nets are routed again, as in the release's ECO. After the last hold repair
+and its route, the patch's hold buffers on start paths (buffers whose loads are D pins of start registers, or other
+such buffers) go one at a time while hold at FF through each stays at 10 ps once its delay is taken away, and their
+nets are routed: a repair reads the layout between routes, and in E10 the drop counter's event register kept two
+such buffers (42 ps at SS) that hold at FF passes by 30 ps without. A last setup repair with the hold checks, its
+route, and the buffering of nets over their slew limit follow. The ECO's steps keep the
 release's extraction for timing only, for the reasons in the record of run E0, and the hand-off SPEF is extracted
 with coupling as sign-off extracts.
 

@@ -28,16 +28,16 @@ mda_top,timed_endpoints,79632
 mda_top,wire_length_um,1.98138e+06
 mda_top_eco,bench_latency_cycles,16
 mda_top_eco,bench_updates_per_kcycle,4000
-mda_top_eco,cell_area_um2,13760.9
+mda_top_eco,cell_area_um2,13749.7
 mda_top_eco,core_area_um2,202214
 mda_top_eco,die_area_um2,202214
 mda_top_eco,excepted_endpoints,740
 mda_top_eco,exceptions,16
-mda_top_eco,hold_slack_ns,0.001503
+mda_top_eco,hold_slack_ns,0.003032
 mda_top_eco,max_delays_ns,0.86955
 mda_top_eco,period_ns,0.86955
-mda_top_eco,power_mw,1662.59
-mda_top_eco,setup_slack_ns,-0.002978
+mda_top_eco,power_mw,1662.57
+mda_top_eco,setup_slack_ns,0.010341
 mda_top_eco,synth_cells,53460
 mda_top_eco,timed_endpoints,80672
-mda_top_eco,wire_length_um,1.99962e+06
+mda_top_eco,wire_length_um,1.99949e+06

@@ -255,3 +255,27 @@ VSS, 1.56% and 1.73% summed with the slice's G10 (``make ir-budget``), and the p
 1,662.6 mW. The own checks of ``make checks-eco`` on E13 pass: flat timing, scan shift through all 216 chains, the
 reset simulation on the patched RTL and on the ECO's netlist, equivalence of both levels' netlists, the summed IR
 budget and every bad case. ``signoff run --release`` was not run, since an open item fails it.
+
+G15 is the whole sign-off of layout E14 (commit ``0bd914e``, with the pending list of ``5725231``), in the
+development build at six jobs, run with ``--record``. Its verdict lines and report excerpts are in
+``runs/signoff/mda_top_eco.txt``::
+
+    PASS  frozen       6 of 6 items passed, 294 s
+    PASS  electrical   13 of 13 items passed, 607 s
+    PASS  slack        36 of 36 items passed, 610 s
+    PASS  clocks       22 of 22 items passed, 2206 s
+    PASS  drc          3 of 3 items passed, 3698 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS mda_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+G15 ended in SIGNOFF PASS after 62 minutes, with 30 checks passed. Setup is +10.3 ps at SS (``feed3_data[10]`` to
+``u_drop_disabled.event_q[3]``), +144.3 ps at TT and +203.1 ps at FF, and +152.7 ps at SS in the shift mode; hold
+is +7.2 ps at SS and +3.0 ps at FF in both modes (a count's copy, ``feed_count[2].u_accepted.total[17]`` to
+``u_regfile.feed_accepted_q[81]``). The port skew is 24.9 ps for ``core_clk`` against 43.5 ps and 48.5 ps for
+``axi_clk`` against 87.0 ps at SS, and the worst clock-pin slew at TT 48.2 ps against 60 ps. The electrical check
+passes (worst slew 302.5 ps against 320 ps at SS), and so do routing, DRC and LVS. The frozen start is kept (0
+changes to ports, pins, pin order, outline and placement, with the 273 removed cells excepted; 0 resized, 5,941
+nets rerouted), and the goals are met: 1,614 cells added against at most 3,000, 273 removed against at most 800,
+none moved. The drop is 1.10% on VDD and 1.29% on VSS, and the power at TT on the workload is 1,662.6 mW. Its 15
+figures are recorded in ``runs/signoff.csv``.
+
