@@ -82,6 +82,10 @@ E12d   mda_top     ECO hold margin     -3.9 ps     -4.8 ps       pass        -  
 G13    mda_top     ECO sign-off, stop  -2.6 ps     -4.3 ps       pass        -         0           96,105, 70.7%      `Whole sign-off runs`_
 E13    mda_top     ECO, final          -3.0 ps     -5.4 ps       pass        -         0           96,109, 70.7%      `ECO patch`_
 G14    mda_top     ECO sign-off        -3.0 ps     -5.4 ps       pass        -         0           96,109, 70.7%      `Whole sign-off runs`_
+E14    mda_top     ECO, final          +10.3 ps    0             +3.0 ps     -         0           95,951, 70.7%      `ECO patch`_
+G15    mda_top     ECO sign-off        +10.3 ps    0             +3.0 ps     -         0           95,951, 70.7%      `Whole sign-off runs`_
+G16    mda_slice   one-go sign-off     +22.1 ps    0             +2.7 ps     -         0           41,518, 68.1%      `Whole sign-off runs`_
+G17    mda_top     one-go ECO sign-off +10.3 ps    0             +3.0 ps     -         0           95,951, 70.7%      `Whole sign-off runs`_
 =====  ==========  ==================  ==========  ============  ==========  ========  ==========  =================  ==============================
 
 S21's WNS and hold are read with the functional constraints by the flow gate. The earlier figures are from the
@@ -104,7 +108,10 @@ and the last that it reported. E10 to E12d are the second round of the ECO: the 
 and E12d are sign-off's slack checks, E11b's the flow's at its last setup repair, E12b's the flow gate's, and E11b's
 DRC the router's count when it was stopped. G13 is the whole sign-off of E10, stopped once its electrical check had
 failed, and E13 is E10 with the last slew step; the setup and hold of G13, E13 and G14 are sign-off's, whose
-setup misses stand on the pending list.
+setup misses stood on the pending list. E14 is E13 with repeaters under the feed valid pins and the trim of the
+patch's hold buffers on start paths, and G15 its whole sign-off, whose setup and hold the row of E14 gives. G16 and
+G17 are the whole sign-off of the one-go ``make signoff`` of commit ``5725231``, whose slice equals S35 and whose ECO
+equals E14 bit for bit.
 
 .. _Whole sign-off runs: signoff_runs.rst
 .. _Slice placement: slice_placement.rst

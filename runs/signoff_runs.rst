@@ -279,3 +279,31 @@ nets rerouted), and the goals are met: 1,614 cells added against at most 3,000, 
 none moved. The drop is 1.10% on VDD and 1.29% on VSS, and the power at TT on the workload is 1,662.6 mW. Its 15
 figures are recorded in ``runs/signoff.csv``.
 
+G16 and G17 are the whole sign-off of the one-go ``make signoff`` of commit ``5725231``, run on a clean checkout
+with an empty build folder while G15, and then a release run on G15's database that did not finish (the
+machine was replaced), shared the machine for part of its length. It built release 1.0 of
+both levels, the ECO and its final views, ran the whole sign-off of the slice (G16) and of the ECO's top (G17) with
+``--record``, the own checks on the ECO's layout and the hand-off, and ended with exit 0 after 113 minutes; the
+flow chain to the ECO's last route took 41 minutes of it. Its verdict lines and the lines of its own checks are
+in ``runs/signoff/release11_one_go.txt``::
+
+    SIGNOFF PASS mda_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mda_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+    flat timing PASS: setup wns 0.0 tns 0.0, hold wns 0.0 tns 0.0 ps; across the boundary setup 80.8 hold 128.8 ps; ...
+    scan shift mda_top PASS: 216 chains, 74465 flops, length 293 to 800, 22 flops outside scan, every chain shifted (8 s)
+    ir budget VDD: mda_slice 0.4606% (share 0.5%) + mda_top 1.0989% (share 2%) = 1.5595% (budget 2.5%): PASS
+    ir budget VSS: mda_slice 0.4411% (share 0.5%) + mda_top 1.2909% (share 2%) = 1.7320% (budget 2.5%): PASS
+    handoff manifest: 26 files in build/handoff, commit 5725231742b0, 1 files changed or new in the working tree
+
+The checkout stood where no lock folder lies beside it, so ``lock`` had nothing to compare and was not
+applicable; it passes in the development checkout (G15). Every other check passed, with G10's figures for the
+slice and G15's for the ECO's top in every digit, and the figures that the two runs recorded equal those of
+``runs/signoff.csv`` as committed after G15. The slice's GDS (MD5 ``ffcb7adf``) and the released top's
+(``dade0e94``) equal release 1.0's, and the ECO's final DEF and GDS (``9c7b0f7a``, ``7d895100``) equal E14's of
+the development build. The own checks passed: flat timing across the hierarchy (setup +80.8 ps and hold +128.8 ps
+across the boundary), scan shift through the slice's 32 chains and the top's 216, the reset simulation on the
+patched RTL and on the ECO's netlist, equivalence of the slice's and the ECO's netlists with their RTL, the summed
+IR budget (1.56% and 1.73%), the floorplan checks (the M6 reservation pending), the flow gates (the ECO's setup
++6.3 ps at SS and hold +5.4 ps at FF), the wrap run, the removed-cell list and every bad case. The changed file of
+the hand-off's manifest is ``runs/signoff.csv``, which the runs record.
+

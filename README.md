@@ -18,34 +18,38 @@ multiplexer.
 
 ![north strip of the ECO's top: the new cells in red](doc/images/mda_top_eco_north.png)
 
-**Status of release 1.1:** not signed off. The ECO's whole sign-off (run G14, layout E13, commit `7a5ae12`) ended
-SIGNOFF OPEN (29 checks passed, `slack` open), with one item of the pending list failing: setup at SS on two start paths at the feed ports, 3.0 ps and
-2.4 ps short (below). The port skew of the event flops that G12 left open now passes (24.9 ps against 43.5 ps), and
-so do hold at every corner, electrical limits, routing, LVS, IR drop, power, gate-level simulation, equivalence,
-mutants and the frozen start. The own checks on the ECO's layout pass: scan shift through all 216 chains, the reset simulation on the patched RTL and the
-ECO's netlist, equivalence of the ECO's netlist with the patched RTL, flat timing and the summed IR budget. `make handoff` writes release 1.1's views.
-Release 1.0 (G10, G11, R1, R2) stays signed off, and `make signoff-release-top` runs its top's sign-off again.
+**Status of release 1.1:** signed off. The ECO's whole sign-off (run G15, layout E14, commit `0bd914e` with the
+pending list of `5725231`) ended SIGNOFF PASS: 30 checks passed, and setup, hold, port skew, electrical limits,
+routing, DRC, LVS, IR drop, power, gate-level simulation, equivalence, mutants, the frozen start and the goals
+all pass. The own checks on the ECO's layout pass: scan shift through all 216 chains, the reset simulation on the
+patched RTL and the ECO's netlist, equivalence of the ECO's netlist with the patched RTL, flat timing and the
+summed IR budget. `make handoff` writes release 1.1's views. Release 1.0 (G10, G11, R1, R2) stays signed off, and
+`make signoff-release-top` runs its top's sign-off again. The one-go `make signoff` of commit `5725231` from
+a clean checkout with an empty build folder (runs G16 and G17) rebuilt release 1.0's GDS files byte for byte (MD5
+`ffcb7adf` and `dade0e94`) and E14's final DEF and GDS byte for byte (MD5 `9c7b0f7a` and `7d895100`), gave SIGNOFF
+PASS at both levels with G10's and G15's figures in every digit, passed every own check and wrote the hand-off,
+exit 0, in 113 minutes (`runs/signoff/release11_one_go.txt`).
 
 ## Targets and results
 
 Measured by sign-off at SS 0.63 V 100 C for setup and at SS and FF for hold, with 5% OCV and 10% on the
 typical-only SRAM views. Runs are named as in `runs/runs.rst`. The slice of release 1.1 is release 1.0's, signed off
-in G10 (the one-go run of commit `08918f0`). G14 is the whole sign-off of the ECO's top, layout E13 of commit
-`7a5ae12`, and G11 that of release 1.0's top.
+in G10 (the one-go run of commit `08918f0`). G15 is the whole sign-off of the ECO's top, layout E14 of commit
+`0bd914e`, and G11 that of release 1.0's top.
 
-| target | requirement | `mda_slice` (G10) | `mda_top`, release 1.1 (G14) | `mda_top`, release 1.0 (G11) |
+| target | requirement | `mda_slice` (G10) | `mda_top`, release 1.1 (G15) | `mda_top`, release 1.0 (G11) |
 |---|---|---|---|---|
-| core clock | 1.15 GHz (at most 869.565 ps; the SDC has 869.55 ps) | setup +22.1 ps, hold +2.7 ps | setup 3.0 ps short on two start paths at SS (pending), +124.8 ps at TT, +190.5 ps at FF; hold +1.5 ps | setup +5.0 ps, hold +2.1 ps |
+| core clock | 1.15 GHz (at most 869.565 ps; the SDC has 869.55 ps) | setup +22.1 ps, hold +2.7 ps | setup +10.3 ps at SS, +144.3 ps at TT, +203.1 ps at FF; hold +7.2 ps at SS, +3.0 ps at FF | setup +5.0 ps, hold +2.1 ps |
 | uncertainty, setup and hold | 26 ps and 8 ps | in the SDC, `sdc` passes | in the SDC, `sdc` passes | in the SDC, `sdc` passes |
-| port budgets | feeds 390 ps in, request 350 ps out, AXI4-Lite 870 ps, time of day 1.3 ns | - | in the SDC, `clocks` passes (port skew 24.9 ps against 43.5 ps) | in the SDC, `clocks` passes |
+| port budgets | feeds 390 ps in, request 350 ps out, AXI4-Lite 870 ps, time of day 1.3 ns | - | in the SDC, `clocks` passes (port skew 24.9 ps against 43.5 ps on `core_clk`) | in the SDC, `clocks` passes |
 | SLVT instances | none | 0 | 0 | 0 |
 | latency without contention | at most 16 core cycles | - | 16 cycles, bench `latency` | 16 cycles |
 | throughput | each lane one update per cycle | - | 4000 updates per 1000 cycles, bench `workload` | 4000 |
 | static IR drop | 2.5% per rail, summed over the levels | 0.46% on VDD, 0.44% on VSS (share 0.5%) | 1.10% on VDD, 1.29% on VSS (share 2.0%); 1.56% and 1.73% summed with the slice (`make ir-budget`) | 1.10% and 1.29% (share 2.0%) |
 | router DRC | none | 0 | 0 after the last route | 0 |
 | DRC, LVS | clean | pass | pass | pass |
-| frozen start (release 1.0's top) | pins, pin order, outline, every start cell in place | - | ports, pins, pin order, outline and placement unchanged; 1,772 cells added (goal 3,000), 273 removed (goal 800), 0 moved | - |
-| cells | about 318,000 placed (corrected plan 276,348) | 41,518 each, final | 96,109 final (94,610 + 1,772 − 273) | 94,610 final |
+| frozen start (release 1.0's top) | pins, pin order, outline, every start cell in place | - | ports, pins, pin order, outline and placement unchanged; 1,614 cells added (goal 3,000), 273 removed (goal 800), 0 moved | - |
+| cells | about 318,000 placed (corrected plan 276,348) | 41,518 each, final | 95,951 final (94,610 + 1,614 − 273) | 94,610 final |
 | SRAMs | 192 | 32 each | 192 in all | 192 in all |
 | M6 reserved for the top | at least a third of the tracks over the slices | 870 of 2,611 in the abstract, a third is 870.33 (pending) | as the slice | as the slice |
 | die area | at most 21,498 um2 and 202,215 um2 | 21,498 um2 | 202,214 um2 (unchanged) | 202,214 um2 |
@@ -80,8 +84,11 @@ The logic change is found by `scripts/eco_cones.py` from the patched RTL's synth
 - joins the new flops to the chains in runs, 128 `axi_clk` flops into `scan_in[192]` (694 flops) and 132
   `core_clk` flops into `scan_in[214:210]` (800 flops at most);
 - repairs the new cones on the placement's estimate, routes, repairs hold at FF in both modes and setup at SS as
-  the release's ECO does, and routes again in up to six rounds; last, it buffers the nets over their slew
-  limit and routes them (E13).
+  the release's ECO does, and routes again in up to six rounds; after the last hold repair it takes out the
+  patch's hold buffers on start paths that hold at FF passes without (29 in E14), then closes setup with the hold
+  checks kept, and last buffers the nets over their slew limit and routes them (E13);
+- puts a repeater under each feed valid pin, which drives the 39 to 61 um of wire to the port's buffer in place
+  of the port driver that sign-off assumes (E14).
 
 Its sign-off configuration `signoff/mda_top_eco.toml` includes the locked limits and freezes ports, pins, pin
 order, outline and the placement of every start cell against the release's final DEF, with goals on the frozen
@@ -89,25 +96,15 @@ figures derived in the specification (cells added at most 3,000, removed at most
 
 ## Open items and known weaknesses
 
-- Setup at SS on two start paths at the feed ports (pending row `mda_top_eco:slack:setup/func/SS`), 3.0 ps and 2.4 ps short in
-  G14.
-  The drop counter's event register `u_drop_disabled.event_q[0]` reads short through two hold buffers that the
-  ECO's hold repair put before its D pin, which the final layout does not need at FF; the path from `feed3_valid`
-  to feed 3's ingress clock gate (+5.0 ps in release 1.0) loses about 2.4 ps to the event gate's pin on the valid
-  net, and the register that sign-off's port budgets count from came 4.6 ps later than in G12. A trim of such hold
-  buffers (E12), a last hold repair at a larger margin (E12b to E12d) and event gates that share the start's accept
-  gates (E11) each closed one of the two paths or neither, and each reroute moved the clock gate's path by a few
-  ps (`runs/eco_patch.rst`). Release 1.1 is therefore not signed off, and `signoff run --release` on the ECO's
-  configuration cannot pass while the item is open. The next step is the shared accept gates with the shared start
-  nets held through every repair, and the trim ahead of the last setup repair.
-- `make signoff` of the final commit did not run from a clean checkout in one go. G14 ran in the development
-  build, whose release 1.0 databases are those of the one-go run G10 and G11 of commit `08918f0`, and whose ECO is
-  E10's database with the final commit's slew step run on it. A clean CI clone of commit `401def5` rebuilt the
-  released top's `5_eco.odb` and E10's `7_eco.def` bit for bit; the slew step and its route ran once, on E10's
-  database, and the whole chain of the final commit was not rebuilt from a clean checkout.
+- The one-go run's checkout stood where no lock folder lies beside it, so its `lock` check was not applicable
+  (27 and 29 checks passed); `lock` passed in G15 in the development checkout. The commits after
+  `5725231` change only records and documents.
 - The flow's own hold repair in the shift mode read start input paths up to 11.2 ps short after the trim of E12,
-  where sign-off's shift mode passed them; the cause was not found, and it is why the trim is not in the flow
-  (`runs/eco_patch.rst`, E12b).
+  where sign-off's shift mode passed them; the cause was not found. The trim of E14 therefore runs after the last
+  hold repair, and the flow gate and sign-off judge hold after it in both modes.
+- The route step's own timing report reads the constraints before the extraction, so its port budgets count from a
+  register other than the one nearest the mean, and on E14 it reads setup 2.6 ps short where the flow gate, which
+  reads them again after the extraction, reads +6.3 ps and sign-off +10.3 ps. The gate is the flow's judge.
 - The router's detailed route of the ECO's changes can converge slowly at the corner of the spine and the north
   strip (x 200 to 252 um, y 550 to 565 um): E9's routes took up to six rounds there, E10's ended in the first
   round of each step but lengthened one start net from 64 to 92 um (fixed by the slew step), and E11a and E12c
@@ -141,17 +138,14 @@ top, builds both levels and the ECO at full size through detailed routing, runs 
 the placed databases (the ECO's patch too), the flow gate on each level's last routed stage (unconstrained ends,
 illegal macros, ports without their buffer, open supplies, unrouted nets, router faults, setup at SS and hold at
 FF, unless `signoff/pending` lists them), the floorplan and scan target check, proves the last netlist of the slice
-and of the ECO equal to their RTL, and runs the wrap run and the bad cases of the own scripts. CI was last run on a clean clone of commit `401def5` (the ECO of E10, before the last slew step) by `.ci/run`
-with an empty HOME, while two whole sign-off runs shared the machine. It failed after 2,490 s: the kernel's
-out-of-memory handler ended the mutant run of the top's bench check (a 16 GB process) beside a sign-off run of
-about 20 GB, and make then stopped before the second line of checks. Every other step of its first line passed,
-and its flow chain built the slice, the released top and the ECO in about 40 minutes, with the ECO's
-`7_eco.def` equal bit for bit to the development build's E10 and the released top's `5_eco.odb` equal to G10's.
-The second line (early checks, flow gates, floorplan check, equivalence, wrap runs and the bad cases) then ran in
-the development build on E13 in 7.8 minutes and passed. The earlier measured run, of commit `6ba89ab`, took
-4,631 s (77 min) beside other runs. The final commit was not run whole: its ECO adds the slew step's route (about
-8 minutes) to the chain, so CI is estimated at about an hour on a quiet machine, over the requirements' 30
-minutes by about the ECO's length, and no check was dropped to shorten it.
+and of the ECO equal to their RTL, and runs the wrap run and the bad cases of the own scripts. CI ran `.ci/run` on a clean clone of commit `3152f8a` (layout E13, before the repeaters and the trim of E14) with an
+empty HOME and passed in 3,090 s (51.5 minutes). The earlier runs of commits `401def5` (stopped after 2,490 s when
+the kernel's out-of-memory handler ended the top's mutant run beside two sign-off runs) and `6ba89ab` (4,631 s
+beside other runs) shared the machine. The flow chain is most of it: the one-go build of commit `5725231` built the
+slice, the released top and the ECO to the ECO's last route in 41 minutes, and the ECO alone took 14 minutes. Each
+level's thread count is pinned, so that every run repeats the release's databases bit for bit, and the checks that
+the requirements put in CI need the full-size layouts; CI therefore stays over the requirements' 30 minutes, and no
+check was dropped to shorten it.
 
 | command | what it does |
 |---|---|
