@@ -378,8 +378,10 @@ capacitance, and the top's gives all of it to ground. The top's net names follow
 Sign-off
 ========
 
-Both levels pass the whole sign-off of the closing run, and the list of open items in ``signoff/pending`` is
-empty.
+Both levels pass the whole sign-off of the closing run. The only row of ``signoff/pending`` is the M6 reservation
+of the frozen slice's floorplan (870 of 2,611 tracks, where at least a third is 871), which is a floorplan item of
+the project's own check and no sign-off check. The release bars pass at both levels of release 1.0 (R1, R2) and on
+the ECO's top of release 1.1 (R3, 31 checks passed).
 
 =============  ========  ==============  ==================  ============  ======
 Level          Verdict   Checks passed   Setup at SS         Hold at FF    Run

@@ -307,3 +307,27 @@ IR budget (1.56% and 1.73%), the floorplan checks (the M6 reservation pending), 
 +6.3 ps at SS and hold +5.4 ps at FF), the wrap run, the removed-cell list and every bad case. The changed file of
 the hand-off's manifest is ``runs/signoff.csv``, which the runs record.
 
+The machine was then replaced, and its build folder lost. The development build was made again from commit
+``94b90e4`` (whose code is that of ``0bd914e``): CI's clean clone of that commit built the slice, the released top
+and the ECO to its last route, and make then added the final views of each. The GDS of the slice (``ffcb7adf``)
+and of the released top (``dade0e94``) and E14's final DEF and GDS (``9c7b0f7a``, ``7d895100``) came out equal to
+the earlier builds' files byte for byte.
+
+R3, the release run of the ECO's configuration (``signoff run signoff/mda_top_eco.toml --release``, eight jobs), ran
+there in 52 minutes and passed 31 checks, ``lock``, ``levels`` and ``record`` among them, with G15's figures in
+every digit. Its verdict lines are in ``runs/signoff/release_mda_top_eco.txt``::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 362 s
+    PASS  slack        36 of 36 items passed, 398 s
+    PASS  clocks       22 of 22 items passed, 2165 s
+    PASS  drc          3 of 3 items passed, 3121 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mda_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its first attempt in that build ran before the slice's own whole run, whose report the top's ``levels`` check and
+its power read (each slice copy counts at its own run's power, 271.68 mW), and failed ``levels`` and ``record``
+(power 32.5 mW, the top's own cells alone, against the recorded 1,662.6 mW). The slice's whole run G18 then passed
+29 checks, ``record`` among them (11 minutes), and R3 ran after it on the same databases.

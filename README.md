@@ -28,7 +28,9 @@ summed IR budget. `make handoff` writes release 1.1's views. Release 1.0 (G10, G
 a clean checkout with an empty build folder (runs G16 and G17) rebuilt release 1.0's GDS files byte for byte (MD5
 `ffcb7adf` and `dade0e94`) and E14's final DEF and GDS byte for byte (MD5 `9c7b0f7a` and `7d895100`), gave SIGNOFF
 PASS at both levels with G10's and G15's figures in every digit, passed every own check and wrote the hand-off,
-exit 0, in 113 minutes (`runs/signoff/release11_one_go.txt`).
+exit 0, in 113 minutes (`runs/signoff/release11_one_go.txt`). The release bars on the ECO's configuration
+(`signoff run signoff/mda_top_eco.toml --release`, run R3 on E14 as rebuilt from commit `94b90e4`) passed 31
+checks with G15's figures in every digit (`runs/signoff/release_mda_top_eco.txt`).
 
 ## Targets and results
 
@@ -97,7 +99,7 @@ figures derived in the specification (cells added at most 3,000, removed at most
 ## Open items and known weaknesses
 
 - The one-go run's checkout stood where no lock folder lies beside it, so its `lock` check was not applicable
-  (27 and 29 checks passed); `lock` passed in G15 in the development checkout. The commits after
+  (27 and 29 checks passed); `lock` passed in G15 and R3 in the development checkout. The commits after
   `5725231` change only records and documents.
 - The flow's own hold repair in the shift mode read start input paths up to 11.2 ps short after the trim of E12,
   where sign-off's shift mode passed them; the cause was not found. The trim of E14 therefore runs after the last
