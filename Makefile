@@ -19,7 +19,7 @@ SLICE_LAST_DRC ?= 6_eco_drc.rpt
 TOP_LAST ?= 5_eco
 TOP_LAST_DRC ?= 5_eco_drc.rpt
 
-.PHONY: help bumps ci test flow-all bench-check early gate gate-slice gate-top gate-eco gate-bad signoff signoff-release-top \
+.PHONY: help bumps ci test flow-all flow-patch bench-check early early-slice early-top gate gate-slice gate-top gate-eco gate-bad signoff signoff-release-top \
 	checks-eco equiv-eco early-eco handoff clean
 
 help:
@@ -36,11 +36,14 @@ bench-check: eco-src
 	signoff run signoff/mda_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_mda_slice
 	signoff run signoff/mda_top_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_mda_top_eco
 
-# constraints and taps on each placed level
-early: place-slice place-top
+# constraints and taps on each placed level, each in a job of its own
+early: early-slice early-top early-eco
+
+early-slice: place-slice
 	signoff run signoff/mda_slice.toml --early $(SLICE)/3_place.def --out $(BUILD)/signoff/early_mda_slice
+
+early-top: place-top
 	signoff run signoff/mda_top.toml --early $(TOP)/3_place.def --out $(BUILD)/signoff/early_mda_top
-	$(MAKE) early-eco
 
 # the ECO's constraints on its placed patch
 early-eco: $(ECO)/7_patch.done
@@ -92,17 +95,27 @@ gate-eco: $(ECO)/7_eco.done
 gate: gate-slice gate-top gate-eco gate-bad
 
 # both levels at full size through their last stage; the top reads the slice's views
-flow-all:
+flow-all: flow-patch
+	$(MAKE) $(ECO)/7_eco.done
+
+# the same up to the ECO's placed patch
+flow-patch:
 	$(MAKE) eco-slice views-slice
 	$(MAKE) eco-top
 	$(MAKE) eco-patch
-	$(MAKE) $(ECO)/7_eco.done
 
-# every check runs, and the run fails if any of them fails; the checks of one level start as soon as it is built
+# every check runs, and the run fails if any of them fails: the checks that need no routed ECO run beside the
+# ECO's repair and routing, and the ECO's own gate and equivalence after it
+CI_STAGES = SLICE_CHECK_STAGE=$(SLICE_LAST) TOP_CHECK_STAGE=$(TOP_LAST)
+
 ci:
-	$(MAKE) -j2 bench-check flow-all
-	$(MAKE) -k -j4 early gate check-floorplan check-floorplan-bad equiv-slice equiv-eco eco-wrap eco-wrap-bad \
-		eco-removed-check abstract-bad ir-budget-bad handoff-bad SLICE_CHECK_STAGE=$(SLICE_LAST) TOP_CHECK_STAGE=$(TOP_LAST)
+	$(MAKE) -j2 bench-check flow-patch
+	@status=0; \
+	$(MAKE) -k -j4 $(ECO)/7_eco.done early-slice early-top early-eco gate-slice gate-top gate-bad check-floorplan \
+		check-floorplan-bad equiv-slice eco-wrap eco-wrap-bad eco-removed-check abstract-bad ir-budget-bad handoff-bad \
+		$(CI_STAGES) || status=1; \
+	$(MAKE) -k -j2 gate-eco equiv-eco $(CI_STAGES) || status=1; \
+	exit $$status
 
 test: ci
 
