@@ -99,9 +99,10 @@ flow-all: flow-patch
 	$(MAKE) $(ECO)/7_eco.done
 
 # the same up to the ECO's placed patch
+# (eco-top names the released top's ECO stage and the functional ECO after it, so the former is named by its file)
 flow-patch:
 	$(MAKE) eco-slice views-slice
-	$(MAKE) eco-top
+	$(MAKE) $(TOP)/5_eco.odb
 	$(MAKE) eco-patch
 
 # every check runs, and the run fails if any of them fails: the checks that need no routed ECO run beside the
