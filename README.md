@@ -114,8 +114,8 @@ figures derived in the specification (cells added at most 3,000, removed at most
 - The flow's repair steps of release 1.0 read the constraints before the extraction, so their port budgets count
   from a register up to 13 ps off the mean; the ECO's steps read them again after it.
 - Sign-off's DRC deck runs on a sample of windows, as the command does for a design of this size.
-- CI takes 62 minutes on a quiet machine (3,723 s, commit `94b90e4`), about twice the requirements' 30 minutes:
-  the full-size flow chain at pinned thread counts is 54 minutes of it (see the test command below).
+- CI takes 49 minutes on a quiet machine (2,938 s, commit `7337d6d`), over the requirements' 30 minutes: the
+  full-size flow chain at pinned thread counts is 47 minutes of it (see the test command below).
 
 Items that wait for the slice's next rebuild, since the slice and the release's flow scripts stay frozen:
 
@@ -142,20 +142,23 @@ top, builds both levels and the ECO at full size through detailed routing, runs 
 the placed databases (the ECO's patch too), the flow gate on each level's last routed stage (unconstrained ends,
 illegal macros, ports without their buffer, open supplies, unrouted nets, router faults, setup at SS and hold at
 FF, unless `signoff/pending` lists them), the floorplan and scan target check, proves the last netlist of the slice
-and of the ECO equal to their RTL, and runs the wrap run and the bad cases of the own scripts. CI ran `.ci/run` on a clean clone of commit `94b90e4`
-(release 1.1: layout E14, whose later commits change only records and documents) with an empty HOME, alone on a
-machine of 15 cores and 47 GB, and passed in 3,723 s (62 minutes). Its flow chain took 54 minutes of that: the
-slice 12 (10 of them in detailed routing), the released top 24.5 (its two routes 18) and the ECO 17.5; the
-sign-off command's bench, coverage and mutant checks of both levels ran beside the slice's build for 8.5
-minutes, and the second line of checks took 8 minutes after the ECO. The same chain took 41 minutes in the
-one-go run of commit `5725231` on the machine that ran the release's earlier runs, which the machine of this run
-replaced; there CI of commit `3152f8a` (layout E13) passed in 3,090 s. The earlier runs of commits `401def5`
-(stopped after 2,490 s when the kernel's out-of-memory handler ended the top's mutant run beside two sign-off
-runs) and `6ba89ab` (4,631 s beside other runs) shared the machine. Each level's thread count is pinned, so that
-every run repeats the release's databases bit for bit, and the checks that the requirements put in CI need the
-full-size layouts, which are built one after the other (the top needs the slice's views, the ECO the top's
-routed database). CI therefore stays over the requirements' 30 minutes, about twice as long, and no check was
-dropped to shorten it.
+and of the ECO equal to their RTL, and runs the wrap run and the bad cases of the own scripts. CI ran `.ci/run` on a clean clone of commit `7337d6d` (release 1.1: layout
+E14; the later commits change only records and documents) with an empty HOME, alone on a machine of 15 cores and
+47 GB, and passed in 2,938 s (49 minutes). The slice took 10.5 minutes, with the sign-off command's bench, coverage
+and mutant checks of both levels beside it for 8, the released top 19.5 and the ECO's patch 7.5. The ECO's repair
+and routing then took 9.7 minutes, with every check that needs no routed ECO running beside them (the early
+constraint checks, the flow gates of both levels, the floorplan and scan target checks, the slice's equivalence,
+the wrap run and the bad cases), and the ECO's flow gate and equivalence took 2 minutes after it. The ECO's
+`7_eco.def` came out equal to the development build's. Before these changes, the clean clone of commit `94b90e4`
+passed in 3,723 s (62 minutes) on the same machine: its three early constraint checks ran one after the other
+after the ECO (8 minutes), and that of `7bccac9`, which ran them side by side, in 3,210 s. On the machine that
+ran the release's earlier runs, which this one replaced, CI of commit `3152f8a` (layout E13) passed in 3,090 s;
+the earlier runs of commits `401def5` (stopped after 2,490 s when the kernel's out-of-memory handler ended the
+top's mutant run beside two sign-off runs) and `6ba89ab` (4,631 s beside other runs) shared that machine. Each
+level's thread count is pinned, so that every run repeats the release's databases bit for bit, and the checks
+that the requirements put in CI need the full-size layouts, which are built one after the other (the top needs
+the slice's views, the ECO the top's routed database). CI therefore stays over the requirements' 30 minutes, by
+about 19, and no check was dropped to shorten it.
 
 | command | what it does |
 |---|---|
