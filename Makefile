@@ -106,16 +106,18 @@ flow-patch:
 	$(MAKE) eco-patch
 
 # every check runs, and the run fails if any of them fails: the checks that need no routed ECO run beside the
-# ECO's repair and routing, and the ECO's own gate and equivalence after it
+# ECO's repair and routing, and the ECO's own gate and equivalence after it (not after a failed ECO, whose stages
+# the second make would only run again)
 CI_STAGES = SLICE_CHECK_STAGE=$(SLICE_LAST) TOP_CHECK_STAGE=$(TOP_LAST)
 
 ci:
 	$(MAKE) -j2 bench-check flow-patch
 	@status=0; \
-	$(MAKE) -k -j4 $(ECO)/7_eco.done early-slice early-top early-eco gate-slice gate-top gate-bad check-floorplan \
-		check-floorplan-bad equiv-slice eco-wrap eco-wrap-bad eco-removed-check abstract-bad ir-budget-bad handoff-bad \
+	$(MAKE) -k -j4 $(ECO)/7_eco.done early gate-slice gate-top gate-bad check-floorplan check-floorplan-bad \
+		equiv-slice eco-wrap eco-wrap-bad eco-removed-check abstract-bad ir-budget-bad handoff-bad \
 		$(CI_STAGES) || status=1; \
-	$(MAKE) -k -j2 gate-eco equiv-eco $(CI_STAGES) || status=1; \
+	if test -e $(ECO)/7_eco.done; then $(MAKE) -k -j2 gate-eco equiv-eco $(CI_STAGES) || status=1; \
+	else echo "ci: the ECO did not build, so its flow gate and equivalence cannot run"; status=1; fi; \
 	exit $$status
 
 test: ci
