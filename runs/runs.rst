@@ -86,6 +86,7 @@ E14    mda_top     ECO, final          +10.3 ps    0             +3.0 ps     -  
 G15    mda_top     ECO sign-off        +10.3 ps    0             +3.0 ps     -         0           95,951, 70.7%      `Whole sign-off runs`_
 G16    mda_slice   one-go sign-off     +22.1 ps    0             +2.7 ps     -         0           41,518, 68.1%      `Whole sign-off runs`_
 G17    mda_top     one-go ECO sign-off +10.3 ps    0             +3.0 ps     -         0           95,951, 70.7%      `Whole sign-off runs`_
+R3a    mda_top     release, FAIL       +10.3 ps    0             +3.0 ps     -         0           95,951, 70.7%      `Whole sign-off runs`_
 G18    mda_slice   whole sign-off      +22.1 ps    0             +2.7 ps     -         0           41,518, 68.1%      `Whole sign-off runs`_
 R3     mda_top     release, PASS       +10.3 ps    0             +3.0 ps     -         0           95,951, 70.7%      `Whole sign-off runs`_
 =====  ==========  ==================  ==========  ============  ==========  ========  ==========  =================  ==============================
@@ -114,7 +115,8 @@ setup misses stood on the pending list. E14 is E13 with repeaters under the feed
 patch's hold buffers on start paths, and G15 its whole sign-off, whose setup and hold the row of E14 gives. G16 and
 G17 are the whole sign-off of the one-go ``make signoff`` of commit ``5725231``, whose slice equals S35 and whose ECO
 equals E14 bit for bit. G18 is the slice's whole run in the development build as rebuilt on the machine
-that replaced the earlier one, and R3 the release run of the ECO's configuration there, on E14 as rebuilt.
+that replaced the earlier one, and R3 the release run of the ECO's configuration there, on E14 as rebuilt. R3a, its first attempt before
+G18, failed ``levels`` and ``record`` (power 32.5 mW) since the slice's own report was missing; G18 was the fix.
 
 .. _Whole sign-off runs: signoff_runs.rst
 .. _Slice placement: slice_placement.rst

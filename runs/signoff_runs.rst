@@ -327,7 +327,7 @@ every digit. Its verdict lines are in ``runs/signoff/release_mda_top_eco.txt``::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS mda_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-Its first attempt in that build ran before the slice's own whole run, whose report the top's ``levels`` check and
+Its first attempt in that build (R3a) ran before the slice's own whole run, whose report the top's ``levels`` check and
 its power read (each slice copy counts at its own run's power, 271.68 mW), and failed ``levels`` and ``record``
 (power 32.5 mW, the top's own cells alone, against the recorded 1,662.6 mW). The slice's whole run G18 then passed
 29 checks, ``record`` among them (11 minutes), and R3 ran after it on the same databases.

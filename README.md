@@ -100,7 +100,7 @@ figures derived in the specification (cells added at most 3,000, removed at most
 
 - The one-go run's checkout stood where no lock folder lies beside it, so its `lock` check was not applicable
   (27 and 29 checks passed); `lock` passed in G15 and R3 in the development checkout. The commits after
-  `5725231` change only records and documents.
+  `5725231` change only records, documents and the `ci` target of the Makefile.
 - The flow's own hold repair in the shift mode read start input paths up to 11.2 ps short after the trim of E12,
   where sign-off's shift mode passed them; the cause was not found. The trim of E14 therefore runs after the last
   hold repair, and the flow gate and sign-off judge hold after it in both modes.
@@ -143,7 +143,8 @@ the placed databases (the ECO's patch too), the flow gate on each level's last r
 illegal macros, ports without their buffer, open supplies, unrouted nets, router faults, setup at SS and hold at
 FF, unless `signoff/pending` lists them), the floorplan and scan target check, proves the last netlist of the slice
 and of the ECO equal to their RTL, and runs the wrap run and the bad cases of the own scripts. CI ran `.ci/run` on a clean clone of commit `7337d6d` (release 1.1: layout
-E14; the later commits change only records and documents) with an empty HOME, alone on a machine of 15 cores and
+E14; the later commits change records and documents, and `ci` so that after a failed ECO it does not run the
+ECO's stages a second time, which `make ci` in the development build passed with the same checks) with an empty HOME, alone on a machine of 15 cores and
 47 GB, and passed in 2,938 s (49 minutes). The slice took 10.5 minutes, with the sign-off command's bench, coverage
 and mutant checks of both levels beside it for 8, the released top 19.5 and the ECO's patch 7.5. The ECO's repair
 and routing then took 9.7 minutes, with every check that needs no routed ECO running beside them (the early
