@@ -1168,3 +1168,103 @@ earlier, and checks the reconciliation at idle points. ``feed_counters_reset`` a
 core and AXI resets together in mid-traffic, with a read in the first cycle after each ends. ``feed_counters_wrap``
 loads a count near 2\ :sup:`32` in the simulation and counts across the wrap, since the wrap takes 3.7 s of
 traffic.
+
+Release 1.2: the slice's M6 reservation
+=======================================
+
+Release 1.2 meets the partition's one open target, a third of the M6 tracks over each slice left to the top's
+crossbar and publish buses. The released slice leaves 870 of its 2,611 tracks, and a third is 870.33, so the
+slice must open at least 871. The change is made as a late routing change reaches a hardened partition: a
+metal-only change of the released slice, whose cells, places, fill, clock tree and supply grid stay as they are,
+and release 1.1's top (layout E14) signed off again over the revised slice without a change of its own. Releases
+1.0 and 1.1 still build as they were, since the change is a stage of its own behind the released slice's final
+database.
+
+How the tracks are counted
+--------------------------
+
+The floorplan check counts lines at the M6 pitch (0.064 um) across the slice's full height of 167.13 um, 2,611 of
+them, from 0.032 um above the slice's south edge. A line counts as left to the top where it lies in an opening of
+the abstract's M6 obstructions across the slice's whole width and no supply pin covers it. Each band of 3.712 um
+holds 58 lines, and the 15 bands hold 870. This is the count of releases 1.0 and 1.1, and the requirement's third
+is held to it again.
+
+The router's M6 tracks lie a quarter pitch off those lines (at 0.016 um and every 0.064 um from the south edge),
+and its wires keep the wide-metal spacing of 0.072 um from the abstract's merged obstructions. A band of 3.712 um
+therefore holds 57 track centres, and a minimum-width wire of the top fits on 55 of them. The slice itself keeps
+its wires 0.072 um from the band's blockage, so 61 tracks across each band carry no metal of the slice. These
+figures are given beside the check's count in the integration notes, and the check's count is the target.
+
+The track given up
+------------------
+
+Each band can grow by one track at its north or its south edge. A band grown by 0.064 um holds one more line, and
+the slice's wires must then keep 0.072 um from its new edge, so the slice gives up the one track next to the
+band's old edge that it still used. The M6 use of the released slice's final DEF was surveyed for all 30 edges
+(``scripts/m6_track_use.py``): the nets with M6 shapes within 0.072 um of the grown band, the clock nets among
+them and the distance to the nearest M6 signal pin.
+
+========================  =====  ============  ==============  ====================================================
+Edge                      Nets   Clock nets    Nearest M6 pin  Nets on the track
+========================  =====  ============  ==============  ====================================================
+band at 3.409 um, north   7      0             21.8 um         write masks of lane 1's book SRAMs, all constant
+band at 154.609 um, north 7      0             17.2 um         six constant write masks, one SRAM write data net
+band at 3.409 um, south   8      0             25.6 um         signal nets
+band at 154.609 um, south 9      0             13.4 um         signal nets
+the other 26 edges        10 to  up to 2       0.1 to 15 um    signal and clock nets
+                          37
+========================  =====  ============  ==============  ====================================================
+
+The southernmost band (3.409 um to 7.121 um) grows north to 7.185 um. The seven nets on the track at 7.248 um are
+the write masks of words 1 to 6 of bank 0's book SRAMs in lane 1, held high by tie cells, three directly and four
+through a buffer each. No timing path runs through them, so their new routes cannot shorten a hold path or
+lengthen a setup path, and no clock net runs on the track. The grown edge stands 0.43 um south of the next M6
+supply strap (7.613 um), so the slice keeps four of its five tracks between band and strap. The nearest M6 signal
+pin is 21.8 um away on the east edge, so the edge of the pin strip, whose M6 pins stand on every second track
+0.1 um clear of the bands, does not change. The edge at 154.609 um north is the alternative with as many nets, but
+one of them is timed.
+
+The seven nets lose their wires and are routed again by the incremental global route and the detailed router.
+The router moves wires of other nets to make way and mends other markers as it goes, which would change nets
+outside the plan. The route is therefore made in a scratch session in which every other net is held as fixed
+wiring, and the new wiring of the seven nets is copied into the released final DEF, whose band blockage is
+grown. The result is read back and checked for router DRC, opens and timing at both corners in both modes.
+
+Views and checks
+----------------
+
+The revised slice's views are written from the result as the release's are: the abstract with the grown band
+open, a Liberty view for each corner in a session of its own, and the GDS; the netlist is the released one. The
+floorplan check measures the slice's database and the new abstract, and holds both to at least 871 lines. The
+survey script also checks the result, and fails where any M6 shape of the slice comes within 0.072 um of a band.
+
+The top of release 1.2 is E14 as released. Every wire of the top stays legal over the revised slice, because
+every line that the released abstract opens stays open, and the slice's new wires lie only on tracks that the
+released abstract already blocked. The merged GDS of the top is written again with the revised slice's GDS.
+
+Frozen items and targets
+------------------------
+
+The slice's configuration (``signoff/mda_slice_m6.toml``) includes the slice's locked limits and freezes ports,
+pins, pin order, outline, netlist, clock tree, placement and base layers against the released final DEF. The top's
+(``signoff/mda_top_m6.toml``) includes the top's locked limits and freezes E14 whole: netlist, placement, base
+layers, pins, pin order, outline and the wires and vias on every layer.
+
+==================  ======  ===========================================================================
+Figure              Goal    Derivation
+==================  ======  ===========================================================================
+``cells_added``     0       metal-only change, at both levels
+``cells_removed``   0       metal-only change, at both levels
+``cells_resized``   0       metal-only change, in the slice
+``cells_moved``     0       metal-only change, at both levels
+``nets_rerouted``   7       the nets on the track given up, in the slice
+==================  ======  ===========================================================================
+
+Every target of the specification is judged again on release 1.2: setup and hold at SS and FF in both modes at
+both levels, the port budgets, the Vt rule, latency and throughput, the IR drop of both levels together, DRC and
+LVS of the merged GDS, the scan shift through every chain, flat timing across the revised slice's boundary, the
+four-state reset simulation and equivalence.
+
+Should a routed attempt show that a path needs a cell, the record names the path, and the next attempt takes
+another edge from the survey or other routes, so that the change stays metal-only. A change of the base layers
+would need goals and reasons of its own in this plan.
