@@ -11,6 +11,31 @@ proc cell_places {} {
     return $places
 }
 
+proc save_places {path} {
+    set channel [open $path w]
+    puts $channel [list set places [cell_places]]
+    close $channel
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return [concat $loads [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "OUTPUT" ? $bterm : [continue]}}]]
+}
+
 # signal nets of the instances that are new, resized or moved since the places were taken
 proc changed_nets {places} {
     set nets [dict create]
@@ -147,10 +172,9 @@ proc repair_nets_alone {names slew_margin} {
     unset_dont_touch [get_nets $names]
     foreach name $names {
         set net [[block] findNet $name]
-        foreach iterm [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
-            if {[$iterm isOutputSignal]} {
-                [$iterm getInst] setDoNotTouch 0
-            }
+        set driver [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
+        if {$driver ne "NULL"} {
+            [$driver getInst] setDoNotTouch 0
         }
     }
     repair_case_ports -slew_margin $slew_margin

@@ -76,11 +76,10 @@ proc hold_buffer_tree {port_name} {
     set cells 0
     foreach net $nets {
         $net setDoNotTouch 1
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                [$iterm getInst] setDoNotTouch 1
-                incr cells
-            }
+        set driver [net_driver $net]
+        if {$driver ne "NULL"} {
+            [$driver getInst] setDoNotTouch 1
+            incr cells
         }
     }
     puts "held: the $port_name tree, [llength $nets] nets and $cells drivers"

@@ -114,9 +114,9 @@ guard_pin_edges [macro_insts fakeregfile_*] M5 $pin_guard_width
 # between the strap pairs
 reserve_layer_bands $reserved_layer $m6_band $m6_band_pitch [expr {$m6_offset + $m6_pitch / 2 + $narrow_pair / 2 - $m6_band / 2}]
 
-# ports on the east edge at mid-height, lane 0 above lane 1; M4 pins on every
-# track keep the span short, since the port nets must climb to the band
-# between the lanes beside the memories
+# ports on the east edge at mid-height, lane 0 above lane 1; pins on every
+# second M4 and M6 track keep the span short, since the port nets must climb to
+# the band between the lanes beside the memories
 set port_order {
     upd0_valid upd0_ready upd0_data* pub0_valid pub0_ready pub0_index* pub0_line*
     cfg_enable cfg_idle core_rst_n core_clk scan_en scan_in* scan_out*

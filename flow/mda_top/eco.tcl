@@ -13,9 +13,7 @@ set places_file $flow_dir/5_eco_places.tcl
 
 if {$step eq "hold" && $mode eq "func"} {
     load_stage 5_route $hold_corner $func_sdc
-    set channel [open $places_file w]
-    puts $channel [list set places [cell_places]]
-    close $channel
+    save_places $places_file
     file delete $flow_dir/reports/5_eco_drc.rpt
 } elseif {$step eq "hold"} {
     load_stage 5_eco $hold_corner [set ${mode}_sdc]
@@ -123,9 +121,7 @@ if {$step ne "route"} {
 
     # saved ahead of the extraction, which drops the router's patches
     save_stage 5_eco
-    set channel [open $places_file w]
-    puts $channel [list set places [cell_places]]
-    close $channel
+    save_places $places_file
     extract_parasitics {*}[extraction_options] -ext_model_file $kit_dir/rcx_patterns.rules
     report_stage 5_eco 20
 }

@@ -30,8 +30,8 @@ buffer_ports -inputs -outputs
 # estimate undercounts. Built by placement and repair alone, a BUFx2 drove 22 to 34 enables over 60 to 80 um,
 # and the routed slew reached 0.36 to 0.40 ns against 0.32.
 set placed_buffers [lmap net [buffer_tree_nets scan_en] {
-    set driver [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : [continue]}}]
-    expr {[llength $driver] == 1 ? [lindex $driver 0] : [continue]}
+    set driver [net_driver $net]
+    expr {$driver ne "NULL" ? [[$driver getInst] getName] : [continue]}
 }]
 if {[llength $placed_buffers] > 0} {
     remove_buffers {*}$placed_buffers

@@ -138,25 +138,6 @@ proc reference_net {kind args} {
     error "eco: unknown reference $kind $args"
 }
 
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc net_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    return [concat $loads [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "OUTPUT" ? $bterm : [continue]}}]]
-}
-
 # gates left without a load after the cut, followed back through their inputs; registers, blocks and held cells stay
 proc sweep_dead_cells {nets} {
     set removed {}
@@ -201,12 +182,6 @@ proc sweep_dead_cells {nets} {
         lappend queue {*}$inputs
     }
     return $removed
-}
-
-proc save_places {path} {
-    set channel [open $path w]
-    puts $channel [list set places [cell_places]]
-    close $channel
 }
 
 proc read_places {path} {
