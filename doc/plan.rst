@@ -641,13 +641,13 @@ Routing layers
 --------------
 
 The slices route signals on M1 to M6 and leave a third of the M6 tracks over their area to the top. The reserved
-tracks lie in bands of 3.712 um (58 tracks) every 10.8 um, one in every second gap between the M6 supply strap
-pairs, and each band runs from edge to edge of the slice, so that no wire of the slice takes a band's track in the
-core margin or along the pin edge. The slice holds 15 bands, 870 of the 2,611 M6 tracks across its full height
-(33.3%), which is a third of the tracks to the nearest whole track. The floorplan check counts whole tracks in the
-slice's abstract and requires that many. Reserving also the 16 tracks of the core margins, for 34%, failed the
-slice's global route (2,415 nets against 2,351 tracks across the east edge of the SRAM array), so the slice has no
-M6 track to spare. The band width is a whole number of tracks, because the check counts tracks.
+tracks lie in bands every 10.8 um, one in every second gap between the M6 supply strap pairs, and each band runs
+from edge to edge of the slice, so that no wire of the slice takes a band's track in the core margin or along the
+pin edge. In releases 1.0 and 1.1 the bands are 3.712 um wide and the abstract opens the bands alone, which leaves
+the top's router 829 of the 2,611 M6 tracks. Release 1.2 grows each band into the room beside it and opens that
+room in the abstract, for 881 tracks (see Release 1.2: the slice's M6 reservation). Reserving also the 16 tracks of
+the core margins failed the slice's global route (2,415 nets against 2,351 tracks across the east edge of the SRAM
+array), so the slice has no M6 track to spare beyond the room beside the bands.
 
 The slice's abstract blocks M1 to M5 over the whole slice, and M6 everywhere except the bands and a 1 um strip
 along the pin edge. Along the pin edge it blocks M1, M2, M3 and M5 up to the edge, and it keeps every signal pin
@@ -1173,98 +1173,97 @@ Release 1.2: the slice's M6 reservation
 =======================================
 
 Release 1.2 meets the partition's one open target, a third of the M6 tracks over each slice left to the top's
-crossbar and publish buses. The released slice leaves 870 of its 2,611 tracks, and a third is 870.33, so the
-slice must open at least 871. The change is made as a late routing change reaches a hardened partition: a
-metal-only change of the released slice, whose cells, places, fill, clock tree and supply grid stay as they are,
-and release 1.1's top (layout E14) signed off again over the revised slice without a change of its own. Releases
+crossbar and publish buses. The change is made as a late routing change reaches a hardened partition, on the
+released slice's final database, whose cells, places, fill, wires, clock tree and supply grid stay as they are.
+Release 1.1's top (layout E14) is signed off again over the revised slice without a change of its own. Releases
 1.0 and 1.1 still build as they were, since the change is a stage of its own behind the released slice's final
 database.
 
 How the tracks are counted
 --------------------------
 
-The floorplan check counts lines at the M6 pitch (0.064 um) across the slice's full height of 167.13 um, 2,611 of
-them, from 0.032 um above the slice's south edge. A line counts as left to the top where it lies in an opening of
-the abstract's M6 obstructions across the slice's whole width and no supply pin covers it. Each band of 3.712 um
-holds 58 lines, and the 15 bands hold 870. This is the count of releases 1.0 and 1.1, and the requirement's third
-is held to it again.
+A track counts as left to the top when a minimum-width wire of the top can run on it across the slice's whole
+width. The router's M6 tracks lie at 0.016 um and every 0.064 um from the slice's south edge, 2,611 of them, and
+the top's tracks fall on the same places, since every slice origin is a multiple of 0.064 um. A wire of 0.032 um
+must keep 0.072 um from the abstract's merged obstructions and from the slice's supply pins, which count as wide
+metal, and 0.032 um from a signal pin. At least a third of the tracks is 871.
 
-The router's M6 tracks lie a quarter pitch off those lines (at 0.016 um and every 0.064 um from the south edge),
-and its wires keep the wide-metal spacing of 0.072 um from the abstract's merged obstructions. A band of 3.712 um
-therefore holds 57 track centres, and a minimum-width wire of the top fits on 55 of them. The slice itself keeps
-its wires 0.072 um from the band's blockage, so 61 tracks across each band carry no metal of the slice. These
-figures are given beside the check's count in the integration notes, and the check's count is the target.
+Releases 1.0 and 1.1 counted lines at the M6 pitch from 0.032 um, a quarter pitch off the tracks, and a line
+counted where it lay in an opening of the abstract, without the spacing. That count gave 870 for the released
+abstract, where the top's router can use 829 tracks (55 or 56 in each band of 3.712 um). The floorplan check now
+counts the router's tracks with the spacing, in the abstract at the top and in the slice's database at the slice.
+In the slice's database a track counts when its minimum-width wire lies inside a band's blockage, and both
+counts run over the slice's full height.
 
-The track given up
-------------------
+The room beside the bands
+-------------------------
 
-Each band can grow by one track at its north or its south edge. A band grown by 0.064 um holds one more line, and
-the slice's wires must then keep 0.072 um from its new edge, so the slice gives up the one track next to the
-band's old edge that it still used. The M6 use of the released slice's final DEF was surveyed for all 30 edges
-(``scripts/m6_track_use.py``): the nets with M6 shapes within 0.072 um of the grown band, the clock nets among
-them and the distance to the nearest M6 signal pin.
+The slice's router keeps its wires 0.072 um from each band's blockage, the wide-metal spacing, and the released
+abstract opens only the blockage. The top's wires keep another 0.072 um from the abstract's obstruction, so the
+tracks next to each band edge are left to neither level. The M6 use of the released slice's final DEF was
+surveyed with ``scripts/m6_track_use.py``, over the wires and vias of every signal and clock net, the supply straps
+and the pins, across the slice's whole width including the pin strip.
 
-========================  =====  ============  ==============  ====================================================
-Edge                      Nets   Clock nets    Nearest M6 pin  Nets on the track
-========================  =====  ============  ==============  ====================================================
-band at 3.409 um, north   7      0             21.8 um         write masks of lane 1's book SRAMs, all constant
-band at 154.609 um, north 7      0             17.2 um         six constant write masks, one SRAM write data net
-band at 3.409 um, south   8      0             25.6 um         signal nets
-band at 154.609 um, south 9      0             13.4 um         signal nets
-the other 26 edges        10 to  up to 2       0.1 to 15 um    signal and clock nets
-                          37
-========================  =====  ============  ==============  ====================================================
+=============================================  ===========================  ================================
+Item                                           Released                     Release 1.2
+=============================================  ===========================  ================================
+nearest M6 shape of the slice to a band        0.079 to 0.129 um            0.072 um, the shapes unchanged
+band blockage                                  3.712 um                     3.728 or 3.792 um, grown at each
+                                                                            edge to 0.072 um from the
+                                                                            nearest shape (7 to 57 nm)
+abstract opening                               the blockage                 the blockage and 0.072 um on
+                                                                            each side, which the slice
+                                                                            keeps free of metal
+tracks that the abstract leaves to the top     829 (55 or 56 a band)        881 (58 or 59 a band)
+tracks inside the slice's blockages            862 (57 or 58 a band)        881
+=============================================  ===========================  ================================
 
-The southernmost band (3.409 um to 7.121 um) grows north to 7.185 um. The seven nets on the track at 7.248 um are
-the write masks of words 1 to 6 of bank 0's book SRAMs in lane 1, held high by tie cells, three directly and four
-through a buffer each. No timing path runs through them, so their new routes cannot shorten a hold path or
-lengthen a setup path, and no clock net runs on the track. The grown edge stands 0.43 um south of the next M6
-supply strap (7.613 um), so the slice keeps four of its five tracks between band and strap. The nearest M6 signal
-pin is 21.8 um away on the east edge, so the edge of the pin strip, whose M6 pins stand on every second track
-0.1 um clear of the bands, does not change. The edge at 154.609 um north is the alternative with as many nets, but
-one of them is timed.
+Every band therefore grows into room that no wire of the slice uses along its whole length, and the abstract
+opens the span that the slice keeps free of metal. No shape of the slice comes closer than 0.072 um to a grown
+band, so no net is routed again, and the change is one of the database's blockages and the abstract alone. The
+slice's GDS, netlist, parasitics and timing views stay those of release 1.0. The tracks that the released abstract
+opens stay open, so every wire of release 1.1's top stays legal. A top wire on a new track keeps at least 0.072 um
+from every M6 shape of the slice in the merged GDS, where two minimum-width wires need 0.032 um. E14 itself keeps
+M6 off the slices outside their pin strips, so it uses none of these tracks.
 
-The seven nets lose their wires and are routed again by the incremental global route and the detailed router.
-The router moves wires of other nets to make way and mends other markers as it goes, which would change nets
-outside the plan. The route is therefore made in a scratch session in which every other net is held as fixed
-wiring, and the new wiring of the seven nets is copied into the released final DEF, whose band blockage is
-grown. The result is read back and checked for router DRC, opens and timing at both corners in both modes.
+Growing bands by whole tracks was the plan's first form. One band grown by one track, with seven constant write
+mask nets of lane 1's book SRAMs routed again, reached 871 on the old count and gave the top's router only one
+more track (830). Reaching 871 router tracks that way takes the room above and nine more one-track growths, with
+about 90 nets routed again, among them timed and clock nets.
 
-Views and checks
-----------------
+The stage
+---------
 
-The revised slice's views are written from the result as the release's are: the abstract with the grown band
-open, a Liberty view for each corner in a session of its own, and the GDS; the netlist is the released one. The
-floorplan check measures the slice's database and the new abstract, and holds both to at least 871 lines. The
-survey script also checks the result, and fails where any M6 shape of the slice comes within 0.072 um of a band.
-
-The top of release 1.2 is E14 as released. Every wire of the top stays legal over the revised slice, because
-every line that the released abstract opens stays open, and the slice's new wires lie only on tracks that the
-released abstract already blocked. The merged GDS of the top is written again with the revised slice's GDS.
+A scripted stage on a copy of the released slice's final database reads the grown band spans that the survey
+writes, and replaces each band's blockage with its grown one. The survey fails where a shape stands closer than
+0.072 um to a band, and the stage has the router check the wiring against the grown blockages and for opens. A
+net in the way would lose its wires and be routed again with every other net held as fixed wiring; none is, so the
+stage routes nothing. It then extracts and reports timing at both corners in both modes. The abstract is written
+with each band's opening widened by 0.072 um on each side in that session alone, so the released abstract's writer
+stays as it was. The Liberty views are written a corner a session, and the GDS from the stage's DEF. The survey
+script checks the result again, and fails where the DEF differs from the released one in anything but its M6
+blockages, and make compares the GDS with the released one.
 
 Frozen items and targets
 ------------------------
 
 The slice's configuration (``signoff/mda_slice_m6.toml``) includes the slice's locked limits and freezes ports,
-pins, pin order, outline, netlist, clock tree, placement and base layers against the released final DEF. The top's
-(``signoff/mda_top_m6.toml``) includes the top's locked limits and freezes E14 whole: netlist, placement, base
-layers, pins, pin order, outline and the wires and vias on every layer.
+pins, pin order, outline, netlist, clock tree, placement, base layers and the wires and vias on M1 to M6 against
+the released final DEF. The top's (``signoff/mda_top_m6.toml``) includes the top's locked limits and freezes E14
+whole: netlist, placement, base layers, pins, pin order, outline and the wires and vias on every layer.
 
 ==================  ======  ===========================================================================
 Figure              Goal    Derivation
 ==================  ======  ===========================================================================
-``cells_added``     0       metal-only change, at both levels
-``cells_removed``   0       metal-only change, at both levels
-``cells_resized``   0       metal-only change, in the slice
-``cells_moved``     0       metal-only change, at both levels
-``nets_rerouted``   7       the nets on the track given up, in the slice
+``cells_added``     0       no cell changes, at both levels
+``cells_removed``   0       no cell changes, at both levels
+``cells_resized``   0       no cell changes, in the slice
+``cells_moved``     0       no cell changes, at both levels
+``nets_rerouted``   0       no shape of the slice lies in the room that the bands take
 ==================  ======  ===========================================================================
 
 Every target of the specification is judged again on release 1.2: setup and hold at SS and FF in both modes at
 both levels, the port budgets, the Vt rule, latency and throughput, the IR drop of both levels together, DRC and
 LVS of the merged GDS, the scan shift through every chain, flat timing across the revised slice's boundary, the
-four-state reset simulation and equivalence.
-
-Should a routed attempt show that a path needs a cell, the record names the path, and the next attempt takes
-another edge from the survey or other routes, so that the change stays metal-only. A change of the base layers
-would need goals and reasons of its own in this plan.
+four-state reset simulation and equivalence. Since no wire of the slice moves, its sign-off figures must equal
+those of G10.
