@@ -75,6 +75,15 @@ proc report {item figure pass} {
 
 # run one item, and fail it on anything that it cannot read
 proc item {name body} {
+    global items skipped
+    if {[llength $items] > 0 && $name ni $items} {
+        return
+    }
+    if {[dict exists $skipped $name]} {
+        puts [format "%-22s %-58s %s" $name "not checked here: [dict get $skipped $name]" SKIPPED]
+        return
+    }
+    incr ::items_run
     if {[catch {uplevel 1 $body} message]} {
         report $name "cannot check: [lindex [split $message \n] 0]" 0
     }
@@ -122,44 +131,47 @@ proc core_box {block} {
     return [list $x1 $y1 $x2 $y2]
 }
 
-proc covered {spans y} {
-    foreach span $spans {
-        if {[lindex $span 0] <= $y && [lindex $span 1] >= $y} {
-            return 1
+# the tracks of one layer whose minimum-width wire lies within a span, with the offset and pitch of the router's
+# grid
+proc grid_tracks {layer offset low high} {
+    set pitch [$layer getPitch]
+    set half [expr {[$layer getWidth] / 2}]
+    set tracks {}
+    set first [expr {$low + (($offset - $low) % $pitch + $pitch) % $pitch}]
+    for {set y $first} {$y + $half <= $high} {incr y $pitch} {
+        if {$y - $half >= $low} {
+            lappend tracks $y
         }
     }
-    return 0
+    return $tracks
 }
 
-proc y_spans {shapes x1 x2 {full 0}} {
-    set spans {}
+# a track is free for the parent where a minimum-width wire on it keeps its spacing from every shape of the
+# block, taken as the spacing table gives it for the wider of the two; shapes are {y1 y2 width}
+proc track_free {layer y shapes} {
+    set half [expr {[$layer getWidth] / 2}]
     foreach shape $shapes {
-        lassign $shape sx1 sy1 sx2 sy2
-        if {$full ? ($sx1 <= $x1 && $sx2 >= $x2) : ($sx2 > $x1 && $sx1 < $x2)} {
-            lappend spans [list $sy1 $sy2]
+        lassign $shape y1 y2 width
+        set space [$layer getSpacing [expr {max($width, [$layer getWidth])}] 0]
+        if {$y + $half + $space > $y1 && $y - $half - $space < $y2} {
+            return 0
         }
     }
-    return $spans
+    return 1
 }
 
-# share of the m6 tracks across a box whose centre line no taken shape covers; where reserved shapes
-# are given, a track counts only inside one that spans the box
-proc m6_free_share {tech taken reserved x1 y1 x2 y2} {
-    set pitch [[$tech findLayer M6] getPitch]
-    set taken_spans [y_spans $taken $x1 $x2]
-    set reserved_spans [y_spans $reserved $x1 $x2 1]
-    set total 0
-    set free 0
-    for {set y [expr {$y1 + $pitch / 2}]} {$y < $y2} {incr y $pitch} {
-        incr total
-        if {[covered $taken_spans $y]} {
-            continue
-        }
-        if {[llength $reserved] == 0 || [covered $reserved_spans $y]} {
-            incr free
+# a track is reserved in the block where its minimum-width wire lies inside a blockage across the whole die
+# and keeps its spacing from every supply strap
+proc track_reserved {layer y reserved straps} {
+    set half [expr {[$layer getWidth] / 2}]
+    set inside 0
+    foreach span $reserved {
+        if {$y - $half >= [lindex $span 0] && $y + $half <= [lindex $span 1]} {
+            set inside 1
+            break
         }
     }
-    return [list $free $total]
+    return [expr {$inside && [track_free $layer $y $straps]}]
 }
 
 # at least the share of the tracks: a third of 2,611 tracks is 870.33, so 871 meet it and 870 do not
@@ -285,7 +297,18 @@ if {[catch {set block [open_def [input CHECK_DEF]]} message]} {
 set tech [[$block getDataBase] getTech]
 set die [$block getDieArea]
 set macros [lmap inst [$block getInsts] {expr {[is_block $inst] ? $inst : [continue]}}]
-puts "floorplan check of $level: [input CHECK_DEF]"
+# a routed layout is held to the items that it can show, named in CHECK_ITEMS
+set items [input CHECK_ITEMS " "]
+set items_run 0
+
+# items left out of this run, each with its reason: CHECK_SKIP holds lines of an item and its reason
+set skipped [dict create]
+foreach line [split [input CHECK_SKIP " "] \n] {
+    if {[regexp {^\s*(\S+)\s+(\S.*)$} $line -> name reason]} {
+        dict set skipped $name $reason
+    }
+}
+puts "floorplan check of $level: [input CHECK_DEF][expr {[llength $items] ? ", items $items" : ""}]"
 
 if {[has_target utilization_pct]} {
     item utilization {
@@ -544,57 +567,78 @@ item routing_layers {
 item m6_reservation {
     set m6 [$tech findLayer M6]
     set all_counts {}
-    set areas 0
     if {[target m6_from] eq "blocks"} {
-        foreach master [lsort -unique [lmap m $macros {$m getMaster}]] {
+        # each placed copy of a block, on the parent's tracks, against the block's abstract
+        set grid [$block findTrackGrid $m6]
+        if {$grid eq "NULL" || [llength [$grid getGridY]] == 0} {
+            error "the parent has no M6 tracks"
+        }
+        set offset [lindex [$grid getGridY] 0]
+        foreach inst $macros {
+            set master [$inst getMaster]
             set shapes {}
             foreach box [$master getObstructions] {
                 if {[$box getTechLayer] eq $m6} {
-                    lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    lappend shapes [list [$box yMin] [$box yMax] [expr {min([$box getDX], [$box getDY])}]]
                 }
             }
             foreach term [$master getMTerms] {
-                if {[$term getSigType] ni {POWER GROUND}} {
-                    continue
-                }
                 foreach pin [$term getMPins] {
                     foreach box [$pin getGeometry] {
                         if {[$box getTechLayer] eq $m6} {
-                            lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                            lappend shapes [list [$box yMin] [$box yMax] [expr {min([$box getDX], [$box getDY])}]]
                         }
                     }
                 }
             }
-            set counts [m6_free_share $tech $shapes {} 0 0 [$master getWidth] [$master getHeight]]
-            lappend all_counts $counts
-            incr areas
+            if {[lsearch -exact {R0 MY} [$inst getOrient]] < 0} {
+                error "[$inst getName]: orientation [$inst getOrient] is not counted"
+            }
+            set origin [lindex [$inst getOrigin] 1]
+            set free 0
+            set total 0
+            foreach y [grid_tracks $m6 [expr {$offset - $origin}] 0 [$master getHeight]] {
+                incr total
+                incr free [track_free $m6 $y $shapes]
+            }
+            lappend all_counts [list $free $total]
         }
     } else {
+        # the block's own blockages, across its die
+        set die [$block getDieArea]
         set reserved {}
         foreach blockage [$block getObstructions] {
             set box [$blockage getBBox]
-            if {[$box getTechLayer] eq $m6} {
-                lappend reserved [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {[$box getTechLayer] eq $m6 && [$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]} {
+                lappend reserved [list [$box yMin] [$box yMax]]
             }
+        }
+        if {[llength $reserved] == 0} {
+            error "no M6 routing blockages across the die reserve tracks for the top"
         }
         set straps {}
         foreach net [$block getNets] {
             foreach swire [$net getSWires] {
                 foreach box [$swire getWires] {
                     if {![$box isVia] && [$box getTechLayer] eq $m6} {
-                        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                        lappend straps [list [$box yMin] [$box yMax] [expr {min([$box getDX], [$box getDY])}]]
                     }
                 }
             }
         }
-        if {[llength $reserved] == 0} {
-            error "no M6 routing obstructions reserve tracks for the top"
+        set grid [$block findTrackGrid $m6]
+        if {$grid eq "NULL" || [llength [$grid getGridY]] == 0} {
+            error "the block has no M6 tracks"
         }
-        lassign [core_box $block] x1 y1 x2 y2
-        lappend all_counts [m6_free_share $tech $straps $reserved $x1 $y1 $x2 $y2]
-        incr areas
+        set free 0
+        set total 0
+        foreach y [grid_tracks $m6 [lindex [$grid getGridY] 0] [$die yMin] [$die yMax]] {
+            incr total
+            incr free [track_reserved $m6 $y $reserved $straps]
+        }
+        lappend all_counts [list $free $total]
     }
-    set met [expr {$areas > 0}]
+    set met [expr {[llength $all_counts] > 0}]
     set worst {0 0}
     foreach counts $all_counts {
         set met [expr {$met && [tracks_meet $counts [target m6_free_min]]}]
@@ -603,9 +647,8 @@ item m6_reservation {
         }
     }
     lassign $worst free total
-    report m6_reservation [format "%d of %d M6 tracks free over the slice, %.2f%% (at least %d, a share of %.4f)" \
-        $free $total [expr {$total ? 100.0 * $free / $total : 0}] [expr {int(ceil($total * [target m6_free_min] - 1e-9))}] \
-        [target m6_free_min]] $met
+    report m6_reservation [format "%d of %d M6 tracks for the top's wires over the slice, %.2f%% (at least %d)" \
+        $free $total [expr {$total ? 100.0 * $free / $total : 0}] [expr {int(ceil($total * [target m6_free_min] - 1e-9))}]] $met
 }
 
 item slvt {
@@ -636,6 +679,10 @@ if {[has_target placed_cells]} {
     }
 }
 
+if {$items_run == 0 || $items_run < [llength $items]} {
+    puts "floorplan check of $level: $items_run items run of those named: FAIL"
+    exit 1
+}
 if {$failed} {
     puts "floorplan check of $level: FAIL"
     exit 1

@@ -5,6 +5,8 @@ DESIGN mda_top ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 80028 160056 ) ;
 
+TRACKS Y 16 DO 2500 STEP 64 LAYER M6 ;
+
 ROW ROW_0 asap7sc7p5t 30024 60048 N DO 370 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 30024 60318 FS DO 370 BY 1 STEP 54 0 ;
 
