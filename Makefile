@@ -11,6 +11,7 @@ include flow/top.mk
 include mk/eco.mk
 include mk/model.mk
 include mk/checks.mk
+include mk/m6.mk
 include mk/handoff.mk
 
 # the last stage that each level reaches in CI, and its router report
@@ -20,13 +21,14 @@ TOP_LAST ?= 5_eco
 TOP_LAST_DRC ?= 5_eco_drc.rpt
 
 .PHONY: help bumps ci test flow-all flow-patch bench-check early early-slice early-top gate gate-slice gate-top gate-eco gate-bad signoff signoff-release-top \
-	checks-eco equiv-eco early-eco handoff clean
+	signoff-release11 checks-eco checks-m6 equiv-eco early-eco handoff clean
 
 help:
 	@echo "make ci                   what CI runs: bench, coverage and mutants; both levels and the ECO through routing;"
 	@echo "                          early constraint checks, the flow gate, the floorplan and scan targets, equivalence"
-	@echo "make signoff              release 1.1 from a clean checkout: release 1.0 of both levels, the ECO on the top,"
-	@echo "                          the whole sign-off of the slice and the ECO's top, the own checks and the hand-off"
+	@echo "make signoff              release 1.2 from a clean checkout: releases 1.0 and 1.1, the slice's M6 stage, the"
+	@echo "                          whole sign-off of both levels of release 1.2, the own checks and the hand-off"
+	@echo "make signoff-release11    the whole sign-off of release 1.1: the slice and the ECO's top, and their own checks"
 	@echo "make signoff-release-top  the whole sign-off of release 1.0's top"
 	@echo "make model                protocol models (outside CI)"
 
@@ -115,9 +117,10 @@ ci:
 	@status=0; \
 	$(MAKE) -k -j4 $(ECO)/7_eco.done early gate-slice gate-top gate-bad check-floorplan check-floorplan-bad \
 		equiv-slice eco-wrap eco-wrap-bad eco-removed-check abstract-bad ir-budget-bad handoff-bad \
-		$(CI_STAGES) || status=1; \
-	if test -e $(ECO)/7_eco.done; then $(MAKE) -k -j2 gate-eco equiv-eco $(CI_STAGES) || status=1; \
-	else echo "ci: the ECO did not build, so its flow gate and equivalence cannot run"; status=1; fi; \
+		gate-m6 m6-bands m6-bands-bad $(M6)/views/mda_slice.lef $(CI_STAGES) || status=1; \
+	if test -e $(ECO)/7_eco.done; then $(MAKE) -k -j3 gate-eco equiv-eco check-floorplan-m6 check-floorplan-m6-bad \
+		M6_TOP_DEF=$(ECO)/7_eco.def $(CI_STAGES) || status=1; \
+	else echo "ci: the ECO did not build, so its flow gate, equivalence and release 1.2's top check cannot run"; status=1; fi; \
 	exit $$status
 
 test: ci
@@ -133,19 +136,40 @@ equiv-eco: $(ECO)/7_eco.done
 checks-eco: $(ECO)/7_eco.done
 	$(MAKE) -k checks $(ECO_CHECKS)
 
-# release 1.1 to GDS from a clean checkout, then the whole sign-off of the slice and of the ECO's top, and the own
-# checks (the runs' figures are recorded in runs/signoff.csv, which the next run's record check compares with)
+# the same on release 1.2: the ECO's top over the revised slice
+M6_CHECKS = CHECK_TOP=$(ECO) TOP_CHECK_STAGE=7_eco TOP_RTL_LIST=$(ECO_TOP_LIST) CHECKS=$(BUILD)/checks_m6 \
+	CHECK_SLICE=$(M6) SLICE_CHECK_STAGE=7_m6 CHECK_SLICE_VIEWS=$(M6)/views \
+	IR_REPORTS="$(BUILD)/signoff/mda_slice_m6/report.json $(BUILD)/signoff/mda_top_m6/report.json" FLAT_PENDING=signoff/pending
+
+checks-m6: $(ECO)/7_eco.done $(M6_VIEWS)
+	$(MAKE) -k checks $(M6_CHECKS)
+
+# release 1.2 to GDS from a clean checkout, with releases 1.0 and 1.1 that it stands on, then the whole sign-off of
+# both its levels, the own checks and the hand-off (the runs' figures are recorded in runs/signoff.csv, which the
+# next run's record check compares with)
 SIGNOFF_CORES ?= 8
 
 signoff:
 	$(MAKE) final-slice views-slice
 	$(MAKE) eco-top final-top
 	$(MAKE) eco-final
+	$(MAKE) release12
+	signoff run signoff/mda_slice_m6.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/mda_slice_m6
+	signoff run signoff/mda_top_m6.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/mda_top_m6
+	$(MAKE) checks-m6 check-floorplan check-floorplan-m6 check-floorplan-m6-bad m6-bands m6-bands-bad gate-m6 \
+		gate-slice gate-eco gate-bad abstract-bad handoff-bad eco-wrap eco-wrap-bad eco-removed-check \
+		SLICE_CHECK_STAGE=$(SLICE_LAST) TOP_CHECK_STAGE=$(TOP_LAST)
+	$(MAKE) handoff
+
+# release 1.1's whole sign-off: the slice of release 1.0 and the ECO's top, and the own checks on its layout
+signoff-release11:
+	$(MAKE) final-slice views-slice
+	$(MAKE) eco-top final-top
+	$(MAKE) eco-final
 	signoff run signoff/mda_slice.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/mda_slice
 	signoff run signoff/mda_top_eco.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/mda_top_eco
-	$(MAKE) checks-eco check-floorplan gate-slice gate-eco gate-bad abstract-bad handoff-bad eco-wrap eco-wrap-bad \
+	$(MAKE) checks-eco check-floorplan gate-slice gate-eco gate-bad abstract-bad eco-wrap eco-wrap-bad \
 		eco-removed-check SLICE_CHECK_STAGE=$(SLICE_LAST) TOP_CHECK_STAGE=$(TOP_LAST)
-	$(MAKE) handoff
 
 # the released top's own sign-off
 signoff-release-top:

@@ -6,8 +6,10 @@ CHECK_THREADS := 4
 LEVEL_NETLISTS := $(CHECKS)/levels
 SLICE_NETLIST := $(LEVEL_NETLISTS)/mda_slice_$(SLICE_CHECK_STAGE).v
 TOP_NETLIST := $(LEVEL_NETLISTS)/mda_top_$(TOP_CHECK_STAGE).v
-# the top's layout and synthesis that the checks read: the release's, or the ECO's
+# the layouts and the slice's views that the checks read: the release's, or a later release's
 CHECK_TOP ?= $(TOP)
+CHECK_SLICE ?= $(SLICE)
+CHECK_SLICE_VIEWS ?= $(SLICE_VIEWS_DIR)
 
 .PHONY: checks flat-timing scan-shift scan-shift-slice scan-shift-top scan-shift-bad \
 	reset-xcheck reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-bad equiv-slice equiv-top equiv-bad \
@@ -18,17 +20,17 @@ checks: flat-timing scan-shift reset-xcheck equiv-slice equiv-top ir-budget scan
 
 # netlist and parasitics of each level at the stage checked
 
-$(SLICE_NETLIST): $(SLICE)/$(SLICE_CHECK_STAGE).odb scripts/flat_timing.tcl
+$(SLICE_NETLIST): $(CHECK_SLICE)/$(SLICE_CHECK_STAGE).odb scripts/flat_timing.tcl
 	@mkdir -p $(@D)
 	env FLAT_STEP=export TECH_DIR=$(TECH) FLAT_DIR=$(@D) FLAT_THREADS=$(CHECK_THREADS) FLAT_LEVEL=mda_slice \
 		FLAT_STAGE=$(SLICE_CHECK_STAGE) FLAT_DB=$< FLAT_SDC=constraints/mda_slice_func.sdc \
 		$(LAYOUT_RUN) scripts/flat_timing.tcl > $(@:.v=.log) 2>&1 || { tail -20 $(@:.v=.log); exit 1; }
 
-$(TOP_NETLIST): $(CHECK_TOP)/$(TOP_CHECK_STAGE).odb $(SLICE_VIEWS_DIR)/mda_slice_SS.lib scripts/flat_timing.tcl
+$(TOP_NETLIST): $(CHECK_TOP)/$(TOP_CHECK_STAGE).odb $(CHECK_SLICE_VIEWS)/mda_slice_SS.lib scripts/flat_timing.tcl
 	@mkdir -p $(@D)
 	env FLAT_STEP=export TECH_DIR=$(TECH) FLAT_DIR=$(@D) FLAT_THREADS=$(CHECK_THREADS) FLAT_LEVEL=mda_top \
 		FLAT_STAGE=$(TOP_CHECK_STAGE) FLAT_DB=$< FLAT_SDC=constraints/mda_top_func.sdc \
-		FLAT_BLOCK_LIBS=$(SLICE_VIEWS_DIR)/mda_slice_SS.lib \
+		FLAT_BLOCK_LIBS=$(CHECK_SLICE_VIEWS)/mda_slice_SS.lib \
 		$(LAYOUT_RUN) scripts/flat_timing.tcl > $(@:.v=.log) 2>&1 || { tail -20 $(@:.v=.log); exit 1; }
 
 # flat timing across the hierarchy; the release's top is held to it in full, the ECO's may list a setup miss

@@ -15,13 +15,18 @@ handoff: $(HANDOFF)/manifest.txt
 $(SLICE_FINAL)/mda_slice.v $(SLICE_FINAL)/mda_slice.odb: $(SLICE_FINAL)/mda_slice.def ;
 $(TOP_FINAL)/mda_top.v: $(TOP_FINAL)/mda_top.def ;
 
-# the top's views are release 1.1's, from the ECO on the released top
+# release 1.2: the revised slice's views, and the top of release 1.1, from the ECO on the released top, with its
+# GDS merged with the revised slice's
+HANDOFF_SLICE_DIR ?= $(M6)
+HANDOFF_SLICE_FINAL ?= $(M6_FINAL)
+HANDOFF_SLICE_STAGE ?= 7_m6
 HANDOFF_TOP_FINAL ?= $(ECO_FINAL)
+HANDOFF_TOP_GDS ?= $(M6_TOP_FINAL)/mda_top.gds
 HANDOFF_TOP_ODB ?= $(ECO)/7_eco.odb
 HANDOFF_TOP_STAGE ?= 7_eco
 
-SLICE_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(SLICE)/$(SLICE_VIEW_SOURCE)_$(corner).spef)
-$(SLICE_SPEFS): $(SLICE)/$(SLICE_VIEW_SOURCE)_%.spef: $(SLICE)/views/mda_slice_%.lib ;
+HANDOFF_SLICE_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_DIR)/$(HANDOFF_SLICE_STAGE)_$(corner).spef)
+$(HANDOFF_SLICE_SPEFS): $(HANDOFF_SLICE_DIR)/$(HANDOFF_SLICE_STAGE)_%.spef: $(HANDOFF_SLICE_DIR)/views/mda_slice_%.lib ;
 
 # the top's parasitics at each corner, each in a session of its own
 
@@ -35,13 +40,13 @@ $(TOP_SPEFS): $(TOP_FINAL)/mda_top_%.spef: $(TOP)/$(TOP_FINAL_SOURCE).odb flow/s
 # copies, each as the hand-off file and its source
 
 HANDOFF_COPIES := \
-	$(HANDOFF_SLICE)/mda_slice.lef:$(SLICE)/views/mda_slice.lef \
-	$(HANDOFF_SLICE)/mda_slice.gds:$(SLICE_FINAL)/mda_slice.gds \
-	$(HANDOFF_SLICE)/mda_slice.v:$(SLICE_FINAL)/mda_slice.v \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/mda_slice_$(corner).lib:$(SLICE)/views/mda_slice_$(corner).lib) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/mda_slice_$(corner).spef:$(SLICE)/$(SLICE_VIEW_SOURCE)_$(corner).spef) \
+	$(HANDOFF_SLICE)/mda_slice.lef:$(HANDOFF_SLICE_DIR)/views/mda_slice.lef \
+	$(HANDOFF_SLICE)/mda_slice.gds:$(HANDOFF_SLICE_FINAL)/mda_slice.gds \
+	$(HANDOFF_SLICE)/mda_slice.v:$(HANDOFF_SLICE_FINAL)/mda_slice.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/mda_slice_$(corner).lib:$(HANDOFF_SLICE_DIR)/views/mda_slice_$(corner).lib) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/mda_slice_$(corner).spef:$(HANDOFF_SLICE_DIR)/$(HANDOFF_SLICE_STAGE)_$(corner).spef) \
 	$(foreach name,mda_slice mda_slice_func mda_slice_shift,$(HANDOFF_SLICE)/$(name).sdc:constraints/$(name).sdc) \
-	$(HANDOFF_TOP)/mda_top.gds:$(HANDOFF_TOP_FINAL)/mda_top.gds \
+	$(HANDOFF_TOP)/mda_top.gds:$(HANDOFF_TOP_GDS) \
 	$(HANDOFF_TOP)/mda_top.v:$(HANDOFF_TOP_FINAL)/mda_top.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/mda_top_$(corner).spef:$(HANDOFF_TOP_FINAL)/mda_top_$(corner).spef) \
 	$(foreach name,mda_top mda_top_func mda_top_shift,$(HANDOFF_TOP)/$(name).sdc:constraints/$(name).sdc) \
@@ -62,13 +67,13 @@ $(foreach pair,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(call handoff_targe
 
 # pin order and threshold voltages of each level
 
-$(HANDOFF_SLICE)/mda_slice_pins.txt: $(SLICE_FINAL)/mda_slice.def scripts/pin_order.py
+$(HANDOFF_SLICE)/mda_slice_pins.txt: $(HANDOFF_SLICE_FINAL)/mda_slice.def scripts/pin_order.py
 $(HANDOFF_TOP)/mda_top_pins.txt: $(HANDOFF_TOP_FINAL)/mda_top.def scripts/pin_order.py
 $(HANDOFF_SLICE)/mda_slice_pins.txt $(HANDOFF_TOP)/mda_top_pins.txt:
 	@mkdir -p $(@D)
 	python3 scripts/pin_order.py $< $@
 
-$(HANDOFF_SLICE)/mda_slice_vt.txt: $(SLICE_FINAL)/mda_slice.v scripts/vt_mix.py
+$(HANDOFF_SLICE)/mda_slice_vt.txt: $(HANDOFF_SLICE_FINAL)/mda_slice.v scripts/vt_mix.py
 $(HANDOFF_TOP)/mda_top_vt.txt: $(HANDOFF_TOP_FINAL)/mda_top.v scripts/vt_mix.py
 $(HANDOFF_SLICE)/mda_slice_vt.txt $(HANDOFF_TOP)/mda_top_vt.txt:
 	@mkdir -p $(@D)
@@ -82,10 +87,10 @@ HANDOFF_FILES := $(foreach pair,$(HANDOFF_COPIES),$(call handoff_target,$(pair))
 
 # every input present and not empty, checked again before the manifest
 
-HANDOFF_SOURCES := mda_slice=$(SLICE_FINAL)/mda_slice.odb=$(SLICE_FINAL_SOURCE) \
+HANDOFF_SOURCES := mda_slice=$(HANDOFF_SLICE_FINAL)/mda_slice.odb=$(HANDOFF_SLICE_STAGE) \
 	mda_top=$(HANDOFF_TOP_ODB)=$(HANDOFF_TOP_STAGE)
 HANDOFF_INPUTS := $(foreach pair,$(HANDOFF_COPIES),$(call handoff_source,$(pair))) \
-	$(SLICE_FINAL)/mda_slice.def $(HANDOFF_TOP_FINAL)/mda_top.def $(SLICE_FINAL)/mda_slice.odb $(HANDOFF_TOP_ODB)
+	$(HANDOFF_SLICE_FINAL)/mda_slice.def $(HANDOFF_TOP_FINAL)/mda_top.def $(HANDOFF_SLICE_FINAL)/mda_slice.odb $(HANDOFF_TOP_ODB)
 
 define handoff_check_inputs
 	@missing=0; for file in $(HANDOFF_INPUTS); do \
@@ -130,5 +135,5 @@ handoff-bad:
 	@grep -qF "case.lef is missing or empty" $(HANDOFF_BAD)/manifest.log || { echo "handoff-bad: manifest passed a missing file"; exit 1; }
 	@grep -qF "stray.txt was not made by this hand-off" $(HANDOFF_BAD)/manifest.log || \
 		{ echo "handoff-bad: manifest passed a stray file"; exit 1; }
-	$(call expect_failure,inputs,$(MAKE) --no-print-directory handoff-inputs BUILD=$(HANDOFF_BAD)/empty,handoff: missing input $(HANDOFF_BAD)/empty/mda_slice/views/mda_slice.lef)
+	$(call expect_failure,inputs,$(MAKE) --no-print-directory handoff-inputs BUILD=$(HANDOFF_BAD)/empty,handoff: missing input $(HANDOFF_BAD)/empty/mda_slice_m6/views/mda_slice.lef)
 	@echo "handoff-bad: every case failed as it should"
