@@ -156,7 +156,8 @@ signoff:
 	$(MAKE) release12
 	signoff run signoff/mda_slice_m6.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/mda_slice_m6
 	signoff run signoff/mda_top_m6.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/mda_top_m6
-	$(MAKE) checks-m6 check-floorplan check-floorplan-m6 check-floorplan-m6-bad m6-bands m6-bands-bad m6-gds gate-m6 \
+	$(MAKE) checks-m6 check-floorplan check-floorplan-m6 check-floorplan-m6-bad m6-bands m6-bands-bad m6-gds \
+		m6-top-same m6-top-same-bad gate-m6 \
 		gate-slice gate-eco gate-bad abstract-bad handoff-bad eco-wrap eco-wrap-bad eco-removed-check \
 		SLICE_CHECK_STAGE=$(SLICE_LAST) TOP_CHECK_STAGE=$(TOP_LAST)
 	$(MAKE) handoff

@@ -11,7 +11,7 @@ M6_VIEWS = $(M6)/views/mda_slice.lef $(foreach corner,SS TT FF,$(M6)/views/mda_s
 M6_ENV = FLOW_BLOCK=mda_slice FLOW_DIR=$(M6) TECH_DIR=$(TECH) FLOW_THREADS=$(SLICE_THREADS) \
 	FLOW_SDC=$(SLICE_SDC) FLOW_VT="$(SLICE_VT)"
 
-.PHONY: m6-slice views-m6 final-m6 final-top-m6 release12 m6-bands m6-bands-bad m6-gds gate-m6 \
+.PHONY: m6-slice views-m6 final-m6 final-top-m6 release12 m6-bands m6-bands-bad m6-gds m6-top-same m6-top-same-bad gate-m6 \
 	check-floorplan-m6 check-floorplan-m6-bad
 
 release12: final-m6 views-m6 final-top-m6
@@ -80,11 +80,15 @@ $(M6_FINAL)/mda_slice_m6.png: $(M6_FINAL)/mda_slice.def $(SLICE)/6_eco.def flow/
 		$(M6_FINAL)/mda_slice_m6_edge.png,$(M6)/logs/8_picture.log)
 	@tail -1 $(M6)/logs/8_picture.log
 
-# the top of release 1.1 as it is, its GDS merged with the revised slice's
+# the top of release 1.1 as it is, its final DEF copied, and its GDS merged with the revised slice's
 
 final-top-m6: $(M6_TOP_FINAL)/mda_top.gds
 
-$(M6_TOP_FINAL)/mda_top.gds: $(ECO_FINAL)/mda_top.def $(M6_FINAL)/mda_slice.gds $(M6)/views/mda_slice.lef \
+$(M6_TOP_FINAL)/mda_top.def: $(ECO_FINAL)/mda_top.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(M6_TOP_FINAL)/mda_top.gds: $(M6_TOP_FINAL)/mda_top.def $(M6_FINAL)/mda_slice.gds $(M6)/views/mda_slice.lef \
 		flow/mda_top/merge_gds.py
 	@mkdir -p $(@D)
 	$(call logged,klayout -zz -rd lyt=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -rd def_file=$< \
@@ -127,6 +131,19 @@ m6-gds: $(M6_FINAL)/mda_slice.gds $(SLICE_FINAL)/mda_slice.gds
 	@md5sum $^
 	@cmp $^ && echo "m6-gds: the revised slice's GDS equals the released one"
 
+# release 1.2's top is E14 byte for byte, which sign-off's frozen check cannot judge against E14 itself; the
+# comparison must fail on release 1.0's top
+
+m6-top-same: $(M6_TOP_FINAL)/mda_top.gds $(ECO_FINAL)/mda_top.gds
+	@cmp $(M6_TOP_FINAL)/mda_top.def $(ECO_FINAL)/mda_top.def && cmp $(M6_TOP_FINAL)/mda_top.gds $(ECO_FINAL)/mda_top.gds
+	@md5sum $(M6_TOP_FINAL)/mda_top.def $(M6_TOP_FINAL)/mda_top.gds
+	@echo "m6-top-same: release 1.2's top DEF and GDS equal E14's"
+
+m6-top-same-bad: $(TOP_FINAL)/mda_top.def $(ECO_FINAL)/mda_top.def
+	@if cmp -s $(TOP_FINAL)/mda_top.def $(ECO_FINAL)/mda_top.def; then \
+		echo "m6-top-same-bad: release 1.0's top DEF passed as E14's"; exit 1; fi
+	@echo "m6-top-same-bad: release 1.0's top DEF differs from E14's, as it should"
+
 # the flow gate on the stage: router faults, opens, unconstrained ends, setup at SS and hold at FF
 
 gate-m6: $(M6)/7_m6.odb
@@ -136,7 +153,7 @@ gate-m6: $(M6)/7_m6.odb
 # fail on release 1.0's slice
 
 M6_CHECK = env CHECK_ITEMS=m6_reservation CHECK_PENDING=signoff/pending
-M6_TOP_DEF ?= $(ECO_FINAL)/mda_top.def
+M6_TOP_DEF ?= $(M6_TOP_FINAL)/mda_top.def
 
 $(ECO)/7_eco.def: $(ECO)/7_eco.done ;
 
