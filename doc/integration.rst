@@ -274,26 +274,35 @@ strips (see Pins), and it routes nothing on M8 and M9 but power.
 M6 tracks
 ---------
 
-The slice leaves a third of its M6 tracks to the top, in 15 bands of 3.712 um (58 tracks) every 10.8 um, one
-in every second gap between its M6 supply strap pairs. Each band runs from edge to edge of the slice, and the
-slice's abstract opens exactly these bands on M6, so the top sees the same tracks free as the slice leaves.
+The slice leaves M6 tracks to the top in 15 bands every 10.8 um, one in every second gap between its M6 supply
+strap pairs, and each band runs from edge to edge of the slice. A track counts as left to the top where a
+minimum-width wire of the top, on the top's M6 tracks (0.016 um and every 0.064 um from the slice's south edge),
+keeps the layer's spacing across the slice's whole width: 0.072 um from the abstract's merged obstructions and
+supply pins, which count as wide metal, and 0.032 um from signal pins. At least a third of the 2,611 tracks is
+871.
 
-==============================================================  =====================  ======================
-Item                                                            Value                  Run
-==============================================================  =====================  ======================
-M6 tracks over the slice that the slice leaves free             870 of 2,595 (33.5%)   floorplan check, S35
-M6 tracks over the slice that its abstract opens to the top     870 of 2,611 (33.3%)   floorplan check, S35
-                                                                                       abstract
-M6 signal wire of the top                                       215,893 um             final DEF of Tr13
-of it over the slices, within the 0.1 um pin strips             88.3 um                final DEF of Tr13
-of it over the slices elsewhere                                 none                   final DEF of Tr13
-==============================================================  =====================  ======================
+In release 1.2 each band's blockage in the slice's database grows into the room beside it that the slice keeps
+free of metal, and the abstract opens each band with 0.072 um on each side, the spacing that the slice's wires
+keep from the blockage. No wire, via or cell of the slice changes, and its GDS is release 1.0's.
 
-The slice's own check counts the tracks across its core, and the top's check counts those of the abstract across
-the slice's full height, where 870 is a third of the tracks to the nearest whole track. The wire within the pin
-strips is the last few tens of nm of the top's wire into each of the 2,676 M6 slice pins. The top's clock nets add
-10,785 um on M6, none of it over the slices. The top's own blockages keep M6 off the slices elsewhere, so its
-buses run in the spine and the reserved bands are empty in this layout.
+=====================================================  ===================  ===================  ======================
+Item                                                   Release 1.0 and 1.1  Release 1.2          Run
+=====================================================  ===================  ===================  ======================
+M6 band blockages in the slice's database              3.712 um             3.728 or 3.792 um    survey of the final DEF
+M6 tracks that the abstract leaves to the top          829 of 2,611         881 of 2,611         floorplan check, M6a
+M6 tracks inside the slice's band blockages            862 of 2,611         881 of 2,611         floorplan check, M6a
+nearest M6 shape of the slice to a band's blockage     0.079 to 0.129 um    0.072 um             survey, M6a
+M6 signal wire of the top over the slices, in the      88.3 um              88.3 um              final DEFs of Tr13 and
+0.1 um pin strips                                                                                E14
+M6 signal wire of the top over the slices elsewhere    none                 none                 final DEFs of Tr13 and
+                                                                                                 E14
+=====================================================  ===================  ===================  ======================
+
+The counts of releases 1.0 and 1.1 are those of the floorplan check as it counts now. It then counted lines at the
+M6 pitch from 0.032 um that lay in the abstract's openings, without the spacing, and gave 870. The wire within the
+pin strips is the last few tens of nm of the top's wire into each of the 2,676 M6 slice pins. The top's clock nets
+add 10,785 um on M6, none of it over the slices. The top's own blockages keep M6 off the slices elsewhere, so its
+buses run in the spine and the bands are empty in E14, which release 1.2 keeps as it is.
 
 Threshold voltages
 ==================
@@ -302,12 +311,13 @@ Both levels use RVT and LVT cells only. ``scripts/vt_mix.py`` counts the cells o
 threshold suffix, without fill, decap and tap cells, and fails on a netlist with an SLVT cell or an unknown
 suffix.
 
-===============  ==========  ==========  ==========  ==========  =========================
+===============  ==========  ==========  ==========  ==========  ===========================================
 Level            RVT cells   LVT cells   LVT share   SLVT cells  Netlist
-===============  ==========  ==========  ==========  ==========  =========================
-``mda_slice``    36,283      5,235       12.6%       0           final, S35 (G8)
-``mda_top``      86,960      7,650       8.1%        0           final, Tr13 (G9)
-===============  ==========  ==========  ==========  ==========  =========================
+===============  ==========  ==========  ==========  ==========  ===========================================
+``mda_slice``    36,283      5,235       12.6%       0           final, S35 (G8); release 1.2's is the same
+``mda_top``      86,960      7,650       8.1%        0           final, Tr13 (G9), release 1.0
+``mda_top``      88,172      7,779       8.1%        0           final, E14, releases 1.1 and 1.2
+===============  ==========  ==========  ==========  ==========  ===========================================
 
 The top's counts are of its own cells and leave the six slices out. Fill, decap and tap cells, which the counts
 leave out, are of both thresholds too, because a gap between cells takes the implant of the cells beside it.
@@ -352,9 +362,11 @@ The metal is unchanged.
 Hand-off views
 ==============
 
-``make handoff`` writes the views into ``build/handoff``, with a folder for each level and one for the shared
-files, and fails when any input is missing. It takes the slice from its ECO stage and the top from its last ECO
-round. The views are not kept in the repository.
+``make handoff`` writes the views of release 1.2 into ``build/handoff``, with a folder for each level and one for
+the shared files, and fails when any input is missing. It takes the slice from its M6 stage and the top from the
+last round of release 1.1's ECO, with the top's GDS merged with the revised slice's. The views are not kept in
+the repository. The revised slice's abstract differs from release 1.0's in its M6 obstructions alone, and its
+GDS, netlist, Liberty and SPEF are release 1.0's byte for byte.
 
 ============================  ==================================================================================
 Folder                        Files
@@ -378,10 +390,11 @@ capacitance, and the top's gives all of it to ground. The top's net names follow
 Sign-off
 ========
 
-Both levels pass the whole sign-off of the closing run. The only row of ``signoff/pending`` is the M6 reservation
-of the frozen slice's floorplan (870 of 2,611 tracks, where at least a third is 871), which is a floorplan item of
-the project's own check and no sign-off check. The release bars pass at both levels of release 1.0 (R1, R2) and on
-the ECO's top of release 1.1 (R3, 31 checks passed).
+Both levels of release 1.2 pass the whole sign-off: the slice in G19 and in its release run R4, and the top, E14
+over the revised slice, in its release run R5. The release bars also pass at both levels of release 1.0 (R1, R2)
+and on the ECO's top of release 1.1 (R3, 31 checks passed). The one row of ``signoff/pending`` is the command's
+limit on the top's frozen check in release 1.2, whose placement and wires ``make m6-top-same`` holds to E14's
+byte for byte instead.
 
 =============  ========  ==============  ==================  ============  ======
 Level          Verdict   Checks passed   Setup at SS         Hold at FF    Run
@@ -391,12 +404,19 @@ Level          Verdict   Checks passed   Setup at SS         Hold at FF    Run
                                                              estimate
 ``mda_top``,   PASS      30              +10.3 ps, estimate  +3.0 ps,      G15
 release 1.1                                                  estimate
+``mda_slice``, PASS      30              +22.1 ps            +2.7 ps       R4
+release 1.2
+``mda_top``,   PASS      31              +10.3 ps, estimate  +3.0 ps,      R5
+release 1.2                                                  estimate
 =============  ========  ==============  ==================  ============  ======
 
-At both levels the checks frozen, antenna, rebuilt, faults and record do not apply, and at the slice also
-levels. The DRC deck ran on a sample of windows, 45 of the slice's 221 and 415 of the top's 2,074, and found no
-marker outside the rules that stock blocks also break. The chip's own DRC must therefore cover the whole block.
+At both levels of release 1.0 the checks frozen, antenna, rebuilt, faults and record do not apply, and at the
+slice also levels. The DRC deck ran on a sample of windows, 45 of the slice's 221 and 415 of the top's 2,074, and
+found no marker outside the rules that stock blocks also break. The chip's own DRC must therefore cover the whole
+block.
 
-``make checks`` of the closing run passed flat timing, the scan shift simulation of every chain, the reset x check
-on the RTL and on the top's ECO netlist, equivalence of both levels with their RTL and the IR budget. The
-floorplan check and the flow gate passed at both levels.
+``make checks-m6`` on release 1.2 passed flat timing (setup +80.8 ps and hold +128.8 ps across the boundary), the
+scan shift simulation of all 32 and 216 chains, the reset x check on the RTL and on the top's ECO netlist,
+equivalence of both levels with their RTL and the IR budget (1.56% on VDD and 1.73% on VSS, summed over the slice's
+G19 and the top's R5). The floorplan check of
+the M6 reservation and the flow gate passed at both levels.

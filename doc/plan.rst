@@ -1249,16 +1249,19 @@ Frozen items and targets
 
 The slice's configuration (``signoff/mda_slice_m6.toml``) includes the slice's locked limits and freezes ports,
 pins, pin order, outline, netlist, clock tree, placement, base layers and the wires and vias on M1 to M6 against
-the released final DEF. The top's (``signoff/mda_top_m6.toml``) includes the top's locked limits and freezes E14
-whole: netlist, placement, base layers, pins, pin order, outline and the wires and vias on every layer.
+the released final DEF. The top's (``signoff/mda_top_m6.toml``) includes the top's locked limits. Its final DEF is
+a copy of E14's, and sign-off stops a frozen check whose start is the final layout itself, so the top freezes its
+ports, netlist and clock tree against E14's final netlist, and ``make m6-top-same`` holds its DEF and GDS to E14's
+byte for byte in place of the freeze of placement, base layers, pins, pin order, outline and wires. That item
+stands on the pending list with its reason.
 
 ==================  ======  ===========================================================================
 Figure              Goal    Derivation
 ==================  ======  ===========================================================================
 ``cells_added``     0       no cell changes, at both levels
 ``cells_removed``   0       no cell changes, at both levels
-``cells_resized``   0       no cell changes, in the slice
-``cells_moved``     0       no cell changes, at both levels
+``cells_resized``   0       no cell changes, at both levels
+``cells_moved``     0       no cell changes, in the slice; at the top by ``make m6-top-same``
 ``nets_rerouted``   0       no shape of the slice lies in the room that the bands take
 ==================  ======  ===========================================================================
 

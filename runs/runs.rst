@@ -89,6 +89,12 @@ G17    mda_top     one-go ECO sign-off +10.3 ps    0             +3.0 ps     -  
 R3a    mda_top     release, FAIL       +10.3 ps    0             +3.0 ps     -         0           95,951, 70.7%      `Whole sign-off runs`_
 G18    mda_slice   whole sign-off      +22.1 ps    0             +2.7 ps     -         0           41,518, 68.1%      `Whole sign-off runs`_
 R3     mda_top     release, PASS       +10.3 ps    0             +3.0 ps     -         0           95,951, 70.7%      `Whole sign-off runs`_
+M6x    mda_slice   trial route         -           -             -           -         0           41,518, 68.1%      `M6 reservation`_
+M6a    mda_slice   M6 stage            +19.0 ps    0             +5.6 ps     -         0           41,518, 68.1%      `M6 reservation`_
+G19    mda_slice   release 1.2         +22.1 ps    0             +2.7 ps     -         0           41,518, 68.1%      `Whole sign-off runs`_
+R4     mda_slice   release, PASS       +22.1 ps    0             +2.7 ps     -         0           41,518, 68.1%      `Whole sign-off runs`_
+G20    mda_top     release 1.2, FAIL   +10.3 ps    0             +3.0 ps     -         0           95,951, 70.7%      `Whole sign-off runs`_
+R5     mda_top     release, PASS       +10.3 ps    0             +3.0 ps     -         0           95,951, 70.7%      `Whole sign-off runs`_
 =====  ==========  ==================  ==========  ============  ==========  ========  ==========  =================  ==============================
 
 S21's WNS and hold are read with the functional constraints by the flow gate. The earlier figures are from the
@@ -117,6 +123,10 @@ G17 are the whole sign-off of the one-go ``make signoff`` of commit ``5725231``,
 equals E14 bit for bit. G18 is the slice's whole run in the development build as rebuilt on the machine
 that replaced the earlier one, and R3 the release run of the ECO's configuration there, on E14 as rebuilt. R3a, its first attempt before
 G18, failed ``levels`` and ``record`` (power 32.5 mW) since the slice's own report was missing; G18 was the fix.
+M6x and M6a are release 1.2's slice: M6x the trial route of the plan's first form in a scratch session, M6a the
+stage (its setup and hold the flow gate's at SS and FF). G19 and R4 are the slice's whole and release runs on M6a,
+G20 the top's whole run over it, which failed only its frozen check and goals, and R5 the top's release run after
+the fix.
 
 .. _Whole sign-off runs: signoff_runs.rst
 .. _Slice placement: slice_placement.rst
@@ -129,6 +139,7 @@ G18, failed ``levels`` and ``record`` (power 32.5 mW) since the slice's own repo
 .. _Top sign-off items: top_signoff_items.rst
 .. _Slice pin access: pin_access.rst
 .. _ECO patch: eco_patch.rst
+.. _M6 reservation: m6_reservation.rst
 
 Other records: `Trial synthesis and the lane count <trial_synthesis.rst>`_, `Testbench, coverage and mutants
 <bench_mutants.rst>`_.

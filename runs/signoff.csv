@@ -11,6 +11,18 @@ mda_slice,setup_slack_ns,0.022056
 mda_slice,synth_cells,27871
 mda_slice,timed_endpoints,44546
 mda_slice,wire_length_um,503693
+mda_slice_m6,cell_area_um2,6136.52
+mda_slice_m6,core_area_um2,21179.3
+mda_slice_m6,die_area_um2,21497.6
+mda_slice_m6,excepted_endpoints,64
+mda_slice_m6,exceptions,4
+mda_slice_m6,hold_slack_ns,0.002675
+mda_slice_m6,period_ns,0.86955
+mda_slice_m6,power_mw,271.682
+mda_slice_m6,setup_slack_ns,0.022056
+mda_slice_m6,synth_cells,27871
+mda_slice_m6,timed_endpoints,44546
+mda_slice_m6,wire_length_um,503693
 mda_top,bench_latency_cycles,16
 mda_top,bench_updates_per_kcycle,4000
 mda_top,cell_area_um2,13563.2
@@ -41,3 +53,18 @@ mda_top_eco,setup_slack_ns,0.010341
 mda_top_eco,synth_cells,53460
 mda_top_eco,timed_endpoints,80672
 mda_top_eco,wire_length_um,1.99949e+06
+mda_top_m6,bench_latency_cycles,16
+mda_top_m6,bench_updates_per_kcycle,4000
+mda_top_m6,cell_area_um2,13749.7
+mda_top_m6,core_area_um2,202214
+mda_top_m6,die_area_um2,202214
+mda_top_m6,excepted_endpoints,740
+mda_top_m6,exceptions,16
+mda_top_m6,hold_slack_ns,0.003032
+mda_top_m6,max_delays_ns,0.86955
+mda_top_m6,period_ns,0.86955
+mda_top_m6,power_mw,1662.57
+mda_top_m6,setup_slack_ns,0.010341
+mda_top_m6,synth_cells,53460
+mda_top_m6,timed_endpoints,80672
+mda_top_m6,wire_length_um,1.99949e+06

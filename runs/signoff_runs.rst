@@ -331,3 +331,53 @@ Its first attempt in that build (R3a) ran before the slice's own whole run, whos
 its power read (each slice copy counts at its own run's power, 271.68 mW), and failed ``levels`` and ``record``
 (power 32.5 mW, the top's own cells alone, against the recorded 1,662.6 mW). The slice's whole run G18 then passed
 29 checks, ``record`` among them (11 minutes), and R3 ran after it on the same databases.
+
+Release 1.2
+-----------
+
+Release 1.2's runs used the development build rebuilt from commit ``243fbc8``, whose releases 1.0 and 1.1 equal
+the earlier builds byte for byte (``runs/m6_reservation.rst``). G19, the whole run of
+``signoff/mda_slice_m6.toml`` on the slice stage M6a with ``--record``, passed 29 checks in 11 minutes, and R4, its
+release run, 30 with ``lock`` and ``record`` (14 of 14). Every figure equals G18's, and the frozen check passed
+its 19 items, the wires and vias of M1 to M6 among them, with no cell added, removed, resized or moved and no net
+rerouted. Their verdict lines are in ``runs/signoff/mda_slice_m6.txt`` and ``runs/signoff/release_mda_slice_m6.txt``::
+
+    PASS  frozen       19 of 19 items passed, 167 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       14 of 14 items passed, 0 s
+    SIGNOFF PASS mda_slice_m6: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+G20, the whole run of ``signoff/mda_top_m6.toml`` with ``--record``, had E14's final DEF as its frozen start, and
+release 1.2's top is that DEF byte for byte. Sign-off stopped the frozen check and so measured none of the goals
+on cells (``runs/signoff/mda_top_m6_g20.txt``); every other check passed in 54 minutes with G15's figures, which it
+recorded::
+
+    ERROR frozen       0 of 1 items passed, 16 s
+            error run: frozen.start is the final layout itself
+    ERROR goals        3 of 6 items passed, 0 s
+    SIGNOFF FAIL mda_top_m6 (not signed off): 28 passed; failed: frozen, goals; not applicable: antenna, rebuilt, faults, record
+
+The top's configuration then took E14's final netlist as its start, with ports, netlist and clock tree frozen and
+cells added, removed and resized at 0, and ``make m6-top-same`` holds the top's DEF and GDS to E14's byte for byte
+in place of the placement and wire freeze, which stands on the pending list as the command's limit. A run of the
+frozen check alone passed its three items.
+
+R5, the release run of the changed configuration (commit ``2b441f1``), passed 31 checks in 57 minutes, ``lock``,
+``levels`` (on G19's report) and ``record`` (17 of 17, against G20's figures) among them, with R3's figures in every
+digit: setup +10.3 ps at SS, hold +3.0 ps at FF and +7.2 ps at SS, power 1,662.6 mW, IR drop 1.29% on VSS. Its
+verdict lines are in ``runs/signoff/release_mda_top_m6.txt``::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       3 of 3 items passed, 120 s
+    PASS  slack        36 of 36 items passed, 432 s
+    PASS  drc          3 of 3 items passed, 3425 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mda_top_m6: 31 passed; not applicable: antenna, rebuilt, faults
+
+``make checks-m6`` passed flat timing (setup +80.8 ps and hold +128.8 ps across the boundary), the scan shift of
+the slice's 32 chains and the top's 216, the reset x check on the patched RTL and on the ECO's netlist, equivalence
+of the revised slice's and the ECO's netlists with their RTL and every bad case; its IR budget first had no top
+report and failed, and passed once G20's and then R5's report stood (1.56% and 1.73%). ``make m6-top-same`` found
+the top's DEF and GDS equal to E14's (``9c7b0f7a``, ``7d895100``), and ``make handoff`` wrote 26 files.
