@@ -99,4 +99,21 @@ Sign-off
 G19 is the whole sign-off of ``signoff/mda_slice_m6.toml`` on M6a, with ``--record``: SIGNOFF PASS, 29 checks
 passed, and every figure equal to G18's (setup +22.1 ps at SS, hold +2.7 ps at FF, IR drop 0.46%, power 271.7 mW),
 with cells added, removed, resized and moved at 0 and no net rerouted. The frozen check passed 19 items, with the
-wires and vias of M1 to M6 among them.
+wires and vias of M1 to M6 among them. R4, its release run, passed 30 checks with ``record`` 14 of 14.
+
+The top's whole run G20 failed its frozen check, whose start was E14's final DEF: release 1.2's top is that DEF
+byte for byte, and sign-off stops a frozen check whose start is the final layout itself. The top then froze its
+ports, netlist and clock tree against E14's final netlist, and ``make m6-top-same`` compares its DEF and GDS with
+E14's, which stands on the pending list as the command's limit. Its release run R5 passed 31 checks with R3's
+figures in every digit (``runs/signoff_runs.rst``, section Release 1.2).
+
+============================  =======================  =======================
+Figure                        Release 1.1 (R3)         Release 1.2 (R5)
+============================  =======================  =======================
+setup at SS                   +10.3 ps                 +10.3 ps
+hold at FF, both modes        +3.0 ps                  +3.0 ps
+hold at SS                    +7.2 ps                  +7.2 ps
+power                         1,662.6 mW               1,662.6 mW
+IR drop, VDD and VSS          1.10% and 1.29%          1.10% and 1.29%
+M6 tracks for the top         829 (counted as now)     881
+============================  =======================  =======================
