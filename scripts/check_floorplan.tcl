@@ -574,34 +574,40 @@ item m6_reservation {
             error "the parent has no M6 tracks"
         }
         set offset [lindex [$grid getGridY] 0]
+        # copies of one block on the same track phase count alike, so each master and phase is counted once
+        set counted [dict create]
         foreach inst $macros {
             set master [$inst getMaster]
-            set shapes {}
-            foreach box [$master getObstructions] {
-                if {[$box getTechLayer] eq $m6} {
-                    lappend shapes [list [$box yMin] [$box yMax] [expr {min([$box getDX], [$box getDY])}]]
-                }
-            }
-            foreach term [$master getMTerms] {
-                foreach pin [$term getMPins] {
-                    foreach box [$pin getGeometry] {
-                        if {[$box getTechLayer] eq $m6} {
-                            lappend shapes [list [$box yMin] [$box yMax] [expr {min([$box getDX], [$box getDY])}]]
-                        }
-                    }
-                }
-            }
             if {[lsearch -exact {R0 MY} [$inst getOrient]] < 0} {
                 error "[$inst getName]: orientation [$inst getOrient] is not counted"
             }
-            set origin [lindex [$inst getOrigin] 1]
-            set free 0
-            set total 0
-            foreach y [grid_tracks $m6 [expr {$offset - $origin}] 0 [$master getHeight]] {
-                incr total
-                incr free [track_free $m6 $y $shapes]
+            set phase [expr {(($offset - [lindex [$inst getOrigin] 1]) % [$m6 getPitch] + [$m6 getPitch]) % [$m6 getPitch]}]
+            set key [list [$master getName] $phase]
+            if {![dict exists $counted $key]} {
+                set shapes {}
+                foreach box [$master getObstructions] {
+                    if {[$box getTechLayer] eq $m6} {
+                        lappend shapes [list [$box yMin] [$box yMax] [expr {min([$box getDX], [$box getDY])}]]
+                    }
+                }
+                foreach term [$master getMTerms] {
+                    foreach pin [$term getMPins] {
+                        foreach box [$pin getGeometry] {
+                            if {[$box getTechLayer] eq $m6} {
+                                lappend shapes [list [$box yMin] [$box yMax] [expr {min([$box getDX], [$box getDY])}]]
+                            }
+                        }
+                    }
+                }
+                set free 0
+                set total 0
+                foreach y [grid_tracks $m6 $phase 0 [$master getHeight]] {
+                    incr total
+                    incr free [track_free $m6 $y $shapes]
+                }
+                dict set counted $key [list $free $total]
             }
-            lappend all_counts [list $free $total]
+            lappend all_counts [dict get $counted $key]
         }
     } else {
         # the block's own blockages, across its die
