@@ -90,6 +90,10 @@ top of release 1.1, final DEF              ``9c7b0f7a``  ``9c7b0f7a``
 top of release 1.1, GDS                    ``7d895100``  ``7d895100``
 =========================================  ============  ============
 
+Commit ``2b441f1`` changed ``flow/top.mk`` once more, in its floorplan check targets only, and CI of that commit
+on a clean clone rebuilt the slice's ECO DEF (``1e162bef``), the released top's ECO stage DEF (``df1836d9``) and
+the functional ECO's last DEF (``374d10b4``) equal again; CI builds no GDS, and no rule that writes one changed.
+
 The rebuild took 3,249 s, beside the stage run M6a and the slice's sign-off runs G19 and R4. The files before are those of the development build of
 commit ``94b90e4``, which the one-go run of release 1.1 and run R3 had matched.
 
