@@ -185,8 +185,9 @@ them), the floorplan and scan target check, the M6 reservation on the revised sl
 its new abstract, proves the last netlist of the slice and of the ECO equal to their RTL, and runs the wrap run and
 the bad cases of the own scripts.
 
-CI ran `.ci/run` on a clean clone of commit `2b441f1` (release 1.2; the later commits change records and
-documents) with an empty HOME, alone on a machine of 15 cores and 47 GB, and passed in 3,456 s (58 minutes). The
+CI ran `.ci/run` on a clean clone of commit `2b441f1` (release 1.2; the later commits change records,
+documents, and the floorplan check, which counts each slice master's M6 tracks once instead of once a copy, with
+the same counts in `make check-floorplan-m6` and its bad cases) with an empty HOME, alone on a machine of 15 cores and 47 GB, and passed in 3,456 s (58 minutes). The
 slice took 11.7 minutes, with the sign-off command's bench, coverage and mutant checks of both levels beside it for
 8, the released top 25.4 and the ECO's patch 8.9. The ECO's repair and routing then took 9.7 minutes, with every
 check that needs no routed ECO running beside them, release 1.2's slice stage, its flow gate and its survey checks
