@@ -20,6 +20,7 @@ Name                                 Dir    Width  Clock       Description
 ``core_clk``                         in     1                  core clock, 869.55 ps
 ``axi_clk``                          in     1                  AXI4-Lite clock, ``core_clk`` divided by two outside
 ``tod_clk``                          in     1                  time-of-day clock from the PTP timer, 3200 ps
+                                                               ±100 ppm
 ``core_rst_n``                       in     1      async       core reset, active low
 ``axi_rst_n``                        in     1      async       AXI reset, active low
 ``tod_rst_n``                        in     1      async       time-of-day reset, active low
@@ -113,8 +114,9 @@ Address    Name                Access  Reset    Contents
 0x3C       ``LINK_SEQ``        RO      0        lines loaded into the output register since the core reset
 =========  ==================  ======  =======  ===================================================================
 
-``BASE`` and ``ENABLE`` are cleared by the AXI reset. ``STATUS`` reads 0 while the core reset is asserted. Its
-drained bits then follow the drain rule below and its time valid bit the time-of-day rule. The counters are
+``BASE`` and ``ENABLE`` are cleared by the AXI reset. ``STATUS`` reads 0 in every read whose bits are set (edge
+C − 3 of the read table) from the fourth ``core_clk`` edge after ``core_rst_n`` falls to the third after it rises.
+Its drained bits then follow the drain rule below and its time valid bit the time-of-day rule. The counters are
 cleared by the core reset, count on ``core_clk`` and wrap at 2\ :sup:`32`. ``DROP_INVALID`` and ``DROP_DISABLED``
 count up to four updates per cycle. An update that is invalid and addressed to a disabled slice is counted once,
 in ``DROP_INVALID``.
@@ -190,8 +192,8 @@ fixed number of core edges after it is made. In the tables below, edges are ``co
 ``axi_clk`` edge coincides with the ``core_clk`` edge at which it is timed.
 
 A write takes effect in the register file at edge W, the edge at which the write completes. Its value acts in the
-core domain as follows. Every user has the new value from edge W + 3, so the testbench must accept either value
-for the events at edges W + 1 and W + 2 that the table leaves open.
+core domain as follows. Every user but the header base has the new value from edge W + 3, so the testbench must
+accept either value for the events at edges W + 1 and W + 2 that the table leaves open.
 
 =======================================  ==================================================================
 Value and user                           Old value up to, new value from
@@ -202,7 +204,6 @@ feed enable, ``feedN_ready``             ready changes after edge W + 2, so a tr
 slice enable, ``cfg_enable``             changes after edge W + 1, and the slice's own copy after W + 2
 slice enable, link arbiter               line leaving the last chain register at W + 1, at W + 2
 slice enable, drain monitor              drained bit computed at edge W + 1, at W + 2
-base, header address                     line loaded into the output register at W + 2, at W + 3
 =======================================  ==================================================================
 
 A read returns values that the core domain held a few edges before it. Let C be the edge at which the read address
@@ -262,9 +263,8 @@ A base change in mid-traffic by the            Disable the slice, wait for its d
 procedure                                      the slice. Every line of the slice sent before the disable carries
                                                the old base, and every line sent after the enable the new one.
                                                Lines and updates of the slice in between are dropped and counted.
-A base written while its slice is enabled      Each line takes the base in force at the edge at which it is loaded
-                                               into the output register, by the table under AXI4-Lite, so lines
-                                               near the write carry either base. Software must not do this.
+A base written while its slice is enabled      Lines of the slice sent after the write carry either base until the
+                                               slice has been disabled and drained. Software must not do this.
 An update for a disabled slice                 Dropped at the ingress and counted in ``DROP_DISABLED``. An update
                                                that passed the ingress before the disable is merged.
 A line of a disabled slice                     Dropped by the link arbiter at the edge at which it leaves the last
@@ -285,8 +285,8 @@ Drained status
 
 ``STATUS[s]`` is 1 only when slice s is disabled and no update or line of slice s has been held in the feed port
 registers, relays, lane port registers, the slice, the chain registers or the output register for four consecutive
-core cycles. It is 0 while the slice is enabled. A disabled slice drains only while the request channel moves,
-because its lines share the chain registers with the other slices' lines.
+core cycles. It is 0 while the slice is enabled. A disabled slice whose lines wait behind other slices' lines
+drains only while the request channel moves.
 
 Resets at the ports
 ===================
@@ -317,8 +317,9 @@ Reset                  Seen at the ports
 ``axi_rst_n``          The AXI readies and valids are low during the reset and pending responses are dropped.
                        Bases and enables read 0 after it, so every feed's ready falls and lines of every slice are
                        dropped and counted. Counters and tags go on.
-``tod_rst_n``          ``STATUS[8]`` and every ``feedN_ready`` are low during the reset and until the time valid bit
-                       is set again. Updates already accepted are published normally.
+``tod_rst_n``          Every ``feedN_ready`` falls after the third ``core_clk`` edge after the port falls, and
+                       ``STATUS[8]`` is 0 as set at that edge. Both stay low until the time valid bit is set again.
+                       Updates already accepted are published normally.
 =====================  ===============================================================================================
 
 Feed counters across resets
@@ -357,8 +358,9 @@ and ``feedN_ready`` rises at the edge that reads the word.
 
 Stamp lag rule. The receive timestamp of an update accepted at ``core_clk`` edge t (packed update bits [268:205],
 published in word 6) equals a value that ``tod_time`` held at a ``tod_clk`` rising edge in the interval from
-t − (3 x 3200 + 4 x 869.55) ps, which is t − 13,078.2 ps, to t. With a rising ``tod_time``, the stamps of updates
-accepted later are never smaller.
+t − (3 ``tod_clk`` periods + 4 x 869.55 ps), which is t − 13,078.2 ps at 3200 ps, to t. With a rising
+``tod_time``, the stamps of updates accepted later are never smaller. In this rule and in the ready bound above, a
+``tod_clk`` period is the clock's actual period.
 
 Latency and throughput
 ======================

@@ -252,9 +252,11 @@ One lane
 
 With ``MDA_LANES`` = 1 a single lane serves both banks. It takes the two update ports by round-robin, keeps one
 staging queue whose queue table covers all 256 lines, and publishes on port 0. Port 1 of the publish side keeps
-``pub1_valid`` low. The port set does not change. This configuration cuts the slice to about half of its cells and
-halves its merge rate. The slice already synthesizes well below the requirements' estimate (see Sizes and margins),
-and one lane would take it further from it, so the block is built with two lanes.
+``pub1_valid`` low. The port set does not change. With two lanes in each row the chain keeps weight 4 for each row
+above, so under full load a lane of row 0, 1 or 2 receives 4/15, 2/15 or 1/10 of the request channel. This
+configuration cuts the slice to about half of its cells and halves its merge rate. The slice already synthesizes
+well below the requirements' estimate (see Sizes and margins), and one lane would take it further from it, so the
+block is built with two lanes.
 
 Top
 ===
@@ -341,11 +343,12 @@ counters, drained bits, time valid bit  the register file's read side           
 ======================================  ============================================  ============
 
 The link arbiter's copy of the bases runs on ``axi_clk``, so its 192 flops stand on the AXI domain's scan chain.
-The copies delay each change by a few core edges, which the interface specification gives exactly. The delay is
-harmless for a base, which changes only while its slice is drained. A slice's copy of its enable must never rise
-before the link arbiter's, for the reason given under Protocol models. The slice registers its ``cfg_enable``
-once more, so its copy follows the arbiter's by one edge. The register map is given in the interface
-specification.
+The copies delay each change by a few core edges, which the interface specification gives exactly for every value
+but the bases, since a line takes its base as it enters row 2's chain register and can wait there for any time.
+The delay is harmless for a base, which changes only while its slice is drained. A slice's copy of its enable
+must never rise before the link arbiter's, for the reason given under Protocol models. The slice registers its
+``cfg_enable`` once more, so its copy follows the arbiter's by one edge. The register map is given in the
+interface specification.
 
 Time of day
 -----------
@@ -422,10 +425,13 @@ Clock                   Period       Source
 ``core_clk``            869.55 ps    port
 ``axi_clk``             1739.1 ps    port, ``core_clk`` divided by two outside the block
 ``tod_clk``             3200 ps      port, the NIC's PTP timer, asynchronous to both others
+                        ±100 ppm
 ======================  ===========  ================================================================
 
 The core period of 869.55 ps lies within the 869.565 ps of 1.15 GHz. ``axi_clk`` is declared as a clock
 generated from ``core_clk`` divided by two, so its 1739.1 ps lie within the 1739.13 ps of 575 MHz.
+Bounds given in ``tod_clk`` periods hold for the clock's actual period, and the figures in ns beside them are for
+3200 ps.
 
 ``axi_clk`` is a port so that the AXI4-Lite master outside and the register file inside see one clock at the
 boundary. Its rising edge follows the ``core_clk`` rising edge by 0 to 30 ps at the boundary. Every mode's
