@@ -11,36 +11,83 @@ CHECK_TOP ?= $(TOP)
 CHECK_SLICE ?= $(SLICE)
 CHECK_SLICE_VIEWS ?= $(SLICE_VIEWS_DIR)
 
-.PHONY: checks flat-timing scan-shift scan-shift-slice scan-shift-top scan-shift-bad \
+.PHONY: checks flat-timing flat-timing-bad scan-shift scan-shift-slice scan-shift-top scan-shift-bad \
 	reset-xcheck reset-xcheck-rtl reset-xcheck-netlist reset-xcheck-bad equiv-slice equiv-top equiv-bad \
 	ir-budget ir-budget-bad
 
-checks: flat-timing scan-shift reset-xcheck equiv-slice equiv-top ir-budget scan-shift-bad reset-xcheck-bad equiv-bad \
-	ir-budget-bad
+checks: flat-timing scan-shift reset-xcheck equiv-slice equiv-top ir-budget flat-timing-bad scan-shift-bad \
+	reset-xcheck-bad equiv-bad ir-budget-bad
 
-# netlist and parasitics of each level at the stage checked
+# Parasitics of each level at the stage checked, extracted in a session of each corner with that corner's libraries
+# and at the top the slice's view of that corner. The kit has one extraction rule set, yet the same database gives a
+# few resistances of the scan enable nets up to 3 ohms apart at SS and FF, with equal capacitance. The netlist is the same
+# at every corner and is written with SS.
+FLAT_CORNERS := SS FF
+FLAT_SLICE_SPEFS := $(foreach corner,$(FLAT_CORNERS),$(LEVEL_NETLISTS)/mda_slice_$(SLICE_CHECK_STAGE)_$(corner).spef)
+FLAT_TOP_SPEFS := $(foreach corner,$(FLAT_CORNERS),$(LEVEL_NETLISTS)/mda_top_$(TOP_CHECK_STAGE)_$(corner).spef)
 
-$(SLICE_NETLIST): $(CHECK_SLICE)/$(SLICE_CHECK_STAGE).odb scripts/flat_timing.tcl
+$(FLAT_SLICE_SPEFS): $(LEVEL_NETLISTS)/mda_slice_$(SLICE_CHECK_STAGE)_%.spef: $(CHECK_SLICE)/$(SLICE_CHECK_STAGE).odb \
+		scripts/flat_timing.tcl
 	@mkdir -p $(@D)
-	env FLAT_STEP=export TECH_DIR=$(TECH) FLAT_DIR=$(@D) FLAT_THREADS=$(CHECK_THREADS) FLAT_LEVEL=mda_slice \
+	env FLAT_STEP=export TECH_DIR=$(TECH) FLAT_DIR=$(@D) FLAT_THREADS=$(CHECK_THREADS) FLAT_CORNER=$* FLAT_LEVEL=mda_slice \
 		FLAT_STAGE=$(SLICE_CHECK_STAGE) FLAT_DB=$< FLAT_SDC=constraints/mda_slice_func.sdc \
-		$(LAYOUT_RUN) scripts/flat_timing.tcl > $(@:.v=.log) 2>&1 || { tail -20 $(@:.v=.log); exit 1; }
+		$(if $(filter SS,$*),FLAT_NETLIST=$(SLICE_NETLIST)) \
+		$(LAYOUT_RUN) scripts/flat_timing.tcl > $(@:.spef=.log) 2>&1 || { tail -20 $(@:.spef=.log); exit 1; }
 
-$(TOP_NETLIST): $(CHECK_TOP)/$(TOP_CHECK_STAGE).odb $(CHECK_SLICE_VIEWS)/mda_slice_SS.lib scripts/flat_timing.tcl
+$(FLAT_TOP_SPEFS): $(LEVEL_NETLISTS)/mda_top_$(TOP_CHECK_STAGE)_%.spef: $(CHECK_TOP)/$(TOP_CHECK_STAGE).odb \
+		$(CHECK_SLICE_VIEWS)/mda_slice_%.lib scripts/flat_timing.tcl
 	@mkdir -p $(@D)
-	env FLAT_STEP=export TECH_DIR=$(TECH) FLAT_DIR=$(@D) FLAT_THREADS=$(CHECK_THREADS) FLAT_LEVEL=mda_top \
+	env FLAT_STEP=export TECH_DIR=$(TECH) FLAT_DIR=$(@D) FLAT_THREADS=$(CHECK_THREADS) FLAT_CORNER=$* FLAT_LEVEL=mda_top \
 		FLAT_STAGE=$(TOP_CHECK_STAGE) FLAT_DB=$< FLAT_SDC=constraints/mda_top_func.sdc \
-		FLAT_BLOCK_LIBS=$(CHECK_SLICE_VIEWS)/mda_slice_SS.lib \
-		$(LAYOUT_RUN) scripts/flat_timing.tcl > $(@:.v=.log) 2>&1 || { tail -20 $(@:.v=.log); exit 1; }
+		FLAT_BLOCK_LIBS=$(CHECK_SLICE_VIEWS)/mda_slice_$*.lib $(if $(filter SS,$*),FLAT_NETLIST=$(TOP_NETLIST)) \
+		$(LAYOUT_RUN) scripts/flat_timing.tcl > $(@:.spef=.log) 2>&1 || { tail -20 $(@:.spef=.log); exit 1; }
 
-# flat timing across the hierarchy; the release's top is held to it in full, the ECO's may list a setup miss
+$(SLICE_NETLIST): $(LEVEL_NETLISTS)/mda_slice_$(SLICE_CHECK_STAGE)_SS.spef ;
+
+$(TOP_NETLIST): $(LEVEL_NETLISTS)/mda_top_$(TOP_CHECK_STAGE)_SS.spef ;
+
+# flat timing across the hierarchy at SS and FF in both modes, a session each, one after another; the release's top
+# is held to it in full, the ECO's may list a setup miss
 FLAT_PENDING ?= none
+FLAT_SESSIONS := SS_func SS_shift FF_func FF_shift
 
-flat-timing: $(SLICE_NETLIST) $(TOP_NETLIST)
-	env TECH_DIR=$(TECH) FLAT_DIR=$(LEVEL_NETLISTS) FLAT_THREADS=$(CHECK_THREADS) FLAT_PENDING=$(FLAT_PENDING) \
-		FLAT_TOP_STAGE=$(TOP_CHECK_STAGE) FLAT_BLOCK_STAGE=$(SLICE_CHECK_STAGE) FLAT_SDC=constraints/mda_top_func.sdc \
-		$(LAYOUT_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat_timing.log 2>&1; status=$$?; \
-		grep '^flat timing [A-Z]' $(CHECKS)/flat_timing.log || tail -20 $(CHECKS)/flat_timing.log; exit $$status
+# $(call flat_session,CORNER,MODE,REPORT AND LOG WITHOUT SUFFIX,MORE SETTINGS)
+flat_session = env TECH_DIR=$(TECH) FLAT_DIR=$(LEVEL_NETLISTS) FLAT_THREADS=$(CHECK_THREADS) FLAT_PENDING=$(FLAT_PENDING) \
+	FLAT_TOP_STAGE=$(TOP_CHECK_STAGE) FLAT_BLOCK_STAGE=$(SLICE_CHECK_STAGE) FLAT_CORNER=$(1) FLAT_MODE=$(2) \
+	FLAT_SDC=constraints/mda_top_$(2).sdc FLAT_REPORT=$(3).rpt $(4) $(LAYOUT_RUN) scripts/flat_timing.tcl > $(3).log 2>&1
+
+# a session passes only by its exit status and its own verdict line
+flat-timing: $(SLICE_NETLIST) $(TOP_NETLIST) $(FLAT_SLICE_SPEFS) $(FLAT_TOP_SPEFS)
+	@passed=; pending=; failed=; \
+	for session in $(FLAT_SESSIONS); do \
+		corner=$${session%_*}; mode=$${session#*_}; base=$(CHECKS)/flat_timing_$$session; \
+		$(call flat_session,$$corner,$$mode,$$base); status=$$?; \
+		grep "^flat timing [A-Z]*: $$corner $$mode" $$base.log || tail -20 $$base.log; \
+		if [ $$status -ne 0 ] || ! grep -q "^flat timing \(PASS\|PENDING\): $$corner $$mode:" $$base.log; then \
+			failed="$$failed, $$corner $$mode"; \
+		elif grep -q "^flat timing PENDING: $$corner $$mode:" $$base.log; then \
+			pending="$$pending, $$corner $$mode"; \
+		else \
+			passed="$$passed, $$corner $$mode"; \
+		fi; \
+	done; \
+	if [ -n "$$failed" ]; then \
+		echo "flat timing FAIL:$${failed#,}$${pending:+; setup pending in$${pending#,}}$${passed:+; passed$${passed#,}}"; exit 1; fi; \
+	if [ -n "$$pending" ]; then echo "flat timing PENDING: setup in$${pending#,}$${passed:+; passed$${passed#,}}"; exit 0; fi; \
+	echo "flat timing PASS:$${passed#,}"
+
+# the check must fail on hold at FF when the bad case's hold uncertainty is read after the top's constraints
+FLAT_BAD := tests/cases/flat_timing_bad
+
+flat-timing-bad: $(SLICE_NETLIST) $(TOP_NETLIST) $(FLAT_SLICE_SPEFS) $(FLAT_TOP_SPEFS)
+	@mkdir -p $(CHECKS)/flat_bad
+	@$(call flat_session,FF,func,$(CHECKS)/flat_bad/flat_timing_FF_func,FLAT_EXTRA_SDC=$(FLAT_BAD)/hold_uncertainty.sdc); \
+		status=$$?; grep '^flat timing [A-Z]' $(CHECKS)/flat_bad/flat_timing_FF_func.log || \
+		tail -20 $(CHECKS)/flat_bad/flat_timing_FF_func.log; \
+		if [ $$status -ne 1 ]; then echo "flat-timing-bad: exit $$status, not a failed check"; exit 1; fi
+	@grep -q '^flat timing FAIL: FF func: .*, hold wns -[0-9]' $(CHECKS)/flat_bad/flat_timing_FF_func.log || \
+		{ echo "flat-timing-bad: no negative hold at FF"; exit 1; }
+	@echo "flat-timing-bad: failed on hold at FF as it should"
 
 # cell models: the kit's describe the regular threshold, and the low-threshold
 # cells behave alike, so a renamed copy stands in for them

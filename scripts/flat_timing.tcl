@@ -29,11 +29,15 @@ proc stage_rank {stage} {
     return [string index $stage 0]
 }
 
+set step [input FLAT_STEP time]
+set corner [input FLAT_CORNER SS]
+set mode [input FLAT_MODE func]
+set session [expr {$step eq "export" ? "export at $corner" : "$corner $mode"}]
+
+# one corner a session: with several loaded, the fast corner's paths took slow delays
 if {[catch {
-    set step [input FLAT_STEP time]
     set tech [input TECH_DIR]
     set kit [input FLAT_KIT $::env(FLOW_HOME)/platforms/asap7]
-    set corner [input FLAT_CORNER SS]
     set out [input FLAT_DIR]
     file mkdir $out
     set_thread_count [input FLAT_THREADS 4]
@@ -43,16 +47,22 @@ if {[catch {
             read_liberty $lib
         }
     }
-    foreach lib [lsort [glob $tech/lib/fakeregfile_*.lib]] {
+
+    # the memories' view of this corner where the set-up has one, else their typical view
+    set memories [glob -nocomplain $tech/lib/fakeregfile_*_${corner}.lib]
+    if {[llength $memories] == 0} {
+        set memories [lsearch -all -inline -not -regexp [glob $tech/lib/fakeregfile_*.lib] {_(SS|TT|FF)\.lib$}]
+    }
+    foreach lib [lsort $memories] {
         read_liberty $lib
     }
 } message]} {
     puts "flat timing: cannot start: $message"
-    puts "flat timing FAIL"
+    puts "flat timing FAIL: $session: cannot run"
     exit 2
 }
 
-# one level: netlist and parasitics from its database
+# one level: parasitics at one corner from its database, and the netlist where asked for
 if {$step eq "export"} {
     if {[catch {
         set level [input FLAT_LEVEL]
@@ -66,20 +76,23 @@ if {$step eq "export"} {
         read_sdc [readable [input FLAT_SDC]]
         source $kit/setRC.tcl
 
-        set spef $out/${level}_$stage.spef
+        set spef $out/${level}_${stage}_$corner.spef
         if {[stage_rank $stage] >= 5} {
             extract_parasitics {*}[extraction_options] -ext_model_file $kit/rcx_patterns.rules
             write_spef $spef
         } else {
             estimate_parasitics -placement -spef_file $spef
         }
-        write_verilog $out/${level}_$stage.v
+        set netlist [input FLAT_NETLIST none]
+        if {$netlist ne "none"} {
+            write_verilog $netlist
+        }
     } message]} {
         puts "flat timing: export: $message"
-        puts "flat timing FAIL"
+        puts "flat timing FAIL: $session: cannot run"
         exit 2
     }
-    puts "flat timing: $level $stage written to $out"
+    puts "flat timing: $level $stage at $corner written to $out"
     exit 0
 }
 
@@ -91,8 +104,9 @@ if {[catch {
     set block_stage [input FLAT_BLOCK_STAGE]
     set top_netlist [readable [input FLAT_TOP_NETLIST $out/${top}_$top_stage.v]]
     set block_netlist [readable [input FLAT_BLOCK_NETLIST $out/${block}_$block_stage.v]]
-    set top_spef [readable [input FLAT_TOP_SPEF $out/${top}_$top_stage.spef]]
-    set block_spef [readable [input FLAT_BLOCK_SPEF $out/${block}_$block_stage.spef]]
+    set top_spef [readable [input FLAT_TOP_SPEF $out/${top}_${top_stage}_$corner.spef]]
+    set block_spef [readable [input FLAT_BLOCK_SPEF $out/${block}_${block_stage}_$corner.spef]]
+    set report [input FLAT_REPORT $out/flat_timing_${corner}_$mode.rpt]
 
     read_verilog $block_netlist
     read_verilog $top_netlist
@@ -116,15 +130,27 @@ if {[catch {
     if {[stage_rank $top_stage] >= 4} {
         set_propagated_clock [all_clocks]
     }
+
+    # The top's constraints name no memory, since the top has none of its own. The memories inside the copies
+    # have a typical view only, so they get the 10% derate of the block's own constraints here.
+    set memory_cells [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+    set_timing_derate -early -cell_delay 0.90 $memory_cells
+    set_timing_derate -late -cell_delay 1.10 $memory_cells
+
+    # further constraints read last, such as a bad case's
+    foreach sdc [input FLAT_EXTRA_SDC none] {
+        if {$sdc ne "none"} {
+            read_sdc [readable $sdc]
+        }
+    }
 } message]} {
-    puts "flat timing: $message"
-    puts "flat timing FAIL"
+    puts "flat timing: $session: $message"
+    puts "flat timing FAIL: $session: cannot run"
     exit 2
 }
 
-set report $out/flat_timing.rpt
 set channel [open $report w]
-puts $channel "top $top at $top_stage, [llength $copies] copies of $block at $block_stage, corner $corner"
+puts $channel "top $top at $top_stage, [llength $copies] copies of $block at $block_stage, corner $corner, mode $mode"
 close $channel
 
 report_checks -path_delay max -group_path_count 5 >> $report
@@ -138,6 +164,11 @@ report_checks -path_delay max -through $boundary >> $report
 report_checks -path_delay min -through $boundary >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
 
+# a register pin without a clock is left untimed and would pass unseen
+with_output_to_variable unclocked_text { check_setup -no_clock }
+set unclocked 0
+regexp {There (?:are|is) (\d+) unclocked} $unclocked_text -> unclocked
+
 set setup_wns [expr {min(0.0, [worst_slack -max])}]
 set setup_tns [total_negative_slack -max]
 set hold_wns [expr {min(0.0, [worst_slack -min])}]
@@ -147,15 +178,24 @@ set boundary_setup none
 set boundary_hold none
 set worst [find_timing_paths -path_delay max -through $boundary -sort_by_slack -group_path_count 1]
 if {[llength $worst] > 0} {
-    set boundary_setup [format %.1f [get_property [lindex $worst 0] slack]]
+    set boundary_setup [format %+.1f [get_property [lindex $worst 0] slack]]
 }
 set worst [find_timing_paths -path_delay min -through $boundary -sort_by_slack -group_path_count 1]
 if {[llength $worst] > 0} {
-    set boundary_hold [format %.1f [get_property [lindex $worst 0] slack]]
+    set boundary_hold [format %+.1f [get_property [lindex $worst 0] slack]]
 }
 
-set figures [format "setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps; across the boundary setup %s hold %s ps; %s" \
-    $setup_wns $setup_tns $hold_wns $hold_tns $boundary_setup $boundary_hold $report]
+set figures [format "%s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps; across the boundary setup %s hold %s ps; %s" \
+    $session $setup_wns $setup_tns $hold_wns $hold_tns $boundary_setup $boundary_hold $report]
+if {$unclocked > 0} {
+    puts "flat timing FAIL: $figures; $unclocked register pins without a clock"
+    exit 1
+}
+if {$boundary_setup eq "none" || $boundary_hold eq "none"} {
+    puts "flat timing FAIL: $figures; no timed path across the boundary"
+    exit 1
+}
+
 # a setup miss that the pending list names (own key flat_timing_setup) is printed as pending; a hold miss never is
 set setup_pending 0
 if {[info exists ::env(FLAT_PENDING)] && [file readable $::env(FLAT_PENDING)]} {
@@ -164,6 +204,14 @@ if {[info exists ::env(FLAT_PENDING)] && [file readable $::env(FLAT_PENDING)]} {
     close $channel
 }
 if {$hold_wns < 0 || ($setup_wns < 0 && !$setup_pending)} {
+    foreach {check delay wns} [list setup max $setup_wns hold min $hold_wns] {
+        if {$wns < 0} {
+            set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1] 0]
+            append figures [format "; worst %s path %s to %s, %.1f ps" $check \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+                [get_property $path slack]]
+        }
+    }
     puts "flat timing FAIL: $figures"
     exit 1
 }
