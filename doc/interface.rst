@@ -165,8 +165,10 @@ lane's queue.
 
 The top offers a publish slot one cycle ahead by raising ``pubN_ready``, so ``pubN_ready`` never depends on
 ``pubN_valid`` in the same cycle and may be high while ``pubN_valid`` is low. A line that appears on ``pubN_valid``
-after edge t, while its lane holds no offer, is taken at edge t + 3 at the earliest. A lane that has just
-delivered a line keeps the offer for the next cycle when no other lane waits.
+after edge t, while its lane holds no offer, is taken at edge t + 3 at the earliest, or at edge t + 2 when the
+lane's previous line was taken at edge t. A lane that has just delivered a line is offered the next slot again
+when no other lane of its row waits and the chain register of the row above holds no line. When the row's chain
+register has no room for that slot, the lane is offered the following slot on the same terms.
 
 The slice's ``core_rst_n`` is synchronous. From the first edge at which it is sampled low, ``updN_ready`` and
 ``pubN_valid`` are low and ``cfg_idle`` is high, and they stay so until the first edge at which it is sampled

@@ -307,7 +307,10 @@ by raising that lane's ready, and the chain register keeps room for the line. Th
 late in the cycle, so it does not enter the round-robin directly. A request flop for each lane records a valid
 line that was not offered a slot, and the round-robin works from these flops, from the offers and from the chain
 register above. When no lane is waiting, the lane just served is offered the next slot again, which keeps a
-single busy lane at one line per cycle. The offer may therefore be high while the lane has no line.
+single busy lane at one line per cycle. The offer may therefore be high while the lane has no line. When the
+chain register has no room for that slot, a flop for each lane keeps the repeat offer for one cycle and makes it
+then, since the lane's request flop is still clear in that cycle. Backlogged lanes in different rows therefore
+fill every slot of the request channel while each of them holds a line.
 
 Link arbiter
 ------------
@@ -1276,3 +1279,52 @@ both levels, the port budgets, the Vt rule, latency and throughput, the IR drop 
 LVS of the merged GDS, the scan shift through every chain, flat timing across the revised slice's boundary, the
 four-state reset simulation and equivalence. Since no wire of the slice moves, its sign-off figures must equal
 those of G10.
+
+Release 1.3: publish chain
+==========================
+
+Release 1.3 mends the repeat offer of the publish chain, as the Publish chain section states it. In each row's
+stage a flop for each lane keeps a repeat offer that the full chain register held back, and makes it in the next
+cycle. The change reaches the top as a functional ECO on release 1.2's top, by the method of release 1.1, with
+release 1.1's synthesized netlist as the one that the layout was built from. The slice is release 1.2's, and
+releases 1.0 to 1.2 still build as they were. The change stands as two more patches in ``eco/``, applied after
+release 1.1's.
+
+==========================================  ==========  =======================================================
+Item                                        Flops       Clock
+==========================================  ==========  =======================================================
+repeat offer held back, one for each lane   12          ``core_clk``
+slot offers and their port copies           24          ``core_clk``, changed
+==========================================  ==========  =======================================================
+
+Method
+------
+
+The method finds the 12 new flops, and the 24 offer flops as changed. Their next-state cones in the new netlist
+hold 180 gates, since each cone takes its row's round-robin grant logic whole. Of the 155 gates of the old cones,
+117 also feed other registers (the round-robin's pointer and the chain register's controls), so at most 38 fall
+away. The row stages have no placement region, so the new cells stand where their pins pull them. The feed valid
+ports keep the repeaters that release 1.1 put under their pins. After the patch and its route, hold is repaired at
+FF in each mode, setup at SS, and then nets over their slew or capacitance limit, each step followed by a route.
+
+Frozen items and targets
+------------------------
+
+The configuration ``signoff/mda_top_chain.toml`` includes the top's locked limits and freezes ports, pins, pin
+order, outline and the placement of every start cell against release 1.2's final DEF, which is E14's. The start
+cells that the patch removes are excepted by name, in a list that the patch step writes and that make holds to the
+committed one.
+
+==================  ===========  ===========================================================================
+Figure              Goal         Derivation
+==================  ===========  ===========================================================================
+``cells_added``     at most 400  180 cone gates, 12 flops and about 3 clock leaf buffers, and as many again
+                                 for hold and repair buffers
+``cells_removed``   at most 80   the 38 gates that only the old cones use, and as many again for the repair
+                                 buffers on their nets
+``cells_moved``     0            no start cell moves
+==================  ===========  ===========================================================================
+
+Every target of the specification is judged again on release 1.3, as on release 1.2, with flat timing across the
+slice boundary at SS and FF in both modes. The testbench patch adds the run ``publish_rows``, in which two lanes in
+different rows, backlogged behind a low ``req_ready``, must fill every slot of the request channel once it rises.
