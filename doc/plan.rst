@@ -1287,8 +1287,8 @@ Release 1.3 mends the repeat offer of the publish chain, as the Publish chain se
 stage a flop for each lane keeps a repeat offer that the full chain register held back, and makes it in the next
 cycle. The change reaches the top as a functional ECO on release 1.2's top, by the method of release 1.1, with
 release 1.1's synthesized netlist as the one that the layout was built from. The slice is release 1.2's, and
-releases 1.0 to 1.2 still build as they were. The change stands as two more patches in ``eco/``, applied after
-release 1.1's.
+releases 1.0 to 1.2 still build as they were. The change stands as three more patches in ``eco/``, applied after
+release 1.1's: the RTL, the run of the top testbench, and the chain testbench.
 
 ==========================================  ==========  =======================================================
 Item                                        Flops       Clock
@@ -1326,5 +1326,8 @@ Figure              Goal         Derivation
 ==================  ===========  ===========================================================================
 
 Every target of the specification is judged again on release 1.3, as on release 1.2, with flat timing across the
-slice boundary at SS and FF in both modes. The testbench patch adds the run ``publish_rows``, in which two lanes in
+slice boundary at SS and FF in both modes. The top testbench gains the run ``publish_rows``, in which two lanes in
 different rows, backlogged behind a low ``req_ready``, must fill every slot of the request channel once it rises.
+The chain testbench drives the three chain stages and the link arbiter through twelve publish ports. It backlogs
+every subset of the twelve lanes, checks the Slice ports rules of the interface specification under random
+traffic and the shares under full load, and times a line of a row above behind a held-back repeat offer.
