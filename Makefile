@@ -12,6 +12,8 @@ include mk/eco.mk
 include mk/model.mk
 include mk/checks.mk
 include mk/m6.mk
+include mk/chain.mk
+include mk/chain_bench.mk
 include mk/handoff.mk
 
 # the last stage that each level reaches in CI, and its router report
@@ -21,22 +23,23 @@ TOP_LAST ?= 5_eco
 TOP_LAST_DRC ?= 5_eco_drc.rpt
 
 .PHONY: help bumps ci test flow-all flow-patch bench-check early early-slice early-top gate gate-slice gate-top gate-eco gate-bad signoff signoff-release-top \
-	signoff-release11 checks-eco checks-m6 equiv-eco early-eco handoff clean
+	signoff-release11 signoff-release12 checks-eco checks-m6 checks-chain equiv-eco equiv-chain gate-chain early-eco early-chain handoff clean
 
 help:
 	@echo "make ci                   what CI runs: bench, coverage and mutants; both levels and the ECO through routing;"
 	@echo "                          early constraint checks, the flow gate, the floorplan and scan targets, equivalence"
-	@echo "make signoff              release 1.2 from a clean checkout: releases 1.0 and 1.1, the slice's M6 stage, the"
-	@echo "                          whole sign-off of both levels of release 1.2, the own checks and the hand-off"
+	@echo "make signoff              release 1.3 from a clean checkout: releases 1.0, 1.1 and 1.2, the publish chain's ECO,"
+	@echo "                          the whole sign-off of both levels of release 1.3, the own checks and the hand-off"
+	@echo "make signoff-release12    the whole sign-off of release 1.2: the revised slice and release 1.1's top over it"
 	@echo "make signoff-release11    the whole sign-off of release 1.1: the slice and the ECO's top, and their own checks"
 	@echo "make signoff-release-top  the whole sign-off of release 1.0's top"
 	@echo "make model                protocol models (outside CI)"
 
 # bench, coverage and mutants on the sources
-# (the top's are release 1.1's, on the patched sources)
-bench-check: eco-src
+# (the top's are release 1.3's, on the patched sources)
+bench-check: chain-src
 	signoff run signoff/mda_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_mda_slice
-	signoff run signoff/mda_top_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_mda_top_eco
+	signoff run signoff/mda_top_chain.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_mda_top_chain
 
 # constraints and taps on each placed level, each in a job of its own
 early: early-slice early-top early-eco
@@ -47,9 +50,12 @@ early-slice: place-slice
 early-top: place-top
 	signoff run signoff/mda_top.toml --early $(TOP)/3_place.def --out $(BUILD)/signoff/early_mda_top
 
-# the ECO's constraints on its placed patch
+# the ECOs' constraints on their placed patches
 early-eco: $(ECO)/7_patch.done
 	signoff run signoff/mda_top_eco.toml --early $(ECO)/7_patch.def --out $(BUILD)/signoff/early_mda_top_eco
+
+early-chain: $(CHAIN)/7_patch.done
+	signoff run signoff/mda_top_chain.toml --early $(CHAIN)/7_patch.def --out $(BUILD)/signoff/early_mda_top_chain
 
 # unconstrained ends, illegal macros, open supplies, unrouted nets, router faults and negative slack,
 # unless signoff/pending lists them
@@ -94,6 +100,9 @@ gate-bad: $(SLICE)/3_place.odb $(SLICE)/2_floorplan.odb
 gate-eco: $(ECO)/7_eco.done
 	$(call gate_run,$(ECO_ENV) GATE_NAME=mda_top_eco,7_eco,7_eco_drc.rpt,constraints/mda_top_func.sdc,$(ECO))
 
+gate-chain: $(CHAIN)/7_eco.done
+	$(call gate_run,$(CHAIN_ENV) GATE_NAME=mda_top_chain,7_eco,7_eco_drc.rpt,constraints/mda_top_func.sdc,$(CHAIN))
+
 gate: gate-slice gate-top gate-eco gate-bad
 
 # both levels at full size through their last stage; the top reads the slice's views
@@ -108,8 +117,9 @@ flow-patch:
 	$(MAKE) eco-patch
 
 # every check runs, and the run fails if any of them fails: the checks that need no routed ECO run beside the
-# ECO's repair and routing, and the ECO's own gate and equivalence after it (not after a failed ECO, whose stages
-# the second make would only run again)
+# first ECO's repair and routing, release 1.3's ECO beside that ECO's own gate and equivalence, and its gate,
+# equivalence and release 1.3's M6 check after it (not after a failed ECO, whose stages the next make would only
+# run again)
 CI_STAGES = SLICE_CHECK_STAGE=$(SLICE_LAST) TOP_CHECK_STAGE=$(TOP_LAST)
 
 ci:
@@ -117,10 +127,14 @@ ci:
 	@status=0; \
 	$(MAKE) -k -j4 $(ECO)/7_eco.done early gate-slice gate-top gate-bad check-floorplan check-floorplan-bad \
 		equiv-slice eco-wrap eco-wrap-bad eco-removed-check abstract-bad ir-budget-bad handoff-bad \
-		gate-m6 m6-bands m6-bands-bad $(M6)/views/mda_slice.lef $(CI_STAGES) || status=1; \
-	if test -e $(ECO)/7_eco.done; then $(MAKE) -k -j3 gate-eco equiv-eco check-floorplan-m6 check-floorplan-m6-bad \
-		M6_TOP_DEF=$(ECO)/7_eco.def $(CI_STAGES) || status=1; \
-	else echo "ci: the ECO did not build, so its flow gate, equivalence and release 1.2's top check cannot run"; status=1; fi; \
+		gate-m6 m6-bands m6-bands-bad $(M6)/views/mda_slice.lef $(CHAIN)/cones.tcl chain-bench chain-bench-bad \
+		$(CI_STAGES) || status=1; \
+	if test -e $(ECO)/7_eco.done; then $(MAKE) -k -j3 $(CHAIN)/7_eco.done gate-eco equiv-eco early-chain \
+		chain-removed-check $(CI_STAGES) || status=1; \
+	else echo "ci: the first ECO did not build, so its flow gate and equivalence and release 1.3's ECO cannot run"; status=1; fi; \
+	if test -e $(CHAIN)/7_eco.done; then $(MAKE) -k -j3 gate-chain equiv-chain check-floorplan-m6 check-floorplan-m6-bad \
+		M6_TOP_DEF=$(CHAIN)/7_eco.def $(CI_STAGES) || status=1; \
+	else echo "ci: release 1.3's ECO did not build, so its flow gate, equivalence and M6 check cannot run"; status=1; fi; \
 	exit $$status
 
 test: ci
@@ -144,12 +158,38 @@ M6_CHECKS = CHECK_TOP=$(ECO) TOP_CHECK_STAGE=7_eco TOP_RTL_LIST=$(ECO_TOP_LIST) 
 checks-m6: $(ECO)/7_eco.done $(M6_VIEWS)
 	$(MAKE) -k checks $(M6_CHECKS)
 
-# release 1.2 to GDS from a clean checkout, with releases 1.0 and 1.1 that it stands on, then the whole sign-off of
-# both its levels, the own checks and the hand-off (the runs' figures are recorded in runs/signoff.csv, which the
-# next run's record check compares with)
+# the same on release 1.3: the publish chain's ECO over the revised slice
+CHAIN_CHECKS = CHECK_TOP=$(CHAIN) TOP_CHECK_STAGE=7_eco TOP_RTL_LIST=$(CHAIN_TOP_LIST) CHECKS=$(BUILD)/checks_chain \
+	CHECK_SLICE=$(M6) SLICE_CHECK_STAGE=7_m6 CHECK_SLICE_VIEWS=$(M6)/views \
+	IR_REPORTS="$(BUILD)/signoff/mda_slice_m6/report.json $(BUILD)/signoff/mda_top_chain/report.json" FLAT_PENDING=signoff/pending
+
+equiv-chain: $(CHAIN)/7_eco.done
+	$(MAKE) equiv-top $(CHAIN_CHECKS)
+
+checks-chain: $(CHAIN)/7_eco.done $(M6_VIEWS)
+	$(MAKE) -k checks $(CHAIN_CHECKS)
+
+# release 1.3 to GDS from a clean checkout, with releases 1.0, 1.1 and 1.2 that it stands on, then the whole
+# sign-off of both its levels, the own checks and the hand-off (the runs' figures are recorded in runs/signoff.csv,
+# which the next run's record check compares with)
 SIGNOFF_CORES ?= 8
 
 signoff:
+	$(MAKE) final-slice views-slice
+	$(MAKE) eco-top final-top
+	$(MAKE) eco-final
+	$(MAKE) release12
+	$(MAKE) release13
+	signoff run signoff/mda_slice_m6.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/mda_slice_m6
+	signoff run signoff/mda_top_chain.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/mda_top_chain
+	$(MAKE) checks-chain check-floorplan check-floorplan-m6 check-floorplan-m6-bad m6-bands m6-bands-bad m6-gds \
+		gate-m6 gate-slice gate-chain gate-bad abstract-bad handoff-bad eco-wrap eco-wrap-bad chain-removed-check \
+		chain-bench chain-bench-bad \
+		M6_TOP_DEF=$(CHAIN)/7_eco.def SLICE_CHECK_STAGE=$(SLICE_LAST) TOP_CHECK_STAGE=$(TOP_LAST)
+	$(MAKE) handoff
+
+# release 1.2's whole sign-off: the revised slice and release 1.1's top over it, and their own checks
+signoff-release12:
 	$(MAKE) final-slice views-slice
 	$(MAKE) eco-top final-top
 	$(MAKE) eco-final
@@ -160,7 +200,6 @@ signoff:
 		m6-top-same m6-top-same-bad gate-m6 \
 		gate-slice gate-eco gate-bad abstract-bad handoff-bad eco-wrap eco-wrap-bad eco-removed-check \
 		SLICE_CHECK_STAGE=$(SLICE_LAST) TOP_CHECK_STAGE=$(TOP_LAST)
-	$(MAKE) handoff
 
 # release 1.1's whole sign-off: the slice of release 1.0 and the ECO's top, and the own checks on its layout
 signoff-release11:

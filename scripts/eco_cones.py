@@ -186,6 +186,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--patch", required=True, help="Tcl patch to write")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--prefix", default="eco", help="start of the new cells' and nets' names")
     args = parser.parse_args()
 
     directions = read_directions(args.liberty)
@@ -232,9 +233,9 @@ def main():
         net = new.source(net)
         point = new.point(net)
         if point is None:
-            return f"net eco_net{net}"
+            return f"net {args.prefix}_net{net}"
         if point[0] == "reg" and point[1] in added:
-            return f"net eco_net{net}"
+            return f"net {args.prefix}_net{net}"
         if point[0] == "reg":
             return f"reg {{{old_registers[point[1]]}}} {point[2]}"
         if point[0] == "port":
@@ -247,9 +248,9 @@ def main():
     lines.append(f"# {len(added)} new registers, {len(changed)} changed registers, {len(gates)} gates")
     for gate in gates:
         master, pins = new.cells[gate]
-        lines.append(f"eco_cell {{eco{gate}}} {master}")
+        lines.append(f"eco_cell {{{args.prefix}{gate}}} {master}")
         for pin, bits in sorted(pins.items()):
-            lines.append(f"eco_pin {{eco{gate}}} {pin} {reference(bits[0])}")
+            lines.append(f"eco_pin {{{args.prefix}{gate}}} {pin} {reference(bits[0])}")
     for key in added:
         name = new_registers[key]
         master, pins = new.cells[name]
@@ -259,7 +260,7 @@ def main():
             if pin == "CLK":
                 lines.append(f"eco_pin {{{name}}} CLK clock {clock_root(new, bits[0])}")
             elif direction == "output":
-                lines.append(f"eco_pin {{{name}}} {pin} net eco_net{bits[0]}")
+                lines.append(f"eco_pin {{{name}}} {pin} net {args.prefix}_net{bits[0]}")
             else:
                 lines.append(f"eco_pin {{{name}}} {pin} {reference(bits[0])}")
     for key in changed:

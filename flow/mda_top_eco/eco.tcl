@@ -3,6 +3,9 @@ foreach script [lsort [glob flow/lib/*.tcl]] {
 }
 source flow/mda_top/setup.tcl
 source flow/mda_top_eco/setup.tcl
+if {[info exists ::env(ECO_SETTINGS)]} {
+    source $::env(ECO_SETTINGS)
+}
 set_thread_count $::env(FLOW_THREADS)
 
 # The functional ECO on the released top. The patch step takes the cones that scripts/eco_cones.py found into the
@@ -78,6 +81,7 @@ if {$step eq "patch"} {
     # buffered copies of a start signal nearest to each new load; the old cone's gates go only after this, so that
     # the buffer trees that the new cone reads stay
     puts "eco: [join_nearest_copies $new_insts] inputs moved to a nearer buffered copy"
+    lappend new_insts {*}[buffer_far_start_loads $new_insts $eco_start_load_reach $eco_start_load_buffer]
     set removed [sweep_dead_cells $old_nets]
     puts "eco: [llength $removed] start cells without a load removed"
     set channel [open $flow_dir/removed_cells.txt w]

@@ -1,12 +1,19 @@
 # the functional ECO's settings and steps, on top of the top's own settings
 
 set start_places_file $flow_dir/start_places.tcl
+# new cells and nets that the flow names itself start with this, which a later ECO on this one's layout changes
+set eco_name_prefix eco
 set last_places_file $flow_dir/last_places.tcl
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set clock_leaf_loads 24
 set clock_leaf_side 30.0
+# new flops that hang on the ungated start leaf nearest to each, as new port registers do
+set eco_start_leaf_flops {}
+# a new load farther than this from the start cell that drives its net gets a buffer beside that cell (0: none)
+set eco_start_load_reach 0
+set eco_start_load_buffer BUFx4_ASAP7_75t_R
 # nets of more loads than this do not pull new cells, nor do start nets with buffered copies, since those are joined
 # to their nearest copy later
 set placement_fanout 16
@@ -127,7 +134,7 @@ proc reference_net {kind args} {
         }
         const {
             set master [expr {[lindex $args 0] ? "TIEHIx1_ASAP7_75t_$::vt_tag" : "TIELOx1_ASAP7_75t_$::vt_tag"}]
-            set name eco_tie_[incr ::eco_ties]
+            set name ${::eco_name_prefix}_tie_[incr ::eco_ties]
             set tie [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
             set net [odb::dbNet_create [block] ${name}_out]
             [$tie findITerm [expr {[lindex $args 0] ? "H" : "L"}]] connect $net
@@ -301,7 +308,7 @@ proc place_at_neighbours {insts rounds} {
             if {$net eq "NULL" || ![signal_net $net] || [is_clock_or_scan $iterm]} {
                 continue
             }
-            if {[string match eco_net* [$net getName]]} {
+            if {[string match ${::eco_name_prefix}_net* [$net getName]]} {
                 if {[llength [$net getITerms]] > $::placement_fanout} {
                     continue
                 }
@@ -773,7 +780,7 @@ proc join_nearest_copies {insts} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || ![$iterm isInputSignal] || ![signal_net $net] || [is_clock_or_scan $iterm]
-                || [string match eco_net* [$net getName]] || [$net isDoNotTouch]} {
+                || [string match ${::eco_name_prefix}_net* [$net getName]] || [$net isDoNotTouch]} {
                 continue
             }
             if {![info exists copies($net)]} {
@@ -801,6 +808,51 @@ proc join_nearest_copies {insts} {
     return $moved
 }
 
+# A new load far from the start cell that drives its net adds its wire to the start path through that net. The
+# new loads of each such net move behind one buffer that stands beside the driver, so the start net gains one pin.
+proc buffer_far_start_loads {insts reach master} {
+    set added {}
+    if {$reach <= 0} {
+        return $added
+    }
+    set cell [[ord::get_db] findMaster $master]
+    set far [dict create]
+    foreach inst $insts {
+        set here [inst_centre $inst]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal] || ![signal_net $net] || [is_clock_or_scan $iterm]
+                || [string match ${::eco_name_prefix}_net* [$net getName]]} {
+                continue
+            }
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || ![is_start_cell [$driver getInst]] || [[[$driver getInst] getMaster] isBlock]} {
+                continue
+            }
+            if {[distance $here [pin_place $driver]] > [dbu $reach]} {
+                dict lappend far [$net getName] $iterm
+            }
+        }
+    }
+    dict for {name iterms} $far {
+        set net [[block] findNet $name]
+        set driver [[net_driver $net] getInst]
+        set buffer_name ${::eco_name_prefix}_start_buffer_[expr {[llength $added] + 1}]
+        set buffer [odb::dbInst_create [block] $cell $buffer_name]
+        set out [odb::dbNet_create [block] ${buffer_name}_out]
+        foreach iterm $iterms {
+            attach $iterm $out
+        }
+        attach [$buffer findITerm A] $net
+        [$buffer findITerm Y] connect $out
+        $buffer setLocation {*}[$driver getLocation]
+        $buffer setPlacementStatus PLACED
+        puts [format "eco: %s beside %s for %d new loads on %s" $buffer_name [$driver getName] [llength $iterms] $name]
+        lappend added $buffer
+    }
+    return $added
+}
+
 # New flops get a clock branch of their own, so that no clock net of the start layout is routed again but one leaf
 # net, which gains one buffer input beside its driver. For each clock, a branch buffer stands beside the ungated leaf
 # buffer nearest to the new flops and is driven from its leaf net. Below it the new flops are grouped in squares of
@@ -819,13 +871,24 @@ proc build_clock_leaves {pins side most} {
         set leaves [ungated_leaf_buffers $root]
         puts "eco: $root has [llength $leaves] ungated leaf buffers"
         set port_registers {}
+        set start_leaf_flops {}
         set others {}
         foreach iterm $members($root) {
             if {[is_port_register [$iterm getInst]]} {
                 lappend port_registers $iterm
+            } elseif {[matches_any [string map {\\ {}} [[$iterm getInst] getName]] $::eco_start_leaf_flops]} {
+                lappend start_leaf_flops $iterm
             } else {
                 lappend others $iterm
             }
+        }
+        foreach iterm $start_leaf_flops {
+            set leaf [nearest_inst [inst_centre [$iterm getInst]] $leaves]
+            set leaf_net [[$leaf findITerm Y] getNet]
+            set before [llength [net_loads $leaf_net]]
+            attach $iterm $leaf_net
+            puts [format "eco: %s on %s, %d loads before, %.1f um away" [[$iterm getInst] getName] [$leaf_net getName] \
+                $before [microns [distance [inst_centre [$iterm getInst]] [inst_centre $leaf]]]]
         }
         if {[llength $port_registers] > 0} {
             set centre [mean_point [lmap iterm $port_registers {inst_centre [$iterm getInst]}]]
@@ -847,16 +910,17 @@ proc build_clock_leaves {pins side most} {
         set nearest_distance [distance $centre [inst_centre $nearest]]
         set leaf_net [[$nearest findITerm Y] getNet]
         set master [$nearest getMaster]
-        set branch [odb::dbInst_create [block] $master eco_clock_branch_$root]
-        set branch_net [odb::dbNet_create [block] eco_clock_branch_$root]
+        set branch [odb::dbInst_create [block] $master ${::eco_name_prefix}_clock_branch_$root]
+        set branch_net [odb::dbNet_create [block] ${::eco_name_prefix}_clock_branch_$root]
         $branch_net setSigType CLOCK
         attach [$branch findITerm A] $leaf_net
         attach [$branch findITerm Y] $branch_net
         $branch setLocation {*}[$nearest getLocation]
         $branch setPlacementStatus PLACED
         lappend created $branch
-        puts [format "eco: eco_clock_branch_%s (%s) on %s, %d loads before, %.1f um from the new flops' centre" $root \
-            [$master getName] [$leaf_net getName] [llength [net_loads $leaf_net]] [microns $nearest_distance]]
+        puts [format "eco: %s_clock_branch_%s (%s) on %s, %d loads before, %.1f um from the new flops' centre" \
+            $::eco_name_prefix $root [$master getName] [$leaf_net getName] [llength [net_loads $leaf_net]] \
+            [microns $nearest_distance]]
 
         set groups [dict create]
         foreach iterm $members($root) {
@@ -867,7 +931,7 @@ proc build_clock_leaves {pins side most} {
             set group [lsort -integer -index 1 $group]
             for {set first 0} {$first < [llength $group]} {incr first $most} {
                 set part [lrange $group $first [expr {$first + $most - 1}]]
-                set name eco_clock_leaf_[llength $created]
+                set name ${::eco_name_prefix}_clock_leaf_[llength $created]
                 set buffer [odb::dbInst_create [block] $master $name]
                 set net [odb::dbNet_create [block] $name]
                 $net setSigType CLOCK
