@@ -158,8 +158,11 @@ M6_CHECKS = CHECK_TOP=$(ECO) TOP_CHECK_STAGE=7_eco TOP_RTL_LIST=$(ECO_TOP_LIST) 
 checks-m6: $(ECO)/7_eco.done $(M6_VIEWS)
 	$(MAKE) -k checks $(M6_CHECKS)
 
-# the same on release 1.3: the publish chain's ECO over the revised slice
+# The same on release 1.3: the publish chain's ECO over the revised slice. With the usual 900 s the equivalence
+# checker spent its share on a search for a relation between the registers and gave no answer (run P4, 614 s); with
+# 2400 s it chose another way first and proved the netlist in 13 s.
 CHAIN_CHECKS = CHECK_TOP=$(CHAIN) TOP_CHECK_STAGE=7_eco TOP_RTL_LIST=$(CHAIN_TOP_LIST) CHECKS=$(BUILD)/checks_chain \
+	EQUIV_TOP_BUDGET=2400 \
 	CHECK_SLICE=$(M6) SLICE_CHECK_STAGE=7_m6 CHECK_SLICE_VIEWS=$(M6)/views \
 	IR_REPORTS="$(BUILD)/signoff/mda_slice_m6/report.json $(BUILD)/signoff/mda_top_chain/report.json" FLAT_PENDING=signoff/pending
 

@@ -176,8 +176,11 @@ equiv-slice: $(SLICE_NETLIST) $(SLICE)/synth/mda_slice.v
 	env EQUIV_RUN="$(EQUIV_RUN)" tools/equiv/equiv.sh mda_slice $(CHECKS)/equiv_slice $< $(SLICE)/synth/stages \
 		$(TECH) $(SLICE_RTL_LIST) -- core_clk
 
+# the checker's time budget at the top, in seconds
+EQUIV_TOP_BUDGET ?= 900
+
 equiv-top: $(TOP_NETLIST) $(CHECK_TOP)/synth/mda_top.v
-	env EQUIV_RUN="$(EQUIV_RUN)" EQUIV_BLACKBOXES=mda_slice tools/equiv/equiv.sh mda_top $(CHECKS)/equiv_top $< \
+	env EQUIV_RUN="$(EQUIV_RUN)" EQUIV_BLACKBOXES=mda_slice EQUIV_BUDGET_S=$(EQUIV_TOP_BUDGET) tools/equiv/equiv.sh mda_top $(CHECKS)/equiv_top $< \
 		$(CHECK_TOP)/synth/stages $(TECH) $(SLICE_RTL_LIST) $(TOP_RTL_LIST) -- core_clk axi_clk tod_clk
 
 # the check must fail on a netlist with one gate changed
