@@ -38,6 +38,21 @@ mda_top,setup_slack_ns,0.005018
 mda_top,synth_cells,52694
 mda_top,timed_endpoints,79632
 mda_top,wire_length_um,1.98138e+06
+mda_top_chain,bench_latency_cycles,16
+mda_top_chain,bench_updates_per_kcycle,4000
+mda_top_chain,cell_area_um2,13770.7
+mda_top_chain,core_area_um2,202214
+mda_top_chain,die_area_um2,202214
+mda_top_chain,excepted_endpoints,740
+mda_top_chain,exceptions,16
+mda_top_chain,hold_slack_ns,0.003064
+mda_top_chain,max_delays_ns,0.86955
+mda_top_chain,period_ns,0.86955
+mda_top_chain,power_mw,1662.63
+mda_top_chain,setup_slack_ns,0.009331
+mda_top_chain,synth_cells,54596
+mda_top_chain,timed_endpoints,80720
+mda_top_chain,wire_length_um,2.00291e+06
 mda_top_eco,bench_latency_cycles,16
 mda_top_eco,bench_updates_per_kcycle,4000
 mda_top_eco,cell_area_um2,13749.7
