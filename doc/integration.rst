@@ -30,6 +30,24 @@ feed valid ports                    port buffer 39 to 61 um from the   a repeate
 top's hand-off SPEF                 capacitance to ground only         with coupling capacitance             E14
 ==================================  =================================  ====================================  ======
 
+Release 1.3 changes the repeat offer of the publish chain inside the top, by a functional ECO on release 1.2's
+top, and keeps the top's pins, pin order and outline, the slice's views and the place of every cell of release
+1.2's top. For the chip it changes only the rate of the request channel while lanes in different rows hold lines.
+
+==================================  =================================  ====================================  ======
+Item                                Releases 1.1 and 1.2 (G15, R5)     Release 1.3 (G22)                     Run
+==================================  =================================  ====================================  ======
+request channel, two backlogged     one slot in four without a line    a line on every edge                  bench
+lanes in different rows
+cells of the top                    95,951                             96,175 (260 added, 36 removed, none   G22
+                                                                       moved)
+setup at SS, hold at FF             +10.3 ps, +3.0 ps                  +9.3 ps, +3.1 ps                      G22
+port skew, ``core_clk`` at SS       24.9 ps                            25.1 ps                               G22
+``scan_in[202]``                    770 flops                          782 flops                             P4
+top's hand-off SPEF                 extracted over release 1.0's       extracted over the revised slice's    P4
+                                    slice abstract                     abstract
+==================================  =================================  ====================================  ======
+
 The four event flops of the counters are port registers on ``feedN_valid``, and they hang on a start leaf of the
 clock tree, so their clock arrives within the window that the feed ports' budgets assume. Each ``feedN_valid`` pin
 now drives one repeater cell under the pin, in place of the port buffer's wire, so the load that the pin presents
@@ -317,6 +335,7 @@ Level            RVT cells   LVT cells   LVT share   SLVT cells  Netlist
 ``mda_slice``    36,283      5,235       12.6%       0           final, S35 (G8); release 1.2's is the same
 ``mda_top``      86,960      7,650       8.1%        0           final, Tr13 (G9), release 1.0
 ``mda_top``      88,172      7,779       8.1%        0           final, E14, releases 1.1 and 1.2
+``mda_top``      88,361      7,814       8.1%        0           final, P4, release 1.3
 ===============  ==========  ==========  ==========  ==========  ===========================================
 
 The top's counts are of its own cells and leave the six slices out. Fill, decap and tap cells, which the counts
@@ -362,9 +381,9 @@ The metal is unchanged.
 Hand-off views
 ==============
 
-``make handoff`` writes the views of release 1.2 into ``build/handoff``, with a folder for each level and one for
+``make handoff`` writes the views of release 1.3 into ``build/handoff``, with a folder for each level and one for
 the shared files, and fails when any input is missing. It takes the slice from its M6 stage and the top from the
-last round of release 1.1's ECO, with the top's GDS merged with the revised slice's. The views are not kept in
+last round of release 1.3's ECO, with the top's GDS merged with the revised slice's. The views are not kept in
 the repository. The revised slice's abstract differs from release 1.0's in its M6 obstructions alone, and its
 GDS, netlist, Liberty and SPEF are release 1.0's byte for byte.
 
@@ -390,11 +409,11 @@ capacitance, and the top's gives all of it to ground. The top's net names follow
 Sign-off
 ========
 
-Both levels of release 1.2 pass the whole sign-off: the slice in G19 and in its release run R4, and the top, E14
-over the revised slice, in its release run R5. The release bars also pass at both levels of release 1.0 (R1, R2)
-and on the ECO's top of release 1.1 (R3, 31 checks passed). The one row of ``signoff/pending`` is the command's
-limit on the top's frozen check in release 1.2, whose placement and wires ``make m6-top-same`` holds to E14's
-byte for byte instead.
+Both levels of release 1.3 pass the whole sign-off: the slice, which is release 1.2's, in G21, and the top in G22.
+Release 1.2 passed in G19, R4 and R5, and the release bars also pass at both levels of release 1.0 (R1, R2) and on
+the ECO's top of release 1.1 (R3, 31 checks passed). The one row of ``signoff/pending`` is the command's limit on
+the top's frozen check in release 1.2, whose placement and wires ``make m6-top-same`` holds to E14's byte for byte
+instead; release 1.3's top is frozen against E14's DEF by sign-off itself.
 
 =============  ========  ==============  ==================  ============  ======
 Level          Verdict   Checks passed   Setup at SS         Hold at FF    Run
@@ -408,6 +427,10 @@ release 1.1                                                  estimate
 release 1.2
 ``mda_top``,   PASS      31              +10.3 ps, estimate  +3.0 ps,      R5
 release 1.2                                                  estimate
+``mda_slice``, PASS      29              +22.1 ps            +2.7 ps       G21
+release 1.3
+``mda_top``,   PASS      30              +9.3 ps, estimate   +3.1 ps,      G22
+release 1.3                                                  estimate
 =============  ========  ==============  ==================  ============  ======
 
 At both levels of release 1.0 the checks frozen, antenna, rebuilt, faults and record do not apply, and at the
@@ -415,7 +438,13 @@ slice also levels. The DRC deck ran on a sample of windows, 45 of the slice's 22
 found no marker outside the rules that stock blocks also break. The chip's own DRC must therefore cover the whole
 block.
 
-``make checks-m6`` on release 1.2 passed flat timing (setup +80.8 ps and hold +128.8 ps across the boundary), the
+``make checks-chain`` on release 1.3 passed flat timing at SS and FF in both modes (across the boundary in ``func``
+setup +80.5 ps and hold +128.7 ps at SS, hold +48.2 ps at FF), the scan shift simulation of all 32 and 216 chains,
+the reset x check on the RTL and on the top's ECO netlist, equivalence of both levels with their RTL and the IR
+budget (1.56% on VDD and 1.73% on VSS, summed over the slice's G21 and the top's G22).
+
+``make checks-m6`` on release 1.2 passed flat timing (at SS in ``func``, setup +80.8 ps and hold +128.8 ps across
+the boundary), the
 scan shift simulation of all 32 and 216 chains, the reset x check on the RTL and on the top's ECO netlist,
 equivalence of both levels with their RTL and the IR budget (1.56% on VDD and 1.73% on VSS, summed over the slice's
 G19 and the top's R5). The floorplan check of

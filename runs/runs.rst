@@ -95,6 +95,12 @@ G19    mda_slice   release 1.2         +22.1 ps    0             +2.7 ps     -  
 R4     mda_slice   release, PASS       +22.1 ps    0             +2.7 ps     -         0           41,518, 68.1%      `Whole sign-off runs`_
 G20    mda_top     release 1.2, FAIL   +10.3 ps    0             +3.0 ps     -         0           95,951, 70.7%      `Whole sign-off runs`_
 R5     mda_top     release, PASS       +10.3 ps    0             +3.0 ps     -         0           95,951, 70.7%      `Whole sign-off runs`_
+P1     mda_top     ECO, discarded      -716.8 ps   -12,137 ps    -           -         0           96,598, 70.7%      `Publish chain ECO`_
+P2     mda_top     ECO, final          -1.3 ps     -1.3 ps       +6.2 ps     -         0           96,262, 70.7%      `Publish chain ECO`_
+P3     mda_top     ECO, final          +0.7 ps     0             +5.8 ps     -         0           96,134, 70.7%      `Publish chain ECO`_
+P4     mda_top     ECO, final          +9.3 ps     0             +3.1 ps     -         0           96,175, 70.7%      `Publish chain ECO`_
+G21    mda_slice   release 1.3         +22.1 ps    0             +2.7 ps     -         0           41,518, 68.1%      `Whole sign-off runs`_
+G22    mda_top     release 1.3, PASS   +9.3 ps     0             +3.1 ps     -         0           96,175, 70.7%      `Whole sign-off runs`_
 =====  ==========  ==================  ==========  ============  ==========  ========  ==========  =================  ==============================
 
 S21's WNS and hold are read with the functional constraints by the flow gate. The earlier figures are from the
@@ -126,7 +132,10 @@ G18, failed ``levels`` and ``record`` (power 32.5 mW) since the slice's own repo
 M6x and M6a are release 1.2's slice: M6x the trial route of the plan's first form in a scratch session, M6a the
 stage (its setup and hold the flow gate's at SS and FF). G19 and R4 are the slice's whole and release runs on M6a,
 G20 the top's whole run over it, which failed only its frozen check and goals, and R5 the top's release run after
-the fix.
+the fix. P1 to P4 are release 1.3's ECO on E14: P1's WNS and TNS are the flow's after the patch's route, the setup
+and hold of P2 and P3 are the flow gate's at SS and FF, and P4's are sign-off's in G22 (the gate read +6.2 ps and
++5.8 ps). G21 is the slice's whole run of release 1.3, which is release 1.2's slice, and G22 the top's whole run on
+P4.
 
 .. _Whole sign-off runs: signoff_runs.rst
 .. _Slice placement: slice_placement.rst
@@ -138,6 +147,7 @@ the fix.
 .. _Top closing: top_closing.rst
 .. _Top sign-off items: top_signoff_items.rst
 .. _Slice pin access: pin_access.rst
+.. _Publish chain ECO: chain_eco.rst
 .. _ECO patch: eco_patch.rst
 .. _M6 reservation: m6_reservation.rst
 

@@ -381,3 +381,42 @@ the slice's 32 chains and the top's 216, the reset x check on the patched RTL an
 of the revised slice's and the ECO's netlists with their RTL and every bad case; its IR budget first had no top
 report and failed, and passed once G20's and then R5's report stood (1.56% and 1.73%). ``make m6-top-same`` found
 the top's DEF and GDS equal to E14's (``9c7b0f7a``, ``7d895100``), and ``make handoff`` wrote 26 files.
+
+Release 1.3
+-----------
+
+Release 1.3's runs used the development build rebuilt on a new machine from commit ``a62d26f``, whose releases 1.0
+to 1.2 came out with their recorded MD5s (``runs/chain_eco.rst``), and the tree of commit ``ba3315e``. G21, the
+whole run of ``signoff/mda_slice_m6.toml`` with ``--record`` on release 1.2's slice, passed 29 checks with G19's
+figures in every digit (``runs/signoff/mda_slice_m6_g21.txt``). G22, the whole run of
+``signoff/mda_top_chain.toml`` with ``--record`` on the ECO P4, passed 30 checks, ``levels`` on G21's report among
+them, in 48 minutes beside other work (``runs/signoff/mda_top_chain_g22.txt``)::
+
+    PASS  slack        36 of 36 items passed, 312 s
+    PASS  frozen       6 of 6 items passed, 325 s
+            note: placement: frozen.except allows 36 changes
+    PASS  bench        17 of 17 items passed, 412 s
+    PASS  gatesim      24 of 24 items passed, 506 s
+    PASS  ir           2 of 2 items passed, 1162 s
+    PASS  drc          3 of 3 items passed, 2854 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS mda_top_chain: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+==============================  ========================  ========================
+Figure                          Releases 1.1, 1.2 (R5)    Release 1.3 (G22)
+==============================  ========================  ========================
+setup at SS, ``func``           +10.3 ps                  +9.3 ps
+setup at TT and FF              +144.3 ps, +203.1 ps      +144.7 ps, +203.2 ps
+hold at SS and FF               +7.2 ps, +3.0 ps          +26.1 ps, +3.1 ps
+port skew on ``core_clk``, SS   24.9 ps                   25.1 ps
+IR drop on VDD and VSS          1.10%, 1.29%              1.10%, 1.29%
+power                           1,662.6 mW                1,662.6 mW
+cells added, removed, moved     -                         260, 36, 0 (goals 400,
+                                                          80, 0)
+==============================  ========================  ========================
+
+The bench's 17 runs passed on the RTL and on the netlist (``gatesim``), ``publish_rows`` among them. ``make
+checks-chain`` passed flat timing at SS and FF in both modes, the scan shift of all 32 and 216 chains, the reset x
+check, equivalence of both levels (the top's with the checker's budget at 2400 s), the IR budget summed over G21
+and G22 (1.56% on VDD and 1.73% on VSS) and every bad case. ``make handoff`` wrote 26 files.
