@@ -1304,7 +1304,10 @@ The method finds the 12 new flops, and the 24 offer flops as changed. Their next
 hold 180 gates, since each cone takes its row's round-robin grant logic whole. Of the 155 gates of the old cones,
 117 also feed other registers (the round-robin's pointer and the chain register's controls), so at most 38 fall
 away. The row stages have no placement region, so the new cells stand where their pins pull them. The feed valid
-ports keep the repeaters that release 1.1 put under their pins. After the patch and its route, hold is repaired at
+ports keep the repeaters that release 1.1 put under their pins. The new flops hang on the start clock leaf nearest
+to each, since a branch and leaf of their own clocked them 86 ps after their neighbours (run P2). The new loads of a
+start net that stand more than 15 um from its driver go behind one buffer beside the driver, since start nets are
+held through the repair and a far load would slow the start path through them (run P3). After the patch and its route, hold is repaired at
 FF in each mode, setup at SS, and then nets over their slew or capacitance limit, each step followed by a route.
 
 Frozen items and targets
