@@ -149,7 +149,8 @@ plus the block's mean insertion delay at the corner being timed.
 
 Inside the block the port budgets of the slices are split at the boundary, 350 ps on the top's side and the rest
 of the period on the slice's. Flat timing across that boundary, on the ECO databases of S35 and Tr13, gave
-setup +80.8 ps and hold +128.8 ps (``make checks`` of the closing run).
+setup +80.8 ps and hold +128.8 ps at SS in the functional mode (``make checks`` of the closing run). On release
+1.3 it gives setup +80.5 ps and hold +128.7 ps at SS, and hold +48.2 ps at FF (``make checks-chain``).
 
 Pins
 ====

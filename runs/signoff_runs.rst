@@ -154,7 +154,8 @@ The slice's whole run (G8) and the top's (G9) both ended in SIGNOFF PASS, with t
         setup_slack_ns=0.005018 hold_slack_ns=0.002066 ...
     SIGNOFF PASS mda_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-``record`` is not applicable in a run that records. The project's own checks of the same run passed::
+``record`` is not applicable in a run that records. The project's own checks of the same run passed (flat timing
+then judged SS in the functional mode only)::
 
     flat timing PASS: setup wns 0.0 tns 0.0, hold wns 0.0 tns 0.0 ps; across the boundary setup 80.8 hold 128.8 ps
     scan shift mda_top PASS: 216 chains, 74205 flops, length 293 to 770, 22 flops outside scan, every chain shifted
@@ -284,8 +285,8 @@ with an empty build folder while G15, and then a release run on G15's database t
 machine was replaced), shared the machine for part of its length. It built release 1.0 of
 both levels, the ECO and its final views, ran the whole sign-off of the slice (G16) and of the ECO's top (G17) with
 ``--record``, the own checks on the ECO's layout and the hand-off, and ended with exit 0 after 113 minutes; the
-flow chain to the ECO's last route took 41 minutes of it. Its verdict lines and the lines of its own checks are
-in ``runs/signoff/release11_one_go.txt``::
+flow chain to the ECO's last route took 41 minutes of it. Its verdict lines and the lines of its own checks (flat
+timing at SS in the functional mode) are in ``runs/signoff/release11_one_go.txt``::
 
     SIGNOFF PASS mda_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS mda_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
@@ -301,7 +302,7 @@ slice and G15's for the ECO's top in every digit, and the figures that the two r
 ``runs/signoff.csv`` as committed after G15. The slice's GDS (MD5 ``ffcb7adf``) and the released top's
 (``dade0e94``) equal release 1.0's, and the ECO's final DEF and GDS (``9c7b0f7a``, ``7d895100``) equal E14's of
 the development build. The own checks passed: flat timing across the hierarchy (setup +80.8 ps and hold +128.8 ps
-across the boundary), scan shift through the slice's 32 chains and the top's 216, the reset simulation on the
+across the boundary at SS in the functional mode, the only corner and mode that the check then judged), scan shift through the slice's 32 chains and the top's 216, the reset simulation on the
 patched RTL and on the ECO's netlist, equivalence of the slice's and the ECO's netlists with their RTL, the summed
 IR budget (1.56% and 1.73%), the floorplan checks (the M6 reservation pending), the flow gates (the ECO's setup
 +6.3 ps at SS and hold +5.4 ps at FF), the wrap run, the removed-cell list and every bad case. The changed file of
@@ -376,7 +377,8 @@ verdict lines are in ``runs/signoff/release_mda_top_m6.txt``::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS mda_top_m6: 31 passed; not applicable: antenna, rebuilt, faults
 
-``make checks-m6`` passed flat timing (setup +80.8 ps and hold +128.8 ps across the boundary), the scan shift of
+``make checks-m6`` passed flat timing (setup +80.8 ps and hold +128.8 ps across the boundary at SS in the functional
+mode; run again with the check at both corners, it gives hold +48.4 ps at FF), the scan shift of
 the slice's 32 chains and the top's 216, the reset x check on the patched RTL and on the ECO's netlist, equivalence
 of the revised slice's and the ECO's netlists with their RTL and every bad case; its IR budget first had no top
 report and failed, and passed once G20's and then R5's report stood (1.56% and 1.73%). ``make m6-top-same`` found
