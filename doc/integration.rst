@@ -416,23 +416,23 @@ the ECO's top of release 1.1 (R3, 31 checks passed). The one row of ``signoff/pe
 the top's frozen check in release 1.2, whose placement and wires ``make m6-top-same`` holds to E14's byte for byte
 instead; release 1.3's top is frozen against E14's DEF by sign-off itself.
 
-=============  ========  ==============  ==================  ============  ======
-Level          Verdict   Checks passed   Setup at SS         Hold at FF    Run
-=============  ========  ==============  ==================  ============  ======
-``mda_slice``  PASS      28              +22.1 ps            +2.7 ps       G8
-``mda_top``    PASS      29              +5.0 ps, estimate   +2.1 ps,      G9
-                                                             estimate
-``mda_top``,   PASS      30              +10.3 ps, estimate  +3.0 ps,      G15
-release 1.1                                                  estimate
-``mda_slice``, PASS      30              +22.1 ps            +2.7 ps       R4
+==============  ========  ==============  ==================  ============  ======
+Level           Verdict   Checks passed   Setup at SS         Hold at FF    Run
+==============  ========  ==============  ==================  ============  ======
+``mda_slice``   PASS      28              +22.1 ps            +2.7 ps       G8
+``mda_top``     PASS      29              +5.0 ps, estimate   +2.1 ps,      G9
+                                                              estimate
+``mda_top``,    PASS      30              +10.3 ps, estimate  +3.0 ps,      G15
+release 1.1                                                   estimate
+``mda_slice``,  PASS      30              +22.1 ps            +2.7 ps       R4
 release 1.2
-``mda_top``,   PASS      31              +10.3 ps, estimate  +3.0 ps,      R5
-release 1.2                                                  estimate
-``mda_slice``, PASS      29              +22.1 ps            +2.7 ps       G21
+``mda_top``,    PASS      31              +10.3 ps, estimate  +3.0 ps,      R5
+release 1.2                                                   estimate
+``mda_slice``,  PASS      29              +22.1 ps            +2.7 ps       G21
 release 1.3
-``mda_top``,   PASS      30              +9.3 ps, estimate   +3.1 ps,      G22
-release 1.3                                                  estimate
-=============  ========  ==============  ==================  ============  ======
+``mda_top``,    PASS      30              +9.3 ps, estimate   +3.1 ps,      G22
+release 1.3                                                   estimate
+==============  ========  ==============  ==================  ============  ======
 
 At both levels of release 1.0 the checks frozen, antenna, rebuilt, faults and record do not apply, and at the
 slice also levels. The DRC deck ran on a sample of windows, 45 of the slice's 221 and 415 of the top's 2,074, and

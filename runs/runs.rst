@@ -85,7 +85,7 @@ G14    mda_top     ECO sign-off        -3.0 ps     -5.4 ps       pass        -  
 E14    mda_top     ECO, final          +10.3 ps    0             +3.0 ps     -         0           95,951, 70.7%      `ECO patch`_
 G15    mda_top     ECO sign-off        +10.3 ps    0             +3.0 ps     -         0           95,951, 70.7%      `Whole sign-off runs`_
 G16    mda_slice   one-go sign-off     +22.1 ps    0             +2.7 ps     -         0           41,518, 68.1%      `Whole sign-off runs`_
-G17    mda_top     one-go ECO sign-off +10.3 ps    0             +3.0 ps     -         0           95,951, 70.7%      `Whole sign-off runs`_
+G17    mda_top     ECO one-go run      +10.3 ps    0             +3.0 ps     -         0           95,951, 70.7%      `Whole sign-off runs`_
 R3a    mda_top     release, FAIL       +10.3 ps    0             +3.0 ps     -         0           95,951, 70.7%      `Whole sign-off runs`_
 G18    mda_slice   whole sign-off      +22.1 ps    0             +2.7 ps     -         0           41,518, 68.1%      `Whole sign-off runs`_
 R3     mda_top     release, PASS       +10.3 ps    0             +3.0 ps     -         0           95,951, 70.7%      `Whole sign-off runs`_
