@@ -127,7 +127,7 @@ ci:
 	@status=0; \
 	$(MAKE) -k -j4 $(ECO)/7_eco.done early gate-slice gate-top gate-bad check-floorplan check-floorplan-bad \
 		equiv-slice eco-wrap eco-wrap-bad eco-removed-check abstract-bad ir-budget-bad handoff-bad \
-		gate-m6 m6-bands m6-bands-bad $(M6)/views/mda_slice.lef $(CHAIN)/cones.tcl chain-bench chain-bench-bad \
+		gate-m6 m6-bands m6-bands-bad views-m6 $(CHAIN)/cones.tcl chain-bench chain-bench-bad \
 		$(CI_STAGES) || status=1; \
 	if test -e $(ECO)/7_eco.done; then $(MAKE) -k -j3 $(CHAIN)/7_eco.done gate-eco equiv-eco early-chain \
 		chain-removed-check $(CI_STAGES) || status=1; \

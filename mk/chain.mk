@@ -67,7 +67,7 @@ $(CHAIN)/cones.tcl: $(CHAIN)/synth/mda_top.v $(ECO)/synth/mda_top.v scripts/eco_
 chain-patch: $(CHAIN)/7_patch.done
 chain-top: $(CHAIN)/7_eco.done
 
-$(CHAIN)/7_patch.done: $(CHAIN_START) $(CHAIN)/cones.tcl $(CHAIN_SCRIPTS)
+$(CHAIN)/7_patch.done: $(CHAIN_START) $(CHAIN)/cones.tcl $(CHAIN_SCRIPTS) $(M6_VIEWS)
 	@mkdir -p $(CHAIN)/logs $(CHAIN)/reports
 	$(call logged,env $(CHAIN_ENV) ECO_START=$(CHAIN_START) ECO_CONES=$(CHAIN)/cones.tcl FLOW_ECO_STEP=patch \
 		FLOW_MODE=func $(LAYOUT_RUN) flow/mda_top_eco/eco.tcl,$(CHAIN)/logs/7_patch.log)
