@@ -101,6 +101,8 @@ P3     mda_top     ECO, final          +0.7 ps     0             +5.8 ps     -  
 P4     mda_top     ECO, final          +9.3 ps     0             +3.1 ps     -         0           96,175, 70.7%      `Publish chain ECO`_
 G21    mda_slice   release 1.3         +22.1 ps    0             +2.7 ps     -         0           41,518, 68.1%      `Whole sign-off runs`_
 G22    mda_top     release 1.3, PASS   +9.3 ps     0             +3.1 ps     -         0           96,175, 70.7%      `Whole sign-off runs`_
+R6     mda_slice   release, PASS       +22.1 ps    0             +2.7 ps     -         0           41,518, 68.1%      `Whole sign-off runs`_
+R7     mda_top     release, PASS       +9.3 ps     0             +3.1 ps     -         0           96,175, 70.7%      `Whole sign-off runs`_
 =====  ==========  ==================  ==========  ============  ==========  ========  ==========  =================  ==============================
 
 S21's WNS and hold are read with the functional constraints by the flow gate. The earlier figures are from the
@@ -135,7 +137,7 @@ G20 the top's whole run over it, which failed only its frozen check and goals, a
 the fix. P1 to P4 are release 1.3's ECO on E14: P1's WNS and TNS are the flow's after the patch's route, the setup
 and hold of P2 and P3 are the flow gate's at SS and FF, and P4's are sign-off's in G22 (the gate read +6.2 ps and
 +5.8 ps). G21 is the slice's whole run of release 1.3, which is release 1.2's slice, and G22 the top's whole run on
-P4.
+P4. R6 and R7 are their release runs.
 
 .. _Whole sign-off runs: signoff_runs.rst
 .. _Slice placement: slice_placement.rst

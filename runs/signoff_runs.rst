@@ -422,3 +422,15 @@ The bench's 17 runs passed on the RTL and on the netlist (``gatesim``), ``publis
 checks-chain`` passed flat timing at SS and FF in both modes, the scan shift of all 32 and 216 chains, the reset x
 check, equivalence of both levels (the top's with the checker's budget at 2400 s), the IR budget summed over G21
 and G22 (1.56% on VDD and 1.73% on VSS) and every bad case. ``make handoff`` wrote 26 files.
+
+The release runs followed on the same databases: R6, ``signoff run signoff/mda_slice_m6.toml --release``, passed 30
+checks with ``lock`` and ``record`` (14 of 14), and R7, the top's, passed 31 with ``lock``, ``levels`` and
+``record`` (17 of 17, against G22's figures), both beside CI's clean clone on the same machine
+(``runs/signoff/release_mda_slice_m6_r6.txt``, ``runs/signoff/release_mda_top_chain_r7.txt``)::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 437 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mda_top_chain: 31 passed; not applicable: antenna, rebuilt, faults
