@@ -11,8 +11,9 @@ channel carried no line one cycle in four.
 
 The patch adds a flop for each lane that keeps such a withheld repeat offer for one cycle. The development build
 was rebuilt from commit ``a62d26f`` on a new machine, and its releases 1.0 to 1.2 equal the recorded ones: the
-released top's ``5_eco.def`` ``df1836d9``, E14's ``7_eco.def`` ``374d10b4``, final DEF ``9c7b0f7a`` and GDS
-``7d895100``, the revised slice's GDS ``ffcb7adf``.
+slice's ``6_eco.def`` ``1e162bef`` and GDS ``ffcb7adf`` (the revised slice's GDS too), the released top's
+``5_eco.def`` ``df1836d9``, final DEF ``a6ab96b4`` and GDS ``dade0e94``, and E14's ``7_eco.def`` ``374d10b4``,
+final DEF ``9c7b0f7a`` and GDS ``7d895100``. Release 1.3's final DEF and GDS are ``ea9077ca`` and ``ba3a13d2``.
 
 Testbench
 ---------
@@ -105,8 +106,13 @@ whole ECO, wall time            -           -           2 min       1.5 min     
 
 The three settings of the ECO flow that P1 to P4 added (the name prefix, new flops on start leaves, buffers for far
 new loads) keep their release 1.1 values by default, and release 1.1's cones came out the same with the changed
-cone finder. The development build's release 1.1 ECO was marked up to date after the change rather than run again;
-CI's clean clone rebuilt it (see below).
+cone finder. The development build's release 1.1 ECO was marked up to date after the change rather than run again.
+CI's clean clone of commit ``da669ba`` rebuilt it, and its ``7_eco.def`` came out as ``374d10b4``, the recorded
+MD5, as did the slice's ``6_eco.def`` (``1e162bef``), the released top's ``5_eco.def`` (``df1836d9``) and the slice
+stage's ``7_m6.def`` (``a4f64b41``). Release 1.3's ``7_eco.def`` came out as the development build's
+(``6d392ad2``), with the flow gate at +6.2 ps setup and +5.8 ps hold and the equivalence proved in 13 s. CI passed
+in 3,357 s. Its first run, of commit ``33a21fc``, had failed after 3,339 s, when the ECO's hold step read the
+revised slice's fast view, which CI did not build then.
 
 Release 1.2's frozen check
 --------------------------

@@ -15,21 +15,21 @@ at 1.15 GHz, as the partition `mda_slice` (placed six times) and the top `mda_to
 | 1.0 | `08918f0` | the block, both levels built from the RTL | G10 (slice) and G11 (top), the one-go `make signoff`; release runs R1 and R2 |
 | 1.1 | `5725231` | four feed counters (`FEED0_ACCEPTED` to `FEED3_ACCEPTED`) as a functional ECO on the routed top of 1.0, layout E14 | G15 (E14 of `0bd914e`); one-go G16 and G17; release run R3 |
 | 1.2 | `2b441f1` | the slice's M6 reservation: each band's blockage grows into the room beside it that the slice keeps free of metal, and the abstract opens that room; the top is E14 as it is | G19 (slice); G20 (top, failed its frozen check, see below); release runs R4 (slice) and R5 (top), both whole runs |
+| 1.3 | `da669ba` | the publish chain's repeat offer, which a full chain register held back, is made in the next cycle, as a functional ECO on release 1.2's top (layout P4); flat timing judged at SS and FF | G21 (slice) and G22 (top); release runs R6 and R7 |
 
-**Status of release 1.2:** signed off, with one item of the command's own on the pending list. The revised slice
-passed its whole run G19 (29 checks) and its release run R4 (30 checks, `lock` and `record` among them) with G10's
-figures in every digit, no cell added, removed, resized or moved and no net rerouted. Release 1.2's top, E14 over
-the revised slice, passed its release run R5 (31 checks, `levels` and `record` among them) with R3's figures in
-every digit. The floorplan check counts 881 of the 2,611 M6 tracks over the slice for the top's wires, in the
-slice's database and in its abstract under E14 (at least 871). The own checks on release 1.2 pass: flat timing,
-scan shift through all 216 chains, the reset simulation, equivalence of both levels, the summed IR budget (1.56%
-and 1.73%), both flow gates, and the checks that the revised slice differs from release 1.0's only in its M6
-blockages and that the top's DEF and GDS are E14's. `make handoff` writes release 1.2's views. The top's whole run
-G20 failed its frozen check, because sign-off stops a frozen check whose start is the final layout itself and
-release 1.2's top is E14 byte for byte. The top now freezes its ports, netlist and clock tree against E14's
-netlist, and `make m6-top-same` holds the rest, which `signoff/pending` lists as the command's limit. Releases
-1.0 (G10, G11, R1, R2) and 1.1 (G15, R3) stay signed off, and their DEF and GDS files rebuild byte for byte from
-commit `243fbc8` (`runs/m6_reservation.rst`).
+**Status of release 1.3:** signed off. Release 1.2's slice passed its whole run G21 (29 checks) and its release
+run R6 (30 checks) with G10's figures in every digit. Release 1.3's top, the ECO P4 on E14 over the revised slice,
+passed its whole run G22 (30 checks) and its release run R7 (31 checks, `lock`, `levels` and `record` among them)
+with setup +9.3 ps at SS and hold +3.1 ps at FF, 260 cells added, 36 removed and none moved. With the
+change, two lanes in different rows that are backlogged behind a low `req_ready` fill every slot of the request
+channel until one of them empties, where release 1.2 left one slot in four empty (`publish_rows`, and the chain
+testbench over all 4,095 subsets of the twelve lanes). The own checks on release 1.3 pass: flat timing at SS and
+FF in both modes, scan shift through all 216 chains, the reset simulation, equivalence of both levels, the summed
+IR budget (1.56% and 1.73%), the flow gates, the chain testbench and the M6 reservation (881 of 2,611 tracks).
+`make handoff` writes release 1.3's views. Releases 1.0 (G10, G11, R1, R2), 1.1 (G15, R3) and 1.2 (G19, R4, R5)
+stay signed off, and their DEF and GDS files rebuilt with the recorded MD5s in the development build of this
+release (`runs/chain_eco.rst`). Release 1.2's top keeps the one row of `signoff/pending`, the command's limit on
+its frozen check, which release 1.3's top does not need.
 
 Release 1.1 adds four read-only counters of the transfers on each feed port (the interface specification, section
 Register map) as a functional ECO on the routed top of release 1.0. Release 1.0 still builds exactly as it was: the
@@ -45,29 +45,30 @@ runs it again.
 ## Targets and results
 
 Measured by sign-off at SS 0.63 V 100 C for setup and at SS and FF for hold, with 5% OCV and 10% on the
-typical-only SRAM views. Runs are named as in `runs/runs.rst`. The slice of releases 1.0 and 1.1 was signed off in
-G10 (the one-go run of commit `08918f0`); release 1.2's slice (G19, and the release run R4) has G10's figures in
-every digit, since no cell or wire of it changed. G15 is the whole sign-off of the ECO's top, layout E14 of commit
-`0bd914e`, R5 the release run of release 1.2's top (E14 over the revised slice), and G11 that of release 1.0's top.
+typical-only SRAM views. Runs are named as in `runs/runs.rst`. The slice of every release was signed off in G10
+(the one-go run of commit `08918f0`); release 1.2's slice, which release 1.3 keeps, has G10's figures in every
+digit (G19 and its release run R4, G21), since no cell or wire of it changed. G22 is the whole sign-off of release
+1.3's top, layout P4 of commit `ba3315e`, G15 that of the top of releases 1.1 and 1.2 (layout E14; R5 its release
+run over the revised slice), and G11 that of release 1.0's top.
 
-| target | requirement | `mda_slice` (G10; G19, R4) | `mda_top`, releases 1.1 and 1.2 (G15; R5) | `mda_top`, release 1.0 (G11) |
-|---|---|---|---|---|
-| core clock | 1.15 GHz (at most 869.565 ps; the SDC has 869.55 ps) | setup +22.1 ps, hold +2.7 ps | setup +10.3 ps at SS, +144.3 ps at TT, +203.1 ps at FF; hold +7.2 ps at SS, +3.0 ps at FF | setup +5.0 ps, hold +2.1 ps |
-| uncertainty, setup and hold | 26 ps and 8 ps | in the SDC, `sdc` passes | in the SDC, `sdc` passes | in the SDC, `sdc` passes |
-| port budgets | feeds 390 ps in, request 350 ps out, AXI4-Lite 870 ps, time of day 1.3 ns | - | in the SDC, `clocks` passes (port skew 24.9 ps against 43.5 ps on `core_clk`) | in the SDC, `clocks` passes |
-| SLVT instances | none | 0 | 0 | 0 |
-| latency without contention | at most 16 core cycles | - | 16 cycles, bench `latency` | 16 cycles |
-| throughput | each lane one update per cycle | - | 4000 updates per 1000 cycles, bench `workload` | 4000 |
-| static IR drop | 2.5% per rail, summed over the levels | 0.46% on VDD, 0.44% on VSS (share 0.5%) | 1.10% on VDD, 1.29% on VSS (share 2.0%); 1.56% and 1.73% summed with the slice (`make ir-budget`) | 1.10% and 1.29% (share 2.0%) |
-| router DRC | none | 0 | 0 after the last route | 0 |
-| DRC, LVS | clean | pass | pass | pass |
-| frozen start | release 1.1: release 1.0's top; release 1.2: the released slice and E14 | release 1.2: ports, pins, pin order, outline, netlist, clock tree, placement, base layers and wires on M1 to M6 unchanged; no cell added, removed, resized or moved, no net rerouted | release 1.1: 1,614 cells added (goal 3,000), 273 removed (goal 800), 0 moved; release 1.2: ports, netlist and clock tree unchanged, no cell added, removed or resized, DEF and GDS equal to E14's | - |
-| cells | about 318,000 placed (corrected plan 276,348) | 41,518 each, final | 95,951 final (94,610 + 1,614 − 273) | 94,610 final |
-| SRAMs | 192 | 32 each | 192 in all | 192 in all |
-| M6 reserved for the top | at least a third of the tracks over the slices, 871 of 2,611 | release 1.2: 881 in the slice's blockages and in its abstract; releases 1.0 and 1.1: 862 and 829 | as the slice; E14 routes no wire in the bands | as the slice |
-| die area | at most 21,498 um2 and 202,215 um2 | 21,498 um2 | 202,214 um2 (unchanged) | 202,214 um2 |
-| flat timing through the slice boundary | met | - | met; across the boundary setup +80.8 ps, hold +128.8 ps | met |
-| scan chains | at most 800 flops, one clock each | 32 chains of 293 or 294 | 24 own chains of up to 800, all 216 shifted | up to 770 |
+| target | requirement | `mda_slice` (G10; G19, R4, G21) | `mda_top`, release 1.3 (G22) | `mda_top`, releases 1.1 and 1.2 (G15; R5) | `mda_top`, release 1.0 (G11) |
+|---|---|---|---|---|---|
+| core clock | 1.15 GHz (at most 869.565 ps; the SDC has 869.55 ps) | setup +22.1 ps, hold +2.7 ps | setup +9.3 ps at SS, +144.7 ps at TT, +203.2 ps at FF; hold +26.1 ps at SS, +3.1 ps at FF | setup +10.3 ps at SS, +144.3 ps at TT, +203.1 ps at FF; hold +7.2 ps at SS, +3.0 ps at FF | setup +5.0 ps, hold +2.1 ps |
+| uncertainty, setup and hold | 26 ps and 8 ps | in the SDC, `sdc` passes | in the SDC, `sdc` passes | in the SDC, `sdc` passes | in the SDC, `sdc` passes |
+| port budgets | feeds 390 ps in, request 350 ps out, AXI4-Lite 870 ps, time of day 1.3 ns | - | in the SDC, `clocks` passes (port skew 25.1 ps at SS against 43.5 ps on `core_clk`) | in the SDC, `clocks` passes (port skew 24.9 ps against 43.5 ps on `core_clk`) | in the SDC, `clocks` passes |
+| SLVT instances | none | 0 | 0 | 0 | 0 |
+| latency without contention | at most 16 core cycles | - | 16 cycles, bench `latency` | 16 cycles, bench `latency` | 16 cycles |
+| throughput | each lane one update per cycle; the request channel one line per cycle | - | 4000 updates per 1000 cycles, bench `workload`; no edge without a line while two backlogged lanes in different rows hold lines (`publish_rows`, and the chain testbench over all 4,095 subsets of lanes) | 4000 updates per 1000 cycles; 7 to 16 edges without a line in each case of `publish_rows` | 4000 |
+| static IR drop | 2.5% per rail, summed over the levels | 0.46% on VDD, 0.44% on VSS (share 0.5%) | 1.10% on VDD, 1.29% on VSS (share 2.0%); 1.56% and 1.73% summed with the slice (`make ir-budget`) | 1.10% on VDD, 1.29% on VSS (share 2.0%); 1.56% and 1.73% summed | 1.10% and 1.29% (share 2.0%) |
+| router DRC | none | 0 | 0 after the last route | 0 after the last route | 0 |
+| DRC, LVS | clean | pass | pass | pass | pass |
+| frozen start | release 1.1: release 1.0's top; release 1.2: the released slice and E14; release 1.3: E14 | release 1.2: ports, pins, pin order, outline, netlist, clock tree, placement, base layers and wires on M1 to M6 unchanged; no cell added, removed, resized or moved, no net rerouted | 260 cells added (goal 400), 36 removed (goal 80), 0 moved; ports, pins, pin order and outline unchanged | release 1.1: 1,614 cells added (goal 3,000), 273 removed (goal 800), 0 moved; release 1.2: ports, netlist and clock tree unchanged, no cell added, removed or resized, DEF and GDS equal to E14's | - |
+| cells | about 318,000 placed (corrected plan 276,348) | 41,518 each, final | 96,175 final (95,951 + 260 − 36) | 95,951 final (94,610 + 1,614 − 273) | 94,610 final |
+| SRAMs | 192 | 32 each | 192 in all | 192 in all | 192 in all |
+| M6 reserved for the top | at least a third of the tracks over the slices, 871 of 2,611 | releases 1.2 and 1.3: 881 in the slice's blockages and in its abstract; releases 1.0 and 1.1: 862 and 829 | as the slice; P4 routes no wire in the bands | as the slice; E14 routes no wire in the bands | as the slice |
+| die area | at most 21,498 um2 and 202,215 um2 | 21,498 um2 | 202,214 um2 (unchanged) | 202,214 um2 (unchanged) | 202,214 um2 |
+| flat timing through the slice boundary | met at SS and FF | - | met at SS and FF in both modes; across the boundary at SS in `func` setup +80.5 ps, hold +128.7 ps; at FF in `func` hold +48.2 ps | met at SS and FF in both modes; across the boundary at SS setup +80.8 ps, hold +128.8 ps; at FF hold +48.4 ps | met at SS |
+| scan chains | at most 800 flops, one clock each | 32 chains of 293 or 294 | 24 own chains of up to 800, all 216 shifted | 24 own chains of up to 800, all 216 shifted | up to 770 |
 
 ## Release 1.1
 
@@ -131,23 +132,76 @@ top's router one track, are in the specification's section Release 1.2 and in `r
 The picture is written by `make final-m6`; at this scale the room and the openings are lines a few pixels wide,
 and `runs/m6_reservation.rst` shows one band edge at full width.
 
+## Release 1.3
+
+A lane that has just delivered a line is offered the next slot again when no other lane waits (the specification,
+Publish chain). In release 1.2 that repeat offer was dropped whenever the row's chain register would be full after
+the edge, and the lane's request flop was still clear in the next cycle, so the lane missed two slots. With two
+backlogged lanes in different rows the request channel then carried no line one cycle in four. In each row's stage a
+flop for each lane now keeps such a withheld offer for one cycle and makes it then. The uncontended latency stays
+16 cycles and the shares under full load one twelfth for each lane. The interface specification gives the take of
+a line at t + 2 after its lane's previous take at t, and the repeat offer with both of its conditions.
+
+The change stands as three patches in `eco/` that make applies after release 1.1's: the RTL
+(`eco/chain_rtl.patch`), the top testbench's run `publish_rows` (`eco/chain_tb.patch`) and the chain testbench
+(`eco/chain_bench.patch`), which drives the three chain stages and the link arbiter through twelve publish ports
+and backlogs every subset of the lanes (`make chain-bench`; `make chain-bench-bad` shows its `backlog` run failing
+on release 1.2 with 864 edges without a line). The change was reviewed once its patch was written (rows C1 to C5 of
+`doc/design_review.rst`): the patch's first form kept a withheld offer while the lane had no line (C1, fixed), and
+two older cases remain open (C4, C5).
+
+The ECO (`mk/chain.mk`, `flow/mda_top_chain/`) runs release 1.1's steps on E14's routed database with settings of
+its own. Its cone finder found 12 new flops and the 24 offer flops as changed, with 180 gates in their cones, and the
+patch removed 36 start cells (`signoff/mda_top_chain.removed.toml`). The new flops hang on the start clock leaf
+nearest to each, and the new loads of a start net more than 15 um from its driver stand behind a buffer beside it,
+so no start path loses slack to the patch. Runs P1 to P4 and their figures are in `runs/chain_eco.rst`. The new
+cells are red in the picture, at the three row stages of the spine.
+
+![release 1.3's top: the patch's cells in red at the three row stages](doc/images/mda_top_chain.png)
+
+Release 1.2's own items for its top, which is E14 as it is (the copy of E14's final DEF with its GDS merged over
+the revised slice, `make m6-top-same` and `signoff/mda_top_m6.toml`), are no longer part of `make signoff` or CI.
+They stay in the tree, and `make signoff-release12` runs them, as `make signoff` did at commit `f004353`.
+
+The own flat timing check now judges setup and hold at SS and at FF, in the `func` and the `shift` mode, a session
+each with that corner's libraries and both levels' parasitics, and fails on negative hold at either corner
+(`make flat-timing-bad`).
+
 ## Open items and known weaknesses
 
+- Not caused by release 1.3 and not mended by it (design review, row C4): the chain asks for its slots while the
+  chain register above holds a line, since whether the row above refills it is not known a cycle ahead. When that
+  line leaves at the same edge and nothing refills the register, the slot goes unused, also while a lane of the
+  row holds a line. With lane 8 backlogged and lane 0 given a line every fourth cycle, one edge in four carries no
+  line. Under random arrivals the review's harness counted about as many such edges on release 1.3 as on release
+  1.2. Row C5: a backlogged lane that delivers its last line is offered the next slot again while another lane of
+  its row, offered a cycle earlier, holds a line, which costs one slot after a lane empties. No test of the project
+  measures either case.
+- The top testbench's `random_stall` run checks each of the twelve lanes for its twelfth under full load, so it
+  fails in the one-lane build (`MDA_LANES` = 1), where six lanes share the channel by the specification's 4/15,
+  2/15 and 1/10. It fails there on releases 1.2 and 1.3 alike, and the block is built with two lanes.
 - Release 1.2's top is E14 byte for byte, and sign-off stops a frozen check whose start is the final layout itself
-  ("frozen.start is the final layout itself", run G20). Its configuration therefore freezes ports, netlist and
-  clock tree against E14's final netlist (cells added, removed and resized at 0), and `make m6-top-same`, which
-  compares its DEF and GDS with E14's, stands in for the freeze of placement, base layers, pins, pin order,
-  outline and wires. The item stands on `signoff/pending` as the command's limit (`m6_top_frozen_layout`).
-- The one-go `make signoff` of release 1.2 from a clean checkout was not run in this release. Its steps ran one by
-  one in the development build: releases 1.0 and 1.1 rebuilt from commit `243fbc8` byte for byte, then the stage,
-  G19, R4, G20, R5, the own checks and the hand-off. CI ran the stage, its gate and checks on a clean clone.
-- Margins are thin: setup +10.3 ps at SS and hold +3.0 ps at FF at the top, hold +2.7 ps at FF in the slice.
+  ("frozen.start is the final layout itself", run G20, and again with version 1.6d in this release). Its
+  configuration therefore freezes ports, netlist and clock tree against E14's final netlist, and `make m6-top-same`
+  stands in for the freeze of placement and wires. The item stays on `signoff/pending` as the command's limit
+  (`m6_top_frozen_layout`) for release 1.2; release 1.3's top differs from E14 and is frozen against its DEF.
+- The one-go `make signoff` of release 1.3 from a clean checkout was not run. Its steps ran one by one in the
+  development build, rebuilt on a new machine from commit `a62d26f` with releases 1.0 to 1.2 at their recorded
+  MD5s, then the ECO, G21, G22, the release runs, the own checks and the hand-off. CI ran the ECO, its gate, its
+  equivalence and the chain testbench on a clean clone.
+- The development build's release 1.1 ECO was marked up to date after the ECO flow gained release 1.3's settings,
+  whose defaults keep release 1.1's steps, rather than run again; CI's clean clone rebuilt it.
+- The equivalence checker gave no answer on release 1.3's top within its usual 900 s (twice, and at 1200 s), and
+  proved it in 13 to 16 s with a budget of 2400 s, which release 1.3's checks use. Sign-off's own `equiv` and `rtl`
+  checks passed on it in G22.
+- Margins are thin: setup +9.3 ps at SS and hold +3.1 ps at FF at the top, hold +2.7 ps at FF in the slice. Flat
+  timing reads the worst hold of the whole hierarchy at +0.5 ps at SS and +3.8 ps at FF, on a feed input path.
 - The flow's own hold repair in the shift mode read start input paths up to 11.2 ps short after the trim of E12,
   where sign-off's shift mode passed them; the cause was not found. The trim of E14 therefore runs after the last
   hold repair, and the flow gate and sign-off judge hold after it in both modes.
 - The route step's own timing report reads the constraints before the extraction, so its port budgets count from a
-  register other than the one nearest the mean, and on E14 it reads setup 2.6 ps short where the flow gate, which
-  reads them again after the extraction, reads +6.3 ps and sign-off +10.3 ps. The gate is the flow's judge.
+  register other than the one nearest the mean: on P4 it reads setup 2.9 ps short where the flow gate, which reads
+  them again after the extraction, reads +6.2 ps and sign-off +9.3 ps. The gate is the flow's judge.
 - The router's detailed route of the ECO's changes can converge slowly at the corner of the spine and the north
   strip (x 200 to 252 um, y 550 to 565 um): E9's routes took up to six rounds there, E10's ended in the first
   round of each step but lengthened one start net from 64 to 92 um (fixed by the slew step), and E11a and E12c
@@ -155,20 +209,16 @@ and `runs/m6_reservation.rst` shows one band edge at full width.
 - The flow's repair steps of release 1.0 read the constraints before the extraction, so their port budgets count
   from a register up to 13 ps off the mean; the ECO's steps read them again after it.
 - Sign-off's DRC deck runs on a sample of windows, as the command does for a design of this size.
-- The floorplan check's routing layer item walks placed databases only, so release 1.2's routed databases are held
-  to its M6 item alone (`make check-floorplan-m6`).
-- The hand-off SPEF of the top is release 1.1's, extracted with release 1.0's slice abstract, which differs from
-  release 1.2's in its M6 obstructions alone; the top's nets do not cross the slices outside the pin strips.
-- CI takes 58 minutes on a quiet machine (3,456 s, commit `2b441f1`), over the requirements' 30 minutes: the
-  full-size flow chain at pinned thread counts is about 56 minutes of it, and release 1.2 adds under a minute beside the
-  ECO (see the test command below). The released top's flow took 6 minutes longer than in the run of `7337d6d`,
-  for the same DEF, and the cause was not found.
+- The floorplan check's routing layer item walks placed databases only, so the routed databases of releases 1.2
+  and 1.3 are held to its M6 item alone (`make check-floorplan-m6`).
+- CI takes about an hour, over the requirements' 30 minutes (see the test command below): the full-size flow chain
+  at pinned thread counts is most of it, since each ECO starts from the routed database before it.
 - The placement script of release 1.0 walks the `scan_en` tree three times, before the placement's buffers are
   removed, after the port buffer goes in and after the leaf buffers are built. Each walk sees a different tree, so
   the three are kept.
 
-Limits: the locked limits were copied in unchanged, and the configurations of the ECO and of release 1.2 include
-their level's. No limit misstates the requirements.
+Limits: the locked limits were copied in unchanged, and the configurations of the ECOs and of releases 1.2 and 1.3
+include their level's. No limit misstates the requirements.
 
 ## Running
 
@@ -176,40 +226,44 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks on the slice and on release 1.1's
-top, builds both levels and the ECO at full size through detailed routing, and release 1.2's slice stage on the
-routed slice. It runs the early constraint checks on the placed databases (the ECO's patch too), the flow gate on
-each level's last routed stage and on the slice's M6 stage (unconstrained ends, illegal macros, ports without their
-buffer, open supplies, unrouted nets, router faults, setup at SS and hold at FF, unless `signoff/pending` lists
-them), the floorplan and scan target check, the M6 reservation on the revised slice's database and on E14 with
-its new abstract, proves the last netlist of the slice and of the ECO equal to their RTL, and runs the wrap run and
-the bad cases of the own scripts.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks on the slice and on release 1.3's
+top, builds both levels, the ECO of release 1.1 and the ECO of release 1.3 at full size through detailed routing,
+and release 1.2's slice stage on the routed slice. It runs the early constraint checks on the placed databases (both
+ECOs' patches too), the flow gate on each level's last routed stage, on the slice's M6 stage and on both ECOs
+(unconstrained ends, illegal macros, ports without their buffer, open supplies, unrouted nets, router faults, setup
+at SS and hold at FF, unless `signoff/pending` lists them), the floorplan and scan target check, the M6 reservation
+on the revised slice's database and on release 1.3's top with its new abstract, proves the last netlist of the
+slice and of both ECOs equal to their RTL, and runs the chain testbench, the wrap run and the bad cases of the own
+scripts.
 
-CI ran `.ci/run` on a clean clone of commit `2b441f1` (release 1.2; the later commits change records,
-documents, and the floorplan check, which counts each slice master's M6 tracks once instead of once a copy, with
-the same counts in `make check-floorplan-m6` and its bad cases) with an empty HOME, alone on a machine of 15 cores and 47 GB, and passed in 3,456 s (58 minutes). The
-slice took 11.7 minutes, with the sign-off command's bench, coverage and mutant checks of both levels beside it for
-8, the released top 25.4 and the ECO's patch 8.9. The ECO's repair and routing then took 9.7 minutes, with every
-check that needs no routed ECO running beside them, release 1.2's slice stage, its flow gate and its survey checks
-among them (under a minute), and the ECO's flow gate and equivalence and the M6 floorplan check on E14 took 1.8
-minutes after it. The ECO's `7_eco.def` and the stage's `7_m6.def` came out equal to the development build's. The
-clean clone of commit `7337d6d` (release 1.1) had passed in 2,938 s on the same machine, with the released top in
-19.5 minutes. The top's flow wrote the same DEF in both runs, and its two route steps of the release's own ECO took
-19 minutes this time. The cause of the 6 minutes was not found, and nothing else ran on the machine. Each level's
-thread count is pinned, so that every run repeats the release's databases bit for bit, and the checks that the
-requirements put in CI need the full-size layouts, which are built one after the other (the top needs the slice's
-views, the ECO the top's routed database). CI therefore stays over the requirements' 30 minutes, and no check was
-dropped to shorten it.
+CI ran `.ci/run` on a clean clone of commit `da669ba` (release 1.3; the later commits change records and
+documents only) with an empty HOME, on a machine of 15 cores and 47 GB, and passed in 3,357 s (56 minutes), with
+the release run R7 at six jobs beside it for its first 34 minutes. The slice took 12.5 minutes, with the sign-off
+command's bench, coverage and mutant checks of both levels beside it, the released top 21.0, release 1.1's ECO patch
+8.3 and its repair and routing 9.3, with every check that needs no routed ECO beside them, release 1.2's slice stage,
+its views and the chain testbench among them. Release 1.3's ECO then took 1.7 minutes beside release 1.1's flow gate
+and equivalence, and its own gate, equivalence and the M6 check 3 minutes after it. Every DEF that it built equals
+the development build's: the slice's `6_eco.def` (`1e162bef`), the released top's `5_eco.def` (`df1836d9`),
+release 1.1's `7_eco.def` (`374d10b4`), the slice stage's `7_m6.def` (`a4f64b41`) and release 1.3's `7_eco.def`
+(`6d392ad2`). The first run, of commit `33a21fc`, failed after 3,339 s, when release 1.3's hold step asked for the
+revised slice's fast view, which CI had not built; commit `da669ba` mended that. Each level's thread count is
+pinned, so that every run repeats the release's databases bit for bit, and the checks that the requirements put in
+CI need the full-size layouts, which are built one after the other (the top needs the slice's views, each ECO the
+routed database before it). CI therefore stays over the requirements' 30 minutes, and no check was dropped to
+shorten it.
 
 | command | what it does |
 |---|---|
-| `make signoff` | release 1.2 from a clean checkout: releases 1.0 and 1.1 of both levels, the slice's M6 stage, the whole sign-off of both levels of release 1.2 (recording their figures in `runs/signoff.csv`), the own checks on its layout and the hand-off |
+| `make signoff` | release 1.3 from a clean checkout: releases 1.0, 1.1 and 1.2 of both levels, the ECO of release 1.3, the whole sign-off of both levels of release 1.3 (recording their figures in `runs/signoff.csv`), the own checks on its layout and the hand-off |
+| `make signoff-release12` | the whole sign-off of release 1.2 (the revised slice and E14 over it) and the own checks on its layout, `make m6-top-same` among them |
 | `make signoff-release11` | the whole sign-off of release 1.1 (the slice and the ECO's top) and the own checks on the ECO's layout |
 | `make signoff-release-top` | the whole sign-off of release 1.0's top |
-| `make release12` | the slice's M6 stage, its views, GDS and pictures, and the top's GDS merged with the revised slice |
-| `make handoff` | release 1.2's views: the revised slice's abstract, Liberty, GDS, netlist and SPEF, and the ECO's top views (GDS with the revised slices merged, netlist, SPEF per corner with coupling capacitance, SDC by mode), with the manifest |
+| `make release12` | the slice's M6 stage, its views, GDS and pictures, and release 1.2's top GDS merged with the revised slice |
+| `make release13` | release 1.3's ECO on E14, its final database, netlist, GDS merged with the revised slice, and picture |
+| `make chain-bench`, `make chain-bench-bad` | the chain testbench on release 1.3's sources, and its `backlog` run failing on release 1.2's |
+| `make handoff` | release 1.3's views: the revised slice's abstract, Liberty, GDS, netlist and SPEF, and the top's views from release 1.3's ECO (GDS with the revised slices merged, netlist, SPEF per corner with coupling capacitance, SDC by mode), with the manifest |
 | `make eco-top`, `make eco-final` | the released top through its own ECO stage and then the functional ECO, and the ECO's final views and pictures |
-| `make checks-eco`, `make checks-m6` | flat timing, scan shift, reset simulation, equivalence and IR budget on release 1.1's and on release 1.2's layout |
+| `make checks-eco`, `make checks-m6`, `make checks-chain` | flat timing, scan shift, reset simulation, equivalence and IR budget on the layouts of releases 1.1, 1.2 and 1.3 |
 | `make model` | the protocol models (outside CI) |
 
 The project needs the machine's sign-off command `signoff` (the project's sign-off; its configuration is in
@@ -222,11 +276,11 @@ OpenROAD flow scripts (`$FLOW_HOME`). The protocol models need Debian's `rumur`.
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL of release 1.0, one module per file; `rtl/slice.f` and `rtl/top.f` list it; `rtl/macros/` holds the SRAM models |
-| `eco/` | the RTL and testbench patches of release 1.1 |
+| `eco/` | the RTL and testbench patches of releases 1.1 and 1.3 |
 | `tb/`, `model/ref/` | the self-checking testbenches of the top and the slice, and the reference model |
 | `model/murphi/` | the protocol models |
 | `constraints/` | SDC by level and mode (`func`, `shift`) and the flow's set |
-| `flow/` | the technology set-up, the Tcl flow library, stage scripts and per-block set-up, floorplan, clock and ECO files; `flow/mda_top_eco/` the functional ECO of release 1.1, `flow/mda_slice_m6/` the slice's M6 stage of release 1.2 |
+| `flow/` | the technology set-up, the Tcl flow library, stage scripts and per-block set-up, floorplan, clock and ECO files; `flow/mda_top_eco/` the functional ECO of release 1.1, `flow/mda_slice_m6/` the slice's M6 stage of release 1.2, `flow/mda_top_chain/` the settings of release 1.3's ECO |
 | `mk/` | the make rules of the releases' stages, the own checks, the hand-off and the models |
 | `tools/` | how each tool is called, the synthesis script and the equivalence jobs |
 | `scripts/` | the project's own checks, the ECO's cone finder and the survey of the slice's M6 bands |
