@@ -11,9 +11,12 @@ CHAIN_SCRIPTS := $(CHAIN_SETTINGS) $(ECO_SCRIPTS)
 CHAIN_TOP_LIST := $(CHAIN_SRC)/top.f
 CHAIN_SLICE_LIST := $(CHAIN_SRC)/slice.f
 CHAIN_VIEWS := $(M6)/views
+# the start of the names of the cells and nets that the ECO makes, since release 1.1's took eco
+CHAIN_PREFIX := chain
 
 CHAIN_ENV = FLOW_BLOCK=mda_top FLOW_DIR=$(CHAIN) TECH_DIR=$(TECH) FLOW_THREADS=$(TOP_THREADS) \
-	FLOW_SDC=$(TOP_SDC) FLOW_VT="$(TOP_VT)" SLICE_VIEWS=$(CHAIN_VIEWS) ECO_SETTINGS=$(CHAIN_SETTINGS)
+	FLOW_SDC=$(TOP_SDC) FLOW_VT="$(TOP_VT)" SLICE_VIEWS=$(CHAIN_VIEWS) ECO_SETTINGS=$(CHAIN_SETTINGS) \
+	ECO_NAME_PREFIX=$(CHAIN_PREFIX)
 
 .PHONY: chain-src chain-synth chain-patch chain-top chain-final release13 chain-removed-list chain-removed-check
 
@@ -58,7 +61,7 @@ $(CHAIN)/synth/mda_top.v: $(CHAIN)/synth/files.f $(TECH)/tech.done $(CHAIN_VIEWS
 
 $(CHAIN)/cones.tcl: $(CHAIN)/synth/mda_top.v $(ECO)/synth/mda_top.v scripts/eco_cones.py
 	python3 scripts/eco_cones.py --old $(ECO)/synth/mda_top.v --new $< --liberty $(ECO_LIBERTY) \
-		--patch $@.partial --report $(CHAIN)/cones.txt --prefix chain
+		--patch $@.partial --report $(CHAIN)/cones.txt --prefix $(CHAIN_PREFIX)
 	@mv $@.partial $@
 
 # the patch on release 1.2's routed top and its route, then the hold repair at the fast corner in each mode, the

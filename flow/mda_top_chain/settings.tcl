@@ -3,8 +3,8 @@
 set eco_regions {}
 set eco_tight_ports {}
 
-# release 1.1's patch took the names that start with eco
-set eco_name_prefix chain
+# the cone finder names the patch's cells and nets with the same prefix
+set eco_name_prefix $::env(ECO_NAME_PREFIX)
 
 # The new flops feed the offer flops of their stage and take their lane's transfer, so they hang on the start leaf
 # nearest to them. On a branch and leaf of their own they were clocked 86 ps late, which took twelve hold buffers
