@@ -112,7 +112,18 @@ MD5, as did the slice's ``6_eco.def`` (``1e162bef``), the released top's ``5_eco
 stage's ``7_m6.def`` (``a4f64b41``). Release 1.3's ``7_eco.def`` came out as the development build's
 (``6d392ad2``), with the flow gate at +6.2 ps setup and +5.8 ps hold and the equivalence proved in 13 s. CI passed
 in 3,357 s. Its first run, of commit ``33a21fc``, had failed after 3,339 s, when the ECO's hold step read the
-revised slice's fast view, which CI did not build then.
+revised slice's fast view, which CI did not build then. In the same clean clone, ``make eco-final`` and ``make final-top`` then
+wrote release 1.1's final DEF and GDS as ``9c7b0f7a`` and ``7d895100`` and release 1.0's as ``a6ab96b4`` and
+``dade0e94``, with the slice's GDS ``ffcb7adf``: every level's DEF and GDS of releases 1.0 and 1.1 as recorded,
+from the ECO flow as release 1.3 changed it.
+
+Commit ``e8fc4f2`` gives the name prefix one source in ``mk/chain.mk``, where the cone finder's option and the
+ECO's settings had carried it separately. The ECO run again from its patch in the development build gave the same
+cones, ``7_eco.def``, final DEF and GDS (``6d392ad2``, ``ea9077ca``, ``ba3a13d2``) and flow gate figures.
+
+``mk/chain.mk`` repeats the shape of ``mk/eco.mk``'s rules for the patched copy of the sources and its synthesis,
+with release 1.3's names. They were left as two copies rather than made one template, since that would change the
+rules that build release 1.1, and each rebuild of release 1.1 then needs a run of its own to show its MD5s.
 
 Release 1.2's frozen check
 --------------------------
