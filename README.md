@@ -236,9 +236,11 @@ on the revised slice's database and on release 1.3's top with its new abstract, 
 slice and of both ECOs equal to their RTL, and runs the chain testbench, the wrap run and the bad cases of the own
 scripts.
 
-CI ran `.ci/run` on a clean clone of commit `da669ba` (release 1.3; the later commits change records and
-documents only) with an empty HOME, on a machine of 15 cores and 47 GB, and passed in 3,357 s (56 minutes), with
-the release run R7 at six jobs beside it for its first 34 minutes. The slice took 12.5 minutes, with the sign-off
+CI ran `.ci/run` on a clean clone of commit `9bff807` (release 1.3 with the ECO's name prefix from one make
+variable; the later commits change documents only) with an empty HOME, alone on a machine of 15 cores and 47 GB,
+and passed in 3,807 s (63 minutes), with the same DEFs as below. The timings below are those of its run on commit
+`da669ba`, which passed in 3,357 s (56 minutes), with the release run R7 at six jobs beside it for its first 34
+minutes; the cause of the 7 minutes between the two was not looked for. The slice took 12.5 minutes, with the sign-off
 command's bench, coverage and mutant checks of both levels beside it, the released top 21.0, release 1.1's ECO patch
 8.3 and its repair and routing 9.3, with every check that needs no routed ECO beside them, release 1.2's slice stage,
 its views and the chain testbench among them. Release 1.3's ECO then took 1.7 minutes beside release 1.1's flow gate
