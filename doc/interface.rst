@@ -166,9 +166,15 @@ lane's queue.
 The top offers a publish slot one cycle ahead by raising ``pubN_ready``, so ``pubN_ready`` never depends on
 ``pubN_valid`` in the same cycle and may be high while ``pubN_valid`` is low. A line that appears on ``pubN_valid``
 after edge t, while its lane holds no offer, is taken at edge t + 3 at the earliest, or at edge t + 2 when the
-lane's previous line was taken at edge t. A lane that has just delivered a line is offered the next slot again
-when no other lane of its row waits and the chain register of the row above holds no line. When the row's chain
-register has no room for that slot, the lane is offered the following slot on the same terms.
+lane's previous line was taken at edge t. A lane waits in the cycle before edge t when it holds no offer in that
+cycle and either its ``pubN_valid`` was high in the cycle before while it held no offer, or its previous line was
+taken at edge t - 1 and its ``pubN_valid`` is high. A lane whose line is taken at edge t is offered the slot of
+edge t + 1 again when, in the cycle before edge t, no other lane of its row waits and the chain register of the
+row above will hold no line after edge t. When the row's chain register has no room for that slot, the lane is
+offered the slot of edge t + 2 on the same terms. The slot of edge t + 1 of a row goes unused only when the row's
+chain register has no room for it, when in the cycle before edge t no lane of the row waits and the chain register
+of the row above will hold no line after edge t, or when the lane offered it again has no line by then. The chain
+register keeps room for the line of the lane that holds the slot of edge t, also when that lane shows no line.
 
 The slice's ``core_rst_n`` is synchronous. From the first edge at which it is sampled low, ``updN_ready`` and
 ``pubN_valid`` are low and ``cfg_idle`` is high, and they stay so until the first edge at which it is sampled

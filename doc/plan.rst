@@ -298,19 +298,25 @@ Publish chain and weighted round-robin
 
 The publish chain runs from north to south. Each row has a two-entry chain register, into which a weighted
 round-robin merges the row's four publish ports and the chain register of the row above. The chain input carries
-weight 4 for each row above and asks for all its slots while the register above holds a line, so under full load
-every one of the twelve lanes receives one twelfth of the request channel. A chain entry carries the line, its
-8-bit index and the 3-bit slice number.
+weight 4 for each row above and asks for all its slots when the register above will hold a line in the slot, so
+a slot granted to the chain is filled, and under full load every one of the twelve lanes receives one twelfth of
+the request channel. A chain entry carries the line, its 8-bit index and the 3-bit slice number.
 
-``pubN_ready`` comes from a flop. The round-robin grants the next slot one cycle ahead and offers it to one lane
-by raising that lane's ready, and the chain register keeps room for the line. The slice's ``pubN_valid`` arrives
-late in the cycle, so it does not enter the round-robin directly. A request flop for each lane records a valid
-line that was not offered a slot, and the round-robin works from these flops, from the offers and from the chain
-register above. When no lane is waiting, the lane just served is offered the next slot again, which keeps a
-single busy lane at one line per cycle. The offer may therefore be high while the lane has no line. When the
-chain register has no room for that slot, a flop for each lane keeps the repeat offer for one cycle and makes it
-then, since the lane's request flop is still clear in that cycle. Backlogged lanes in different rows therefore
-fill every slot of the request channel while each of them holds a line.
+``pubN_ready`` comes from a flop. The round-robin grants the next slot one cycle ahead and offers it to one lane by
+raising that lane's ready, and the chain register keeps room for the line. The slice's ``pubN_valid`` arrives late
+in the cycle. A request flop for each lane records a valid line that was not offered a slot, so a new line asks one
+cycle after it appears. The lane that delivered a line at the last edge has a clear request flop and asks by its
+``pubN_valid`` of the cycle instead. The register above will hold a line after the edge when it holds one that does
+not leave at the edge, or when it loads one, either from the register above it or from a lane of its own row. Each
+row's stage passes both parts to the row below. The first part reaches two rows down and the second comes from the
+row above's ``pubN_valid``, so the chain's request is late as well. The round-robin works out its grant and its next
+pointer from flops for each of the four cases of the two late requests, and the late requests only select among
+them. When nobody asks, the lane just served is offered the next slot again, which keeps a single busy lane at one
+line per cycle. The offer may therefore be high while the lane has no line. When the chain register has no room for
+that slot, a flop for each lane keeps the repeat offer for one cycle and makes it then. A slot therefore goes unused
+only when the row's chain register has no room for it, when no lane of the row holds a line that the round-robin has
+seen and the register above holds none, or when a repeat offer finds its lane empty. Backlogged lanes fill every
+slot of the request channel while any of them holds a line.
 
 Link arbiter
 ------------
