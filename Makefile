@@ -12,8 +12,11 @@ include mk/eco.mk
 include mk/model.mk
 include mk/checks.mk
 include mk/m6.mk
+include mk/functional_eco.mk
 include mk/chain.mk
+include mk/slot.mk
 include mk/chain_bench.mk
+include mk/slot_bench.mk
 include mk/handoff.mk
 
 # the last stage that each level reaches in CI, and its router report
@@ -23,23 +26,25 @@ TOP_LAST ?= 5_eco
 TOP_LAST_DRC ?= 5_eco_drc.rpt
 
 .PHONY: help bumps ci test flow-all flow-patch bench-check early early-slice early-top gate gate-slice gate-top gate-eco gate-bad signoff signoff-release-top \
-	signoff-release11 signoff-release12 checks-eco checks-m6 checks-chain equiv-eco equiv-chain gate-chain early-eco early-chain handoff clean
+	signoff-release11 signoff-release12 signoff-release13 checks-eco checks-m6 checks-chain checks-slot equiv-eco equiv-chain equiv-slot \
+	gate-chain gate-slot early-eco early-chain early-slot handoff clean
 
 help:
 	@echo "make ci                   what CI runs: bench, coverage and mutants; both levels and the ECO through routing;"
 	@echo "                          early constraint checks, the flow gate, the floorplan and scan targets, equivalence"
-	@echo "make signoff              release 1.3 from a clean checkout: releases 1.0, 1.1 and 1.2, the publish chain's ECO,"
-	@echo "                          the whole sign-off of both levels of release 1.3, the own checks and the hand-off"
+	@echo "make signoff              release 1.4 from a clean checkout: the layouts that it stands on, the publish chain's"
+	@echo "                          slot ECO, the whole sign-off of both levels of release 1.4, the own checks and the hand-off"
+	@echo "make signoff-release13    the whole sign-off of release 1.3: the revised slice and the repeat offer's ECO"
 	@echo "make signoff-release12    the whole sign-off of release 1.2: the revised slice and release 1.1's top over it"
 	@echo "make signoff-release11    the whole sign-off of release 1.1: the slice and the ECO's top, and their own checks"
 	@echo "make signoff-release-top  the whole sign-off of release 1.0's top"
 	@echo "make model                protocol models (outside CI)"
 
 # bench, coverage and mutants on the sources
-# (the top's are release 1.3's, on the patched sources)
-bench-check: chain-src
+# (the top's are release 1.4's, on the patched sources)
+bench-check: slot-src
 	signoff run signoff/mda_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_mda_slice
-	signoff run signoff/mda_top_chain.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_mda_top_chain
+	signoff run signoff/mda_top_slot.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_mda_top_slot
 
 # constraints and taps on each placed level, each in a job of its own
 early: early-slice early-top early-eco
@@ -56,6 +61,9 @@ early-eco: $(ECO)/7_patch.done
 
 early-chain: $(CHAIN)/7_patch.done
 	signoff run signoff/mda_top_chain.toml --early $(CHAIN)/7_patch.def --out $(BUILD)/signoff/early_mda_top_chain
+
+early-slot: $(SLOT)/7_patch.done
+	signoff run signoff/mda_top_slot.toml --early $(SLOT)/7_patch.def --out $(BUILD)/signoff/early_mda_top_slot
 
 # unconstrained ends, illegal macros, open supplies, unrouted nets, router faults and negative slack,
 # unless signoff/pending lists them
@@ -103,6 +111,9 @@ gate-eco: $(ECO)/7_eco.done
 gate-chain: $(CHAIN)/7_eco.done
 	$(call gate_run,$(CHAIN_ENV) GATE_NAME=mda_top_chain,7_eco,7_eco_drc.rpt,constraints/mda_top_func.sdc,$(CHAIN))
 
+gate-slot: $(SLOT)/7_eco.done
+	$(call gate_run,$(SLOT_ENV) GATE_NAME=mda_top_slot,7_eco,7_eco_drc.rpt,constraints/mda_top_func.sdc,$(SLOT))
+
 gate: gate-slice gate-top gate-eco gate-bad
 
 # both levels at full size through their last stage; the top reads the slice's views
@@ -117,24 +128,25 @@ flow-patch:
 	$(MAKE) eco-patch
 
 # every check runs, and the run fails if any of them fails: the checks that need no routed ECO run beside the
-# first ECO's repair and routing, release 1.3's ECO beside that ECO's own gate and equivalence, and its gate,
-# equivalence and release 1.3's M6 check after it (not after a failed ECO, whose stages the next make would only
-# run again)
+# first ECO's repair and routing, release 1.3's ECO beside the checks that need release 1.1's, release 1.4's ECO
+# after it, and its gate, equivalence and M6 check after that (not after a failed ECO, whose stages the next make
+# would only run again)
 CI_STAGES = SLICE_CHECK_STAGE=$(SLICE_LAST) TOP_CHECK_STAGE=$(TOP_LAST)
 
 ci:
 	$(MAKE) -j2 bench-check flow-patch
 	@status=0; \
 	$(MAKE) -k -j4 $(ECO)/7_eco.done early gate-slice gate-top gate-bad check-floorplan check-floorplan-bad \
-		equiv-slice eco-wrap eco-wrap-bad eco-removed-check abstract-bad ir-budget-bad handoff-bad \
-		gate-m6 m6-bands m6-bands-bad views-m6 $(CHAIN)/cones.tcl chain-bench chain-bench-bad \
+		equiv-slice eco-wrap eco-wrap-bad abstract-bad ir-budget-bad handoff-bad \
+		gate-m6 m6-bands m6-bands-bad views-m6 $(SLOT)/cones.tcl $(SLOT_BENCHES) \
 		$(CI_STAGES) || status=1; \
-	if test -e $(ECO)/7_eco.done; then $(MAKE) -k -j3 $(CHAIN)/7_eco.done gate-eco equiv-eco early-chain \
-		chain-removed-check $(CI_STAGES) || status=1; \
-	else echo "ci: the first ECO did not build, so its flow gate and equivalence and release 1.3's ECO cannot run"; status=1; fi; \
-	if test -e $(CHAIN)/7_eco.done; then $(MAKE) -k -j3 gate-chain equiv-chain check-floorplan-m6 check-floorplan-m6-bad \
-		M6_TOP_DEF=$(CHAIN)/7_eco.def $(CI_STAGES) || status=1; \
-	else echo "ci: release 1.3's ECO did not build, so its flow gate, equivalence and M6 check cannot run"; status=1; fi; \
+	if test -e $(ECO)/7_eco.done; then $(MAKE) -k $(SLOT)/7_patch.done $(CI_STAGES) || status=1; \
+	else echo "ci: release 1.1's ECO did not build, so the ECOs of releases 1.3 and 1.4 cannot run"; status=1; fi; \
+	if test -e $(SLOT)/7_patch.done; then $(MAKE) -k -j3 $(SLOT)/7_eco.done early-slot slot-removed-check $(CI_STAGES) || status=1; \
+	else echo "ci: release 1.4's patch did not build, so its repair and early checks cannot run"; status=1; fi; \
+	if test -e $(SLOT)/7_eco.done; then $(MAKE) -k -j3 gate-slot equiv-slot check-floorplan-m6 check-floorplan-m6-bad \
+		M6_TOP_DEF=$(SLOT)/7_eco.def $(CI_STAGES) || status=1; \
+	else echo "ci: release 1.4's ECO did not build, so its flow gate, equivalence and M6 check cannot run"; status=1; fi; \
 	exit $$status
 
 test: ci
@@ -172,12 +184,40 @@ equiv-chain: $(CHAIN)/7_eco.done
 checks-chain: $(CHAIN)/7_eco.done $(M6_VIEWS)
 	$(MAKE) -k checks $(CHAIN_CHECKS)
 
-# release 1.3 to GDS from a clean checkout, with releases 1.0, 1.1 and 1.2 that it stands on, then the whole
-# sign-off of both its levels, the own checks and the hand-off (the runs' figures are recorded in runs/signoff.csv,
-# which the next run's record check compares with)
+# the same on release 1.4: the slot ECO over the revised slice, with release 1.3's equivalence budget
+SLOT_CHECKS = CHECK_TOP=$(SLOT) TOP_CHECK_STAGE=7_eco TOP_RTL_LIST=$(SLOT_TOP_LIST) CHECKS=$(BUILD)/checks_slot \
+	EQUIV_TOP_BUDGET=2400 \
+	CHECK_SLICE=$(M6) SLICE_CHECK_STAGE=7_m6 CHECK_SLICE_VIEWS=$(M6)/views \
+	IR_REPORTS="$(BUILD)/signoff/mda_slice_m6/report.json $(BUILD)/signoff/mda_top_slot/report.json" FLAT_PENDING=signoff/pending
+
+equiv-slot: $(SLOT)/7_eco.done
+	$(MAKE) equiv-top $(SLOT_CHECKS)
+
+checks-slot: $(SLOT)/7_eco.done $(M6_VIEWS)
+	$(MAKE) -k checks $(SLOT_CHECKS)
+
+# release 1.4 to GDS from a clean checkout, with the layouts that it stands on (the slice and top of release 1.0,
+# release 1.1's ECO, release 1.2's slice and release 1.3's ECO, whose final DEF its configuration freezes against),
+# then the whole sign-off of both its levels, the own checks and the hand-off (the runs' figures are recorded in
+# runs/signoff.csv, which the next run's record check compares with)
 SIGNOFF_CORES ?= 8
 
 signoff:
+	$(MAKE) final-slice views-slice
+	$(MAKE) eco-top
+	$(MAKE) $(ECO)/7_eco.done
+	$(MAKE) final-m6 views-m6
+	$(MAKE) $(CHAIN_FINAL)/mda_top.def
+	$(MAKE) release14
+	signoff run signoff/mda_slice_m6.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/mda_slice_m6
+	signoff run signoff/mda_top_slot.toml -j $(SIGNOFF_CORES) --record --out $(BUILD)/signoff/mda_top_slot
+	$(MAKE) checks-slot check-floorplan check-floorplan-m6 check-floorplan-m6-bad m6-bands m6-bands-bad m6-gds \
+		gate-m6 gate-slice gate-slot gate-bad abstract-bad handoff-bad eco-wrap eco-wrap-bad slot-removed-check \
+		$(SLOT_BENCHES) M6_TOP_DEF=$(SLOT)/7_eco.def SLICE_CHECK_STAGE=$(SLICE_LAST) TOP_CHECK_STAGE=$(TOP_LAST)
+	$(MAKE) handoff
+
+# release 1.3's whole sign-off: the revised slice and the repeat offer's ECO, and their own checks
+signoff-release13:
 	$(MAKE) final-slice views-slice
 	$(MAKE) eco-top final-top
 	$(MAKE) eco-final
@@ -189,7 +229,6 @@ signoff:
 		gate-m6 gate-slice gate-chain gate-bad abstract-bad handoff-bad eco-wrap eco-wrap-bad chain-removed-check \
 		chain-bench chain-bench-bad \
 		M6_TOP_DEF=$(CHAIN)/7_eco.def SLICE_CHECK_STAGE=$(SLICE_LAST) TOP_CHECK_STAGE=$(TOP_LAST)
-	$(MAKE) handoff
 
 # release 1.2's whole sign-off: the revised slice and release 1.1's top over it, and their own checks
 signoff-release12:

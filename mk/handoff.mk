@@ -15,14 +15,14 @@ handoff: $(HANDOFF)/manifest.txt
 $(SLICE_FINAL)/mda_slice.v $(SLICE_FINAL)/mda_slice.odb: $(SLICE_FINAL)/mda_slice.def ;
 $(TOP_FINAL)/mda_top.v: $(TOP_FINAL)/mda_top.def ;
 
-# release 1.3: the revised slice's views, and the top from the publish chain's ECO, with its GDS merged with the
-# revised slice's
+# release 1.4: the revised slice's views, and the top from the slot ECO, with its GDS merged with the revised
+# slice's
 HANDOFF_SLICE_DIR ?= $(M6)
 HANDOFF_SLICE_FINAL ?= $(M6_FINAL)
 HANDOFF_SLICE_STAGE ?= 7_m6
-HANDOFF_TOP_FINAL ?= $(CHAIN_FINAL)
-HANDOFF_TOP_GDS ?= $(CHAIN_FINAL)/mda_top.gds
-HANDOFF_TOP_ODB ?= $(CHAIN)/7_eco.odb
+HANDOFF_TOP_FINAL ?= $(SLOT_FINAL)
+HANDOFF_TOP_GDS ?= $(SLOT_FINAL)/mda_top.gds
+HANDOFF_TOP_ODB ?= $(SLOT)/7_eco.odb
 HANDOFF_TOP_STAGE ?= 7_eco
 
 HANDOFF_SLICE_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_DIR)/$(HANDOFF_SLICE_STAGE)_$(corner).spef)
