@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -88,6 +88,24 @@
+@@ -88,6 +88,25 @@
                             ``req_ready`` held high once the queues have settled. ``req_valid`` must be high at every
                             edge up to the one that takes the last line of the first lane to empty. Prints
                             ``FIGURE publish_idle_lanes_A_B``, the edges without a line, for each pair.
@@ -16,21 +16,23 @@
 +                           ``req_valid`` must be high at every edge up to the one that takes the last line of the
 +                           lane that holds the most. Prints ``FIGURE repeat_offer_case_N``, the edges without a
 +                           line.
-+``lane_shares``            for the one-lane build, and fails in the two-lane build. Eight rounds, each giving every
-+                           lane 75 changes to distinct lines over two feeds in an order drawn for the round, with
-+                           ``req_ready`` low for 2,500 cycles and then high. Up to the edge that takes the last line
-+                           of the first lane to empty, every edge must carry a line and every window of 30 lines
-+                           must hold 8 lines of each lane of row 0, 4 of row 1 and 3 of row 2, within the tolerance
-+                           below. Prints ``FIGURE lane_shares_round_R``, the largest difference in any window.
++``lane_shares``            eight rounds, each giving every lane 75 changes to distinct lines over two feeds in an
++                           order drawn for the round, with ``req_ready`` low for 2,500 cycles and then high. Up to
++                           the edge that takes the last line of the first lane to empty, every edge must carry a
++                           line. With one lane per slice every window of 30 lines must hold 8 lines of each lane of
++                           row 0, 4 of row 1 and 3 of row 2, and with two lanes every window of 12 lines must hold
++                           one line of each lane, within the tolerance below. Prints
++                           ``FIGURE lane_shares_round_R``, the largest difference in any window.
  =========================  =========================================================================================
  
  Every top run also checks the following: header address equal to the base in force plus instrument [7:0], tags
-@@ -115,6 +133,19 @@
+@@ -115,6 +134,32 @@
  accepts either outcome there, and the reset runs send only updates that repeat the stored fields while such a
  window is open, so either outcome leaves the same book.
  
 +In run names and figures the lanes are numbered 2 × slice + bank. With one lane per slice that lane takes the lines
-+of both banks, so ``repeat_offer`` adds the counts of a slice's two banks in that build.
++of both banks, so ``repeat_offer`` adds the counts of a slice's two banks in that build, and ``lane_shares``
++numbers its lanes by slice.
 +
 +The tolerance of ``lane_shares`` follows from the weighted round-robin. With one lane per slice and every lane
 +backlogged, row 0 serves its two lanes in turn, row 1 its two lanes and the chain's four slots, and row 2 its two
@@ -41,6 +43,18 @@
 +within the first 30 lines, so a lane's count may differ from its share by up to 8 in the first window and must be
 +exact in every later one. At its share a lane of row 0 with 75 lines completes 9 windows before it empties, and the
 +run fails on fewer than 8.
++
++With two lanes per slice and every lane backlogged, each lane receives one twelfth of the request channel (the
++specification, section Publish chain and weighted round-robin). Row 0 serves its four lanes in turn, row 1 its four
++lanes and the chain's four slots, and row 2 its four lanes and the chain's eight slots, each in a fixed order. Any
++eight consecutive lines of row 1 hold one line of each of its lanes and four consecutive lines of row 0, one of each
++of its lanes, so any 12 consecutive lines on the request channel hold exactly one line of each of the twelve lanes.
++The 8 lines held when ``req_ready`` rises delay this pattern. The output register and row 2's chain register send
++theirs as lines 1 to 4. Row 1 sends its own two first, and row 0's two follow at its first two chain slots, after at
++most its four lanes, so they are at most row 1's eighth line. Row 2 takes the lines of row 1 at its chain slots,
++after at most its four lanes, and so sends the eighth as line 16 at the latest. A lane's count may therefore differ
++from its share by up to 8 in the first two windows of 12 lines and must be exact in every later one. A lane with 75
++lines completes 74 windows at its share and 66 when it also held all 8 lines, so the run fails on fewer than 66.
 +
  Slice runs
  ==========
@@ -61,7 +75,7 @@
    localparam int REG_ENABLE = 16'h20;
    localparam int REG_STATUS = 16'h24;
    localparam int REG_DROP_INVALID = 16'h30;
-@@ -1843,6 +1845,297 @@
+@@ -1843,6 +1845,333 @@
        publish_pair(c % 4, pairs[c][0], pairs[c][1]);
    endtask
  
@@ -250,52 +264,81 @@
 +      repeat_offer_case(c + 1, cases[c][0], '{cases[c][1], cases[c][2], cases[c][3], cases[c][4]});
 +  endtask
 +
-+  // shares of the one-lane build
++  // shares under full load
 +  localparam int SHARE_LINES = 75;
-+  localparam int SHARE_WINDOW = 30;
 +  localparam int SHARE_ROUNDS = 8;
++
++  // one lane per slice, a pattern of 30 lines
++  localparam int SHARE_WINDOW = 30;
 +
 +  // the output register and the three chain registers hold 8 lines when req_ready rises, which entered while the
 +  // lanes were filling and all leave within the first window, so only that window may be off by up to 8 lines
 +  localparam int SHARE_FIRST_TOLERANCE = 8;
 +  localparam int SHARE_WINDOWS_LEAST = 8;
 +
++  // two lanes per slice, a pattern of 12 lines
++  localparam int SHARE_LANE_WINDOW = 12;
++
++  // the 8 lines held when req_ready rises delay the pattern and can leave as late as line 16, so the first two
++  // windows may be off by up to 8 lines
++  localparam int SHARE_LANE_TOLERANT_WINDOWS = 2;
++  localparam int SHARE_LANE_WINDOWS_LEAST = 66;
++
 +  task automatic lane_shares_round(int round);
-+    int expected [6] = '{8, 8, 4, 4, 3, 3};
-+    int order [6] = '{0, 1, 2, 3, 4, 5};
-+    int first_line [6];
-+    int sent [6];
-+    int window [6];
++    int expected [$];
++    int order [$];
++    int first_line [$];
++    int sent [$];
++    int window [$];
++    int window_lines;
++    int tolerant_windows;
++    int windows_least;
 +    int in_window;
 +    int windows;
 +    int worst;
 +    int deviation;
-+    int slice;
-+    int index;
++    int lane;
++    bit [10:0] instrument;
 +    int cycles;
 +    int idle;
 +    int waited;
 +    bit held_all;
++    string counts;
++
++    // lines of each lane in a window
++    if (LANES == 2) begin
++      expected = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1};
++      window_lines = SHARE_LANE_WINDOW;
++      tolerant_windows = SHARE_LANE_TOLERANT_WINDOWS;
++      windows_least = SHARE_LANE_WINDOWS_LEAST;
++    end else begin
++      expected = '{8, 8, 4, 4, 3, 3};
++      window_lines = SHARE_WINDOW;
++      tolerant_windows = 1;
++      windows_least = SHARE_WINDOWS_LEAST;
++    end
 +    drain(4000);
 +    req_ready_percent = 0;
 +    wait_cycles(2);
 +
 +    // each lane on two feeds, order drawn per round
++    foreach (expected[l])
++      order.push_back(l);
 +    order.shuffle();
-+    foreach (first_line[s])
-+      first_line[s] = $urandom_range(0, 255);
-+    index = 0;
++    foreach (expected[l])
++      first_line.push_back($urandom_range(0, 255));
 +    for (int k = 0; k < SHARE_LINES; k++)
 +      foreach (order[j]) begin
-+        slice = order[j];
-+        feed_queue[index % 4].push_back(stimulus.word({3'(slice), 8'(first_line[slice] + k)}, SIDE_TRADE,
-+                                                      {$urandom, $urandom}, $urandom));
-+        index++;
++        lane = order[j];
++        instrument = LANES == 2 ? lane_instrument(lane, first_line[lane] + k) : {3'(lane), 8'(first_line[lane] + k)};
++        feed_queue[(j + 2 * k) % 4].push_back(stimulus.word(instrument, SIDE_TRADE, {$urandom, $urandom}, $urandom));
 +      end
 +    wait_cycles(2500);
 +
-+    sent = '{default: 0};
-+    window = '{default: 0};
++    foreach (expected[l]) begin
++      sent.push_back(0);
++      window.push_back(0);
++    end
 +    in_window = 0;
 +    windows = 0;
 +    worst = 0;
@@ -314,31 +357,38 @@
 +        idle++;
 +        continue;
 +      end
-+      slice = req_data[458:456];
-+      sent[slice]++;
-+      window[slice]++;
++      lane = LANES == 2 ? req_data[458:455] : req_data[458:456];
++      sent[lane]++;
++      window[lane]++;
 +      in_window++;
-+      if (sent[slice] == SHARE_LINES)
++      if (sent[lane] == SHARE_LINES)
 +        held_all = 1'b0;
-+      if (in_window == SHARE_WINDOW) begin
++      if (in_window == window_lines) begin
 +        windows++;
 +        foreach (window[s]) begin
 +          deviation = window[s] > expected[s] ? window[s] - expected[s] : expected[s] - window[s];
 +          worst = deviation > worst ? deviation : worst;
-+          if (deviation > (windows == 1 ? SHARE_FIRST_TOLERANCE : 0))
++          if (deviation > (windows <= tolerant_windows ? SHARE_FIRST_TOLERANCE : 0))
 +            fail($sformatf("round %0d: lane %0d sent %0d of lines %0d to %0d, due %0d", round, s, window[s],
-+                           SHARE_WINDOW * (windows - 1) + 1, SHARE_WINDOW * windows, expected[s]));
++                           window_lines * (windows - 1) + 1, window_lines * windows, expected[s]));
++          window[s] = 0;
 +        end
-+        window = '{default: 0};
 +        in_window = 0;
 +      end
 +    end
-+    $display("round %0d: %0d windows, lines per lane %0d, %0d, %0d, %0d, %0d and %0d in %0d cycles, %0d without a line",
-+             round, windows, sent[0], sent[1], sent[2], sent[3], sent[4], sent[5], cycles, idle);
++    foreach (sent[s])
++      if (s == 0)
++        counts = $sformatf("%0d", sent[s]);
++      else if (s == sent.size() - 1)
++        counts = {counts, $sformatf(" and %0d", sent[s])};
++      else
++        counts = {counts, $sformatf(", %0d", sent[s])};
++    $display("round %0d: %0d windows, lines per lane %s in %0d cycles, %0d without a line", round, windows, counts,
++             cycles, idle);
 +    $display("FIGURE lane_shares_round_%0d %0d", round, worst);
 +    if (waited >= 4000)
 +      fail($sformatf("round %0d: no lane emptied after %0d cycles", round, cycles));
-+    else if (windows < SHARE_WINDOWS_LEAST)
++    else if (windows < windows_least)
 +      fail($sformatf("round %0d: a lane emptied after %0d windows", round, windows));
 +    if (idle != 0)
 +      fail($sformatf("round %0d: %0d of %0d cycles without a line while every lane held lines", round, idle, cycles));
@@ -346,8 +396,8 @@
 +  endtask
 +
 +  task automatic test_lane_shares();
-+    if (LANES != 1) begin
-+      fail($sformatf("the run checks the one-lane build, and this build has %0d lanes per slice", LANES));
++    if (LANES != 1 && LANES != 2) begin
++      fail($sformatf("the run checks one or two lanes per slice, and this build has %0d", LANES));
 +      return;
 +    end
 +    configure(4'hF, 6'h3F);
@@ -359,7 +409,7 @@
    // sequence
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -1896,6 +2189,9 @@
+@@ -1896,6 +2225,9 @@
        "feed_counters_reset": test_feed_counters_reset();
        "feed_counters_wrap": test_feed_counters_wrap();
        "publish_rows": test_publish_rows();

@@ -25,13 +25,13 @@ figure = "cells_moved"
 max = 0
 
 # the feed counter runs of release 1.1 and the publish chain runs of releases 1.3 and 1.4 stand beside the release's
-# twelve, which fill the bench; the wrap run reads inside the design to load a count near 2^32, and lane_shares
-# needs the one-lane build, so both are own checks (make eco-wrap, make slot-one-lane)
+# twelve, which fill the bench; the wrap run reads inside the design to load a count near 2^32 and is an own check
+# (make eco-wrap), as are the runs of the one-lane build (make slot-one-lane)
 [[extra_bench]]
 top = "mda_tb"
 files = ["build/mda_top_slot/src/model/ref/mda_ref_pkg.sv", "build/mda_top_slot/src/tb/mda_tb.sv"]
 inc = ["build/mda_top_slot/src/rtl"]
-plusargs = ["+test=feed_counters", "+test=feed_counters_reset", "+test=publish_rows", "+test=chain_slots", "+test=repeat_offer"]
+plusargs = ["+test=feed_counters", "+test=feed_counters_reset", "+test=publish_rows", "+test=chain_slots", "+test=repeat_offer", "+test=lane_shares"]
 
 [[mode]]
 name = "func"
