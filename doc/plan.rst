@@ -1340,3 +1340,65 @@ different rows, backlogged behind a low ``req_ready``, must fill every slot of t
 The chain testbench drives the three chain stages and the link arbiter through twelve publish ports. It backlogs
 every subset of the twelve lanes, checks the Slice ports rules of the interface specification under random
 traffic and the shares under full load, and times a line of a row above behind a held-back repeat offer.
+
+Release 1.4: publish chain slots
+================================
+
+Release 1.4 mends the two cases in which the publish chain left a slot of the request channel unused while a line
+waited (design review C4 and C5), as the Publish chain section states it. In each row's stage the chain asks for
+its slots only when the register above will hold a line in the slot, and the lane that delivered a line at the
+last edge asks for the next slot when its ``pubN_valid`` shows another. Both facts arrive late in the cycle, so the
+round-robin works out its grant and next pointer for the four cases and they select among them. The change reaches
+the top as a functional ECO on release 1.3's routed top, by the method of release 1.1, with release 1.3's
+synthesized netlist as the one that the layout was built from. The slice is release 1.2's. The change stands as
+three more patches in ``eco/``, applied after release 1.3's: the RTL, the runs of the top testbench, and the chain
+testbench.
+
+==========================================  ==========  =======================================================
+Item                                        Flops       Clock
+==========================================  ==========  =======================================================
+lane that delivered at the last edge, one   12          ``core_clk``
+for each lane
+slot offers and their port copies           24          ``core_clk``, changed
+repeat offer held back                      12          ``core_clk``, changed
+round-robin pointer                         24          ``core_clk``, changed
+==========================================  ==========  =======================================================
+
+Each row's stage passes two signals to the row below: a line stays in its chain register at the edge, from the
+register's own flops and the ready of the row below, and a line enters it, from the register above or from a lane
+of the row. The second carries a slice's ``pubN_valid`` or the register two rows up, so it is the late select. The
+first enters the chain's request with the request flops.
+
+Method
+------
+
+The method finds the 12 new flops, and the 60 offer, repeat offer and pointer flops as changed. Their next-state
+cones in the new netlist hold 467 gates, and 318 gates of the old cones feed nothing else and go. The row stages
+have no placement region, so the new cells stand where their pins pull them. The new flops hang on the start clock
+leaf nearest to each, and the new loads of a start net that stand more than 15 um from its driver go behind one
+buffer beside the driver, both as in release 1.3. After the patch and its route, hold is repaired at FF in each
+mode, setup at SS, and then nets over their slew or capacitance limit, each step followed by a route. The repairs
+work on failing paths only: a margin of 6 ps at SS also repaired start paths and ended 3.0 ps short (run Q6).
+
+Frozen items and targets
+------------------------
+
+The configuration ``signoff/mda_top_slot.toml`` includes the top's locked limits and freezes ports, pins, pin
+order, outline and the placement of every start cell against release 1.3's final DEF. The start cells that the
+patch removes are excepted by name, in a list that the patch step writes and that make holds to the committed one.
+
+==================  ===========  ===========================================================================
+Figure              Goal         Derivation
+==================  ===========  ===========================================================================
+``cells_added``     at most 800  467 cone gates, 12 flops and about 40 start net buffers, and half as many
+                                 again for hold and repair buffers
+``cells_removed``   at most 400  the 318 gates that only the old cones use, and a quarter as many again for
+                                 the repair buffers on their nets
+``cells_moved``     0            no start cell moves
+==================  ===========  ===========================================================================
+
+Every target of the specification is judged again on release 1.4, with flat timing across the slice boundary at
+SS and FF in both modes. The top testbench gains the runs ``chain_slots`` and ``repeat_offer``, which must fill
+every slot of the request channel in the cases of design review C4 and C5, and ``lane_shares``, which checks the
+shares under full load in every window of 12 lines, and of 30 lines in the one-lane build. The chain testbench checks the two signals
+between the rows and that a slot goes unused only in the cases that the interface specification names.

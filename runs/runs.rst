@@ -103,6 +103,13 @@ G21    mda_slice   release 1.3         +22.1 ps    0             +2.7 ps     -  
 G22    mda_top     release 1.3, PASS   +9.3 ps     0             +3.1 ps     -         0           96,175, 70.7%      `Whole sign-off runs`_
 R6     mda_slice   release, PASS       +22.1 ps    0             +2.7 ps     -         0           41,518, 68.1%      `Whole sign-off runs`_
 R7     mda_top     release, PASS       +9.3 ps     0             +3.1 ps     -         0           96,175, 70.7%      `Whole sign-off runs`_
+Q1     mda_top     ECO, discarded      -7.6 ps     -             +5.8 ps     -         0           96,435, 70.7%      `Slot ECO`_
+Q2     mda_top     ECO, discarded      -53.4 ps    -             +5.8 ps     -         0           96,534, 70.7%      `Slot ECO`_
+Q3     mda_top     ECO, discarded      -143.2 ps   -             +5.8 ps     -         0           96,817, 70.8%      `Slot ECO`_
+Q4     mda_top     ECO, discarded      -41.8 ps    -             +5.8 ps     -         0           96,570, 70.7%      `Slot ECO`_
+Q5     mda_top     ECO, final          +0.4 ps     0             +5.8 ps     -         0           96,431, 70.7%      `Slot ECO`_
+Q6     mda_top     ECO, discarded      -3.0 ps     -             +5.8 ps     -         0           96,479, 70.7%      `Slot ECO`_
+G23    mda_top     release 1.4, PASS   +9.4 ps     0             +3.0 ps     -         0           96,431, 70.7%      `Whole sign-off runs`_
 =====  ==========  ==================  ==========  ============  ==========  ========  ==========  =================  ==============================
 
 S21's WNS and hold are read with the functional constraints by the flow gate. The earlier figures are from the
@@ -138,8 +145,11 @@ the fix. P1 to P4 are release 1.3's ECO on E14: P1's WNS and TNS are the flow's 
 and hold of P2 and P3 are the flow gate's at SS and FF, and P4's are sign-off's in G22 (the gate read +6.2 ps and
 +5.8 ps). G21 is the slice's whole run of release 1.3, which is release 1.2's slice, and G22 the top's whole run on
 P4. R6 and R7 are their release runs.
+Q1 to Q6 are release 1.4's ECO on P4, their setup and hold the flow gate's at SS and FF, and G23 the top's whole
+run on Q5 in the development build, whose setup and hold are sign-off's.
 
 .. _Whole sign-off runs: signoff_runs.rst
+.. _Slot ECO: slot_eco.rst
 .. _Slice placement: slice_placement.rst
 .. _Slice routing: slice_routing.rst
 .. _Top placement: top_placement.rst

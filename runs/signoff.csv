@@ -83,3 +83,18 @@ mda_top_m6,setup_slack_ns,0.010341
 mda_top_m6,synth_cells,53460
 mda_top_m6,timed_endpoints,80672
 mda_top_m6,wire_length_um,1.99949e+06
+mda_top_slot,bench_latency_cycles,16
+mda_top_slot,bench_updates_per_kcycle,4000
+mda_top_slot,cell_area_um2,13800.2
+mda_top_slot,core_area_um2,202214
+mda_top_slot,die_area_um2,202214
+mda_top_slot,excepted_endpoints,740
+mda_top_slot,exceptions,16
+mda_top_slot,hold_slack_ns,0.002993
+mda_top_slot,max_delays_ns,0.86955
+mda_top_slot,period_ns,0.86955
+mda_top_slot,power_mw,1662.73
+mda_top_slot,setup_slack_ns,0.009403
+mda_top_slot,synth_cells,53980
+mda_top_slot,timed_endpoints,80768
+mda_top_slot,wire_length_um,2.0084e+06

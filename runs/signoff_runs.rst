@@ -434,3 +434,41 @@ checks with ``lock`` and ``record`` (14 of 14), and R7, the top's, passed 31 wit
     PASS  goals        6 of 6 items passed, 0 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS mda_top_chain: 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 1.4
+-----------
+
+G23, the whole run of ``signoff/mda_top_slot.toml`` with ``--record`` on the ECO Q5 in the development build, with
+the tree of commit ``ce43db7``, passed 30 checks, ``levels`` on G21's report and ``frozen`` against release 1.3's
+final DEF among them, in 68 minutes beside CI's clean clone (``runs/signoff/mda_top_slot_g23.txt``)::
+
+    PASS  equiv        6 of 6 items passed, 501 s
+    PASS  frozen       6 of 6 items passed, 519 s
+            note: placement: frozen.except allows 318 changes
+    PASS  bench        17 of 17 items passed, 664 s
+    PASS  slack        36 of 36 items passed, 722 s
+    PASS  mutants      2 of 2 items passed, 1948 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS mda_top_slot: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+==============================  ========================  ========================
+Figure                          Release 1.3 (G22)         Release 1.4 (G23)
+==============================  ========================  ========================
+setup at SS, ``func``           +9.3 ps                   +9.4 ps
+setup at TT and FF              +144.7 ps, +203.2 ps      +144.2 ps, +203.6 ps
+hold at SS and FF               +26.1 ps, +3.1 ps         +26.1 ps, +3.0 ps
+port skew on ``core_clk``, SS   25.1 ps                   25.0 ps
+IR drop on VDD and VSS          1.10%, 1.29%              1.10%, 1.29%
+power                           1,662.6 mW                1,662.7 mW
+cells added, removed, moved     260, 36, 0 (goals 400,    574, 318, 0 (goals 800,
+                                80, 0)                    400, 0)
+mutants caught                  93.3%                     90.0%
+==============================  ========================  ========================
+
+The bench's 17 runs passed on the RTL and on the netlist, ``chain_slots`` and ``repeat_offer`` among them. The
+mutant check kept survivor 16 in the new round-robin (``~masked + 1`` made ``+ 0`` in row 1's grant of the case
+where only the chain's late request is high), which no top run caught and the chain testbench's ``take_bound``
+kills (shares 0.872 to 1.503 of a twelfth). Commit ``f57ab8b`` gives ``lane_shares`` a two-lane form, which fails
+on that mutant with 376 errors, and adds it to the extra bench.
+
