@@ -48,6 +48,24 @@ top's hand-off SPEF                 extracted over release 1.0's       extracted
                                     slice abstract                     abstract
 ==================================  =================================  ====================================  ======
 
+Release 1.4 changes the publish chain's round-robin inside the top, by a functional ECO on release 1.3's top,
+and keeps the top's pins, pin order and outline, the slice's views and the place of every cell of release 1.3's
+top but the 318 gates that the new ones replace. For the chip it changes only the request channel's rate in the
+cases of design review C4 and C5, where a lane's line now takes a slot that release 1.3 left unused.
+
+==================================  =================================  ====================================  ======
+Item                                Release 1.3 (G22)                  Release 1.4 (G23)                     Run
+==================================  =================================  ====================================  ======
+request channel, a backlogged lane  up to 19 edges without a line in   a line on every edge                  bench
+beside a sparse lane above, or      ``chain_slots``, one edge lost in
+lanes of one row emptying           5 of 12 cases of ``repeat_offer``
+cells of the top                    96,175                             96,431 (574 added, 318 removed, none  G23
+                                                                       moved)
+setup at SS, hold at FF             +9.3 ps, +3.1 ps                   +9.4 ps, +3.0 ps                      G23
+port skew, ``core_clk`` at SS       25.1 ps                            25.0 ps                               G23
+``scan_in[202]``                    782 flops                          794 flops                             Q5
+==================================  =================================  ====================================  ======
+
 The four event flops of the counters are port registers on ``feedN_valid``, and they hang on a start leaf of the
 clock tree, so their clock arrives within the window that the feed ports' budgets assume. Each ``feedN_valid`` pin
 now drives one repeater cell under the pin, in place of the port buffer's wire, so the load that the pin presents
@@ -150,7 +168,10 @@ plus the block's mean insertion delay at the corner being timed.
 Inside the block the port budgets of the slices are split at the boundary, 350 ps on the top's side and the rest
 of the period on the slice's. Flat timing across that boundary, on the ECO databases of S35 and Tr13, gave
 setup +80.8 ps and hold +128.8 ps at SS in the functional mode (``make checks`` of the closing run). On release
-1.3 it gives setup +80.5 ps and hold +128.7 ps at SS, and hold +48.2 ps at FF (``make checks-chain``).
+1.3 it gives setup +80.5 ps and hold +128.7 ps at SS, and hold +48.2 ps at FF (``make checks-chain``). On release
+1.4 it gives setup +0.8 ps and hold +128.6 ps at SS, and hold +48.2 ps at FF (``make checks-slot``): the setup path
+runs from a slice's publish valid flop through row 1's chain stage into row 2's round-robin pointer, which the
+slice's ``pubN_valid`` now reaches within the cycle.
 
 Pins
 ====
@@ -337,6 +358,7 @@ Level            RVT cells   LVT cells   LVT share   SLVT cells  Netlist
 ``mda_top``      86,960      7,650       8.1%        0           final, Tr13 (G9), release 1.0
 ``mda_top``      88,172      7,779       8.1%        0           final, E14, releases 1.1 and 1.2
 ``mda_top``      88,361      7,814       8.1%        0           final, P4, release 1.3
+``mda_top``      88,344      8,087       8.4%        0           final, Q5, release 1.4
 ===============  ==========  ==========  ==========  ==========  ===========================================
 
 The top's counts are of its own cells and leave the six slices out. Fill, decap and tap cells, which the counts
@@ -382,9 +404,9 @@ The metal is unchanged.
 Hand-off views
 ==============
 
-``make handoff`` writes the views of release 1.3 into ``build/handoff``, with a folder for each level and one for
+``make handoff`` writes the views of release 1.4 into ``build/handoff``, with a folder for each level and one for
 the shared files, and fails when any input is missing. It takes the slice from its M6 stage and the top from the
-last round of release 1.3's ECO, with the top's GDS merged with the revised slice's. The views are not kept in
+last round of release 1.4's ECO, with the top's GDS merged with the revised slice's. The views are not kept in
 the repository. The revised slice's abstract differs from release 1.0's in its M6 obstructions alone, and its
 GDS, netlist, Liberty and SPEF are release 1.0's byte for byte.
 
@@ -410,11 +432,11 @@ capacitance, and the top's gives all of it to ground. The top's net names follow
 Sign-off
 ========
 
-Both levels of release 1.3 pass the whole sign-off: the slice, which is release 1.2's, in G21, and the top in G22.
+Both levels of release 1.4 pass the whole sign-off: the slice, which is release 1.2's, in G21, and the top in G23.
 Release 1.2 passed in G19, R4 and R5, and the release bars also pass at both levels of release 1.0 (R1, R2) and on
 the ECO's top of release 1.1 (R3, 31 checks passed). The one row of ``signoff/pending`` is the command's limit on
 the top's frozen check in release 1.2, whose placement and wires ``make m6-top-same`` holds to E14's byte for byte
-instead; release 1.3's top is frozen against E14's DEF by sign-off itself.
+instead; the tops of releases 1.3 and 1.4 are frozen against the DEF of the release before by sign-off itself.
 
 ==============  ========  ==============  ==================  ============  ======
 Level           Verdict   Checks passed   Setup at SS         Hold at FF    Run
@@ -432,12 +454,19 @@ release 1.2                                                   estimate
 release 1.3
 ``mda_top``,    PASS      30              +9.3 ps, estimate   +3.1 ps,      G22
 release 1.3                                                   estimate
+``mda_top``,    PASS      30              +9.4 ps, estimate   +3.0 ps,      G23
+release 1.4                                                   estimate
 ==============  ========  ==============  ==================  ============  ======
 
 At both levels of release 1.0 the checks frozen, antenna, rebuilt, faults and record do not apply, and at the
 slice also levels. The DRC deck ran on a sample of windows, 45 of the slice's 221 and 415 of the top's 2,074, and
 found no marker outside the rules that stock blocks also break. The chip's own DRC must therefore cover the whole
 block.
+
+``make checks-slot`` on release 1.4 passed flat timing at SS and FF in both modes (across the boundary in ``func``
+setup +0.8 ps and hold +128.6 ps at SS, hold +48.2 ps at FF), the scan shift simulation of all 32 and 216 chains,
+the reset x check on the RTL and on the top's ECO netlist, equivalence of both levels with their RTL and the IR
+budget (1.56% on VDD and 1.73% on VSS, summed over the slice's G21 and the top's G23).
 
 ``make checks-chain`` on release 1.3 passed flat timing at SS and FF in both modes (across the boundary in ``func``
 setup +80.5 ps and hold +128.7 ps at SS, hold +48.2 ps at FF), the scan shift simulation of all 32 and 216 chains,
