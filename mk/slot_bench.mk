@@ -1,12 +1,14 @@
 # Release 1.4: the chain testbench and the top testbench's runs of the slot change. The chain testbench must pass on
 # release 1.4's copy, and its slot check must fail on release 1.3's stage given release 1.4's ports. The top runs
-# chain_slots and repeat_offer must pass on release 1.4 and fail on release 1.3, and lane_shares likewise in the
-# one-lane build (MDA_LANES = 1), which make builds from a copy of each.
+# publish_rows, chain_slots, repeat_offer and lane_shares must pass on release 1.4, chain_slots and repeat_offer must
+# fail on release 1.3, and lane_shares likewise in the one-lane build (MDA_LANES = 1), which make builds from a copy
+# of each.
 
 SLOT_CHAIN_RUNS := backlog take_bound held_offer
 SLOT_TOP_RUNS := chain_slots repeat_offer
+SLOT_TWO_LANE_RUNS := publish_rows chain_slots repeat_offer lane_shares
 SLOT_ONE_LANE_RUNS := lane_shares chain_slots repeat_offer
-SLOT_BENCHES := slot-bench slot-bench-bad slot-runs-bad slot-one-lane slot-one-lane-bad
+SLOT_BENCHES := slot-bench slot-bench-bad slot-runs slot-runs-bad slot-one-lane slot-one-lane-bad
 
 .PHONY: $(SLOT_BENCHES)
 
@@ -50,6 +52,16 @@ slot-bench-bad: $(SLOT)/chain_bench_bad/files.f
 	@grep -q '^FIGURE slots_unused [1-9]' $(SLOT)/chain_bench_bad/take_bound.log || \
 		{ echo "slot-bench-bad: no unused slot was counted"; exit 1; }
 	@echo "slot-bench-bad: release 1.3's stage fails as it should"
+
+# the top runs of the publish chain on release 1.4, which the sign-off command's bench check leaves to its coverage
+# and mutant checks
+$(SLOT)/runs/files.f: $(SLOT_SRC)/patched
+	@mkdir -p $(@D)
+	@$(call slot_top_list,$(SLOT_SRC),$(SLOT_SLICE_LIST) $(SLOT_TOP_LIST)) > $@
+
+slot-runs: $(SLOT)/runs/files.f
+	$(call slot_runs,$(SLOT)/runs,$(SLOT_TWO_LANE_RUNS),mda_tb,pass)
+	@echo "slot-runs: $(SLOT_TWO_LANE_RUNS) passed on release 1.4"
 
 # the top runs on release 1.3's RTL
 $(SLOT)/runs_bad/files.f: $(CHAIN_SRC)/patched $(SLOT_SRC)/patched

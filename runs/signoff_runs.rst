@@ -418,7 +418,9 @@ cells added, removed, moved     -                         260, 36, 0 (goals 400,
                                                           80, 0)
 ==============================  ========================  ========================
 
-The bench's 17 runs passed on the RTL and on the netlist (``gatesim``), ``publish_rows`` among them. ``make
+The bench check's 17 items passed, the design's 12 runs among them, and the 12 runs passed on the netlist
+(``gatesim``). The runs of the extra bench, ``publish_rows`` among them, run only in the coverage and mutant checks;
+an earlier form of this record counted them among the 17. ``make
 checks-chain`` passed flat timing at SS and FF in both modes, the scan shift of all 32 and 216 chains, the reset x
 check, equivalence of both levels (the top's with the checker's budget at 2400 s), the IR budget summed over G21
 and G22 (1.56% on VDD and 1.73% on VSS) and every bad case. ``make handoff`` wrote 26 files.
@@ -466,7 +468,9 @@ cells added, removed, moved     260, 36, 0 (goals 400,    574, 318, 0 (goals 800
 mutants caught                  93.3%                     90.0%
 ==============================  ========================  ========================
 
-The bench's 17 runs passed on the RTL and on the netlist, ``chain_slots`` and ``repeat_offer`` among them. The
+The bench check's 17 items passed, the design's 12 runs among them, and the 12 runs passed on the netlist. The runs
+of the extra bench, ``chain_slots`` and ``repeat_offer`` among them, run only in the coverage and mutant checks, and
+``make slot-runs`` runs them on their own. The
 mutant check kept survivor 16 in the new round-robin (``~masked + 1`` made ``+ 0`` in row 1's grant of the case
 where only the chain's late request is high), which no top run caught and the chain testbench's ``take_bound``
 kills (shares 0.872 to 1.503 of a twelfth). Commit ``f57ab8b`` gives ``lane_shares`` a two-lane form, which fails
