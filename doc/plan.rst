@@ -1347,8 +1347,9 @@ Release 1.4: publish chain slots
 Release 1.4 mends the two cases in which the publish chain left a slot of the request channel unused while a line
 waited (design review C4 and C5), as the Publish chain section states it. In each row's stage the chain asks for
 its slots only when the register above will hold a line in the slot, and the lane that delivered a line at the
-last edge asks for the next slot when its ``pubN_valid`` shows another. Both facts arrive late in the cycle, so the
-round-robin works out its grant and next pointer for the four cases and they select among them. The change reaches
+last edge asks for the next slot when its ``pubN_valid`` shows another. Whether a line enters the register above
+and whether that lane shows another line arrive late in the cycle, so the round-robin works out its grant and next
+pointer for the four cases and these two select among them. The change reaches
 the top as a functional ECO on release 1.3's routed top, by the method of release 1.1, with release 1.3's
 synthesized netlist as the one that the layout was built from. The slice is release 1.2's. The change stands as
 three more patches in ``eco/``, applied after release 1.3's: the RTL, the runs of the top testbench, and the chain
@@ -1357,8 +1358,7 @@ testbench.
 ==========================================  ==========  =======================================================
 Item                                        Flops       Clock
 ==========================================  ==========  =======================================================
-lane that delivered at the last edge, one   12          ``core_clk``
-for each lane
+lane that delivered at the last edge        12          ``core_clk``
 slot offers and their port copies           24          ``core_clk``, changed
 repeat offer held back                      12          ``core_clk``, changed
 round-robin pointer                         24          ``core_clk``, changed

@@ -9,11 +9,14 @@ release 1.4, each on the patched copy of the sources (``make slot-runs-bad``, ``
 Run                                      Release 1.3                                 Release 1.4
 =======================================  ==========================================  ==========================
 ``chain_slots``, 16 cases                15 errors: a change every second cycle 0    0 in every case
-                                         or 19 edges without a line, every third 13,
-                                         fourth 19, fifth 13, sixth 10, eighth 7
+                                         or 19 edges without a line, every third
+                                         13, fourth 19, fifth 13, sixth 10,
+                                         eighth 7
 ``repeat_offer``, 12 cases               5 cases lose one edge (one lane: 3 of 12)   0 in every case
 ``lane_shares``, one lane, 8 rounds      56 errors, row 0 at 9 and 7 lines in 30     8, 8, 4, 4, 3, 3 in every
                                          in four rounds                              window of 30 lines
+``lane_shares``, two lanes, 8 rounds     passes                                      passes, each lane once in
+                                                                                     every window of 12 lines
 =======================================  ==========================================  ==========================
 
 The other fifteen runs of the top testbench pass on release 1.4 with the figures of release 1.3: latency 16 cycles,
