@@ -110,6 +110,8 @@ Q4     mda_top     ECO, discarded      -41.8 ps    -             +5.8 ps     -  
 Q5     mda_top     ECO, final          +0.4 ps     0             +5.8 ps     -         0           96,431, 70.7%      `Slot ECO`_
 Q6     mda_top     ECO, discarded      -3.0 ps     -             +5.8 ps     -         0           96,479, 70.7%      `Slot ECO`_
 G23    mda_top     release 1.4, PASS   +9.4 ps     0             +3.0 ps     -         0           96,431, 70.7%      `Whole sign-off runs`_
+G24    mda_slice   one-go sign-off     +22.1 ps    0             +2.7 ps     -         0           41,518, 68.1%      `Whole sign-off runs`_
+G25    mda_top     one-go sign-off     +9.4 ps     0             +3.0 ps     -         0           96,431, 70.7%      `Whole sign-off runs`_
 =====  ==========  ==================  ==========  ============  ==========  ========  ==========  =================  ==============================
 
 S21's WNS and hold are read with the functional constraints by the flow gate. The earlier figures are from the
@@ -146,7 +148,8 @@ and hold of P2 and P3 are the flow gate's at SS and FF, and P4's are sign-off's 
 +5.8 ps). G21 is the slice's whole run of release 1.3, which is release 1.2's slice, and G22 the top's whole run on
 P4. R6 and R7 are their release runs.
 Q1 to Q6 are release 1.4's ECO on P4, their setup and hold the flow gate's at SS and FF, and G23 the top's whole
-run on Q5 in the development build, whose setup and hold are sign-off's.
+run on Q5 in the development build, whose setup and hold are sign-off's. G24 and G25 are the whole sign-off of the
+one-go ``make signoff`` of commit ``f57ab8b``, whose layouts equal M6a and Q5 bit for bit.
 
 .. _Whole sign-off runs: signoff_runs.rst
 .. _Slot ECO: slot_eco.rst

@@ -476,3 +476,38 @@ where only the chain's late request is high), which no top run caught and the ch
 kills (shares 0.872 to 1.503 of a twelfth). Commit ``f57ab8b`` gives ``lane_shares`` a two-lane form, which fails
 on that mutant with 376 errors, and adds it to the extra bench.
 
+The one-go ``make signoff`` of commit ``f57ab8b`` ran from a clean checkout in a build folder that began empty,
+beside CI's clean clones of commit ``ce43db7`` for its first 11 minutes and of commit ``c68c651`` from its 23rd
+to its 97th minute. It built release 1.0's slice and top, release 1.1's ECO, release 1.2's slice stage and views,
+release 1.3's ECO and final DEF and release 1.4's ECO with its final views in 69 minutes, every database equal to
+the development build's: the slice's ``6_eco.def``
+``1e162bef`` and GDS ``ffcb7adf`` (the revised slice's GDS too), the released top's ``5_eco.def`` ``df1836d9``,
+release 1.1's ``7_eco.def`` ``374d10b4``, the slice stage's ``7_m6.def`` ``a4f64b41``, release 1.3's ``7_eco.def``
+``6d392ad2`` and final DEF ``ea9077ca``, and release 1.4's ``7_eco.def`` ``e0acfc63``, final DEF ``36d06ea6`` and
+GDS ``44bd1dea``. G24, the slice's whole run, passed 28 checks with G21's figures in every digit in 14 minutes, and
+G25, the top's, passed 29 with G23's figures in every digit in 72 minutes (``runs/signoff/mda_slice_m6_g24.txt``,
+``runs/signoff/mda_top_slot_g25.txt``). ``lock`` had nothing to compare with in the clean checkout and did not
+apply there; it passed in G21 and G23. The mutant check caught 93.3%, with survivors 22 and 25 outside the publish
+chain; ``lane_shares``'s two-lane form caught survivor 16 of G23::
+
+    SIGNOFF PASS mda_slice_m6: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    PASS  mutants      2 of 2 items passed, 1290 s
+    PASS  frozen       6 of 6 items passed, 639 s
+            note: placement: frozen.except allows 318 changes
+    PASS  slack        36 of 36 items passed, 822 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS mda_top_slot: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+Its own checks then passed: ``make checks-slot`` (flat timing at SS and FF in both modes, across the boundary in
+``func`` setup +0.8 ps and hold +128.6 ps at SS and hold +48.2 ps at FF, the scan shift of all 32 and 216 chains,
+the reset x check on the RTL and the netlist, equivalence of both levels, the top's in 20 s, the IR budget, 1.56%
+on VDD and 1.73% on VSS), the floorplan check and the M6 reservation (881 of 2,611 tracks at both levels), the M6
+bands and GDS checks, the flow gates of the slice, its M6 stage and release 1.4's top (setup +0.4 ps at SS, hold
++5.8 ps at FF), the removed-cell list (318), the chain testbench and the top runs of release 1.4 with their bad
+cases, the wrap run and every bad case of the own scripts. ``make handoff`` wrote 26 files, and the run ended with
+exit 0 after 10,020 s (167 minutes); the one file of its working tree that it changed is ``runs/signoff.csv``,
+whose new rows equal those of G23.
+
+The pending row of release 1.2's top was tried again with version 1.6d (``--only frozen`` on release 1.2's top): the
+command stopped the check as before ("frozen.start is the final layout itself").
+
