@@ -12,43 +12,30 @@ SLOT_BENCHES := slot-bench slot-bench-bad slot-runs slot-runs-bad slot-one-lane 
 
 .PHONY: $(SLOT_BENCHES)
 
-# file lists: the chain testbench over RTL copy $(1) with lists $(2), and the top testbench of release 1.4's copy
-# over RTL copy $(1) with lists $(2)
-slot_chain_list = { echo +incdir+$(abspath $(1))/rtl; echo $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v; \
-	sed -e 's@^\([^/]\)@$(abspath .)/\1@' $(2); echo $(abspath $(SLOT_SRC))/tb/mda_chain_tb.sv; }
-slot_top_list = { echo +incdir+$(abspath $(1))/rtl; echo $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v; \
-	sed -e 's@^\([^/]\)@$(abspath .)/\1@' $(2); echo $(abspath $(SLOT_SRC))/model/ref/mda_ref_pkg.sv; \
-	echo $(abspath $(SLOT_SRC))/tb/mda_tb.sv; }
-
-# runs $(2) of testbench $(3) in folder $(1), each passing only on a last line of BENCH PASS; $(4) is pass or fail,
-# what each run must do
-define slot_runs
-	@cd $(1) && failed=; for run in $(2); do \
-		$(call sim_bench,files.f,$(3)) +test=$$run +seed=1 > $$run.log 2>&1; status=$$?; \
-		grep '^FIGURE' $$run.log | grep -v ' 0$$' | head -8; tail -1 $$run.log; \
-		if test $$status -eq 0 && tail -1 $$run.log | grep -q '^BENCH PASS'; then result=pass; \
-		elif tail -1 $$run.log | grep -q '^BENCH FAIL [0-9]* errors$$'; then result=fail; else result=broken; fi; \
-		test $$result = $(4) || failed="$$failed $$run($$result)"; \
-	done; test -z "$$failed" || { echo "$(1): runs that did not $(4):$$failed"; exit 1; }
-endef
+# testbench files: the chain testbench and the top testbench of release 1.4's copy
+slot_chain_bench = $(abspath $(SLOT_SRC))/tb/mda_chain_tb.sv
+slot_top_bench = $(abspath $(SLOT_SRC))/model/ref/mda_ref_pkg.sv $(abspath $(SLOT_SRC))/tb/mda_tb.sv
 
 # the chain testbench on release 1.4
 $(SLOT)/chain_bench/files.f: $(SLOT_SRC)/patched
 	@mkdir -p $(@D)
-	@$(call slot_chain_list,$(SLOT_SRC),$(SLOT_SLICE_LIST) $(SLOT_TOP_LIST)) > $@
+	@$(call bench_list,$(SLOT_SRC),$(SLOT_SLICE_LIST) $(SLOT_TOP_LIST),$(slot_chain_bench)) > $@
 
 slot-bench: $(SLOT)/chain_bench/files.f
-	$(call slot_runs,$(SLOT)/chain_bench,$(SLOT_CHAIN_RUNS),mda_chain_tb,pass)
+	$(call bench_runs,$(SLOT)/chain_bench,$(SLOT_CHAIN_RUNS),mda_chain_tb,pass)
 	@echo "slot-bench: $(SLOT_CHAIN_RUNS) passed on release 1.4's publish chain"
 
 # release 1.3's stage with release 1.4's ports must leave slots unused in take_bound
-$(SLOT)/chain_bench_bad/files.f: $(SLOT)/chain_bench/files.f tests/cases/slot_bench_bad/mda_chain_stage.v
+$(SLOT)/chain_bench_bad/files.f: $(SLOT)/chain_bench/files.f $(CHAIN_SRC)/patched tests/cases/slot_bench_bad/ports.patch
 	@mkdir -p $(@D)
-	@sed -e 's@^.*/rtl/top/mda_chain_stage.v$$@$(abspath tests/cases/slot_bench_bad/mda_chain_stage.v)@' $< > $@
-	@grep -q 'slot_bench_bad/mda_chain_stage.v' $@ || { echo "slot-bench-bad: stage not replaced"; exit 1; }
+	@cp $(CHAIN_SRC)/rtl/top/mda_chain_stage.v $(@D)/mda_chain_stage.v
+	@patch -s $(@D)/mda_chain_stage.v < tests/cases/slot_bench_bad/ports.patch || \
+		{ echo "slot-bench-bad: tests/cases/slot_bench_bad/ports.patch does not apply"; exit 1; }
+	@sed -e 's@^.*/rtl/top/mda_chain_stage.v$$@$(abspath $(@D))/mda_chain_stage.v@' $< > $@
+	@grep -q 'chain_bench_bad/mda_chain_stage.v' $@ || { echo "slot-bench-bad: stage not replaced"; exit 1; }
 
 slot-bench-bad: $(SLOT)/chain_bench_bad/files.f
-	$(call slot_runs,$(SLOT)/chain_bench_bad,take_bound,mda_chain_tb,fail)
+	$(call bench_runs,$(SLOT)/chain_bench_bad,take_bound,mda_chain_tb,fail)
 	@grep -q '^FIGURE slots_unused [1-9]' $(SLOT)/chain_bench_bad/take_bound.log || \
 		{ echo "slot-bench-bad: no unused slot was counted"; exit 1; }
 	@echo "slot-bench-bad: release 1.3's stage fails as it should"
@@ -57,19 +44,19 @@ slot-bench-bad: $(SLOT)/chain_bench_bad/files.f
 # and mutant checks
 $(SLOT)/runs/files.f: $(SLOT_SRC)/patched
 	@mkdir -p $(@D)
-	@$(call slot_top_list,$(SLOT_SRC),$(SLOT_SLICE_LIST) $(SLOT_TOP_LIST)) > $@
+	@$(call bench_list,$(SLOT_SRC),$(SLOT_SLICE_LIST) $(SLOT_TOP_LIST),$(slot_top_bench)) > $@
 
 slot-runs: $(SLOT)/runs/files.f
-	$(call slot_runs,$(SLOT)/runs,$(SLOT_TWO_LANE_RUNS),mda_tb,pass)
+	$(call bench_runs,$(SLOT)/runs,$(SLOT_TWO_LANE_RUNS),mda_tb,pass)
 	@echo "slot-runs: $(SLOT_TWO_LANE_RUNS) passed on release 1.4"
 
 # the top runs on release 1.3's RTL
 $(SLOT)/runs_bad/files.f: $(CHAIN_SRC)/patched $(SLOT_SRC)/patched
 	@mkdir -p $(@D)
-	@$(call slot_top_list,$(CHAIN_SRC),$(CHAIN_SLICE_LIST) $(CHAIN_TOP_LIST)) > $@
+	@$(call bench_list,$(CHAIN_SRC),$(CHAIN_SLICE_LIST) $(CHAIN_TOP_LIST),$(slot_top_bench)) > $@
 
 slot-runs-bad: $(SLOT)/runs_bad/files.f
-	$(call slot_runs,$(SLOT)/runs_bad,$(SLOT_TOP_RUNS),mda_tb,fail)
+	$(call bench_runs,$(SLOT)/runs_bad,$(SLOT_TOP_RUNS),mda_tb,fail)
 	@echo "slot-runs-bad: $(SLOT_TOP_RUNS) fail on release 1.3 as they should"
 
 # the one-lane builds: a copy of the RTL with MDA_LANES at 1
@@ -80,16 +67,16 @@ one_lane_copy = rm -rf $(1) && mkdir -p $(1) && cp -r $(2)/rtl $(1)/ && \
 
 $(SLOT)/one_lane/files.f: $(SLOT_SRC)/patched
 	@$(call one_lane_copy,$(SLOT)/one_lane/src,$(SLOT_SRC))
-	@$(call slot_top_list,$(SLOT)/one_lane/src,$(SLOT)/one_lane/src/slice.f $(SLOT)/one_lane/src/top.f) > $@
+	@$(call bench_list,$(SLOT)/one_lane/src,$(SLOT)/one_lane/src/slice.f $(SLOT)/one_lane/src/top.f,$(slot_top_bench)) > $@
 
 slot-one-lane: $(SLOT)/one_lane/files.f
-	$(call slot_runs,$(SLOT)/one_lane,$(SLOT_ONE_LANE_RUNS),mda_tb,pass)
+	$(call bench_runs,$(SLOT)/one_lane,$(SLOT_ONE_LANE_RUNS),mda_tb,pass)
 	@echo "slot-one-lane: $(SLOT_ONE_LANE_RUNS) passed on release 1.4 with one lane a slice"
 
 $(SLOT)/one_lane_bad/files.f: $(CHAIN_SRC)/patched $(SLOT_SRC)/patched
 	@$(call one_lane_copy,$(SLOT)/one_lane_bad/src,$(CHAIN_SRC))
-	@$(call slot_top_list,$(SLOT)/one_lane_bad/src,$(SLOT)/one_lane_bad/src/slice.f $(SLOT)/one_lane_bad/src/top.f) > $@
+	@$(call bench_list,$(SLOT)/one_lane_bad/src,$(SLOT)/one_lane_bad/src/slice.f $(SLOT)/one_lane_bad/src/top.f,$(slot_top_bench)) > $@
 
 slot-one-lane-bad: $(SLOT)/one_lane_bad/files.f
-	$(call slot_runs,$(SLOT)/one_lane_bad,lane_shares,mda_tb,fail)
+	$(call bench_runs,$(SLOT)/one_lane_bad,lane_shares,mda_tb,fail)
 	@echo "slot-one-lane-bad: lane_shares fails on release 1.3 with one lane a slice, as it should"
